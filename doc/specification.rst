@@ -1,0 +1,399 @@
+Merbabu-TF specification
+========================
+
+Merbabu-TF is the track-finder engine of the vertex-detector trigger ASIC. The
+chip carries four of them, one for each detector quadrant, at a first-level
+event rate of 100 kHz. Each engine takes hits from the sorter on its west edge,
+lets every hit vote in a grid of 32 azimuth columns by 32 slope rows, finds the
+local maxima of each finished event, and sends one 64-bit candidate for each
+maximum to the formatter on its east edge. An AHB-Lite slave on the north edge
+loads the intercept memories, the weight table and the thresholds, and reads
+the counters.
+
+The block is built in IHP SG13G2 with ``clk`` at 150 MHz and is delivered in
+two floorplans: the base (``merbabu_tf``) and a revision (``merbabu_tf_strip``)
+that cedes a strip along the north edge to the readout-link formatter. What is
+seen at the ports and in the registers is specified in the Merbabu-TF interface
+document. This document gives the structure, the pipeline, the budgets and the
+floorplan behind it.
+
+Size
+----
+
+The parameter ``LANES`` sets the size. Slope rows are ``2*LANES`` and
+accumulator banks ``LANES/2``, so the work per hit does not depend on it. The
+planned value is 16, and an even value from 10 to 16 may be chosen after the
+first synthesis to come nearest 110,000 cells. Every figure in this document is
+for 16 lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Top module
+     - ``merbabu_tf``
+   * - Sign-off levels
+     - ``merbabu_tf`` and ``merbabu_tf_strip``, both flat
+   * - Clocks
+     - ``clk`` 6.666 ns, ``hclk`` 13.333 ns, asynchronous
+   * - Modes
+     - ``func``, and ``shift`` with both clocks at 40 ns
+   * - Corners
+     - ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``
+   * - SRAMs
+     - 16 ``RM_IHPSG13_1P_256x32_c2_bm_bist``, 8 ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+
+Both levels are one flat netlist. At about 110,000 cells the design fits one
+sign-off run on this kit, and partitions would add budgets and abstract views
+to the revision without relieving any limit.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Count
+     - Contents
+   * - Hit intake
+     - ``hit_intake``
+     - 1
+     - input register, 32 x 48 FIFO in flip-flops, window generator, issue
+       sequencer, touched array, slot and scan scheduling
+   * - Lane
+     - ``lane``
+     - 16
+     - intercept SRAM, saturated differences, two squarers, sum and shift,
+       table read, scale
+   * - Weight table
+     - ``weight_table``
+     - 8
+     - 32 x 8-bit entries, one copy for each lane pair, two read ports
+   * - Accumulator bank
+     - ``acc_bank``
+     - 8
+     - two-port SRAM, read-modify-write with forwarding and saturation
+   * - Peak finder
+     - ``peak_finder``
+     - 1
+     - column scan, three-column window, 3x3 maximum test, sums and first
+       moments, candidate queue
+   * - Centroid
+     - ``centroid``
+     - 1
+     - two pipelined dividers, candidate format, output register
+   * - Register interface
+     - ``cdc_bridge``, ``ahb_slave``, ``csr``
+     - 1
+     - AHB-Lite on ``hclk``, request handshake into ``clk``, registers and
+       counters
+   * - Wrappers
+     - ``sram_sp``, ``sram_tp``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     -
+     - kit macros and cells behind modules of their own
+
+Pipeline
+--------
+
+A hit is registered at the port (F0) and written into the FIFO (F1). The window
+generator (W) derives the base column from u with the layer's offset and
+shift. The issue sequencer (S) sends eight updates, one a cycle, over a
+broadcast that two trunk register stages (T1, T2) carry to the sixteen lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - F0, F1
+     - hit register, FIFO
+   * - W
+     - window base column
+   * - S
+     - issue, eight cycles a hit
+   * - T1, T2
+     - broadcast trunk registers
+   * - L0 to L7
+     - SRAM address, SRAM access, read register, differences, squares, sum and
+       shift, table read, scale
+   * - A0
+     - bank read on port B, with the first-touch flag
+   * - A1
+     - SRAM access
+   * - A2
+     - read data register
+   * - A3
+     - select the forwarded or read value, add both halves, saturate, write on
+       port A
+
+Each accumulator word holds the sums of the bank's two lanes at address
+``{slot, row bit, column}``. The accumulate loop is A2 to A3 in one cycle: from
+the registered read data, through the forwarding select, the add and the
+saturation, to the write port. It does not yield to another stage, because the
+next update of the same word can follow in the next cycle.
+
+Forwarding
+~~~~~~~~~~
+
+An update in A3 in cycle *n* writes at the clock edge that ends cycle *n*. A
+later update of the same word reads the SRAM at the edge that starts its A1. If
+it is in A3 at cycle *n + d*, that edge is the one that ends cycle
+*n + d - 3*. For *d* = 1 or 2 the read comes before the write, and for *d* = 3
+it shares the write's edge, where the two-port macro gives no defined value. So
+A3 forwards the write values of the three previous cycles by address, the most
+recent first, and only an update four or more cycles later reads the SRAM.
+
+Back-to-back hits make the same word recur at even distances only. A gap of one
+idle cycle between two hits whose windows share a column gives the odd
+distances, the case that a forwarding history of two cycles misses.
+
+First touch
+~~~~~~~~~~~
+
+The touched array in the issue sequencer holds one bit for each slot, column
+and row bit (256 bits). The first update of a word in an event carries a
+first-touch flag, and the bank then adds to zero instead of the read or
+forwarded value. A slot is never cleared. The same array gives the columns that
+the scan must read, and the scan clears the slot's bits as it ends.
+
+Slots and the scan
+~~~~~~~~~~~~~~~~~~
+
+Port B of each bank serves both the updates and the scan, so the two must never
+meet. When an event's last hit has been issued, issue stops. The scan's first
+read follows the last update's read and write on port B. Issue resumes with the
+next event in the next slot only once the scan has made its last read, and its
+first update reaches port B eleven cycles later. An earlier resume would save
+those cycles, but the scan can still pause for a full candidate queue after
+issue has resumed, and the updates in flight cannot be stopped, so the two would
+meet. The event cycle budget below holds without it.
+
+With this schedule at most one event lies between its last hit and the end of
+its scan, so a slot is never entered while its scan is pending. The hit FIFO
+and ``hit_ready`` absorb the wait. The four slots keep the addresses of
+consecutive events apart, so no update of a new event can alias a word of the
+event being scanned.
+
+The scan reads a touched column in two cycles, the even rows then the odd rows
+of all eight banks (256 bits a cycle). Untouched columns count as zero and take
+no cycle. The peak finder keeps a window of three columns, tests each cell of
+the middle column, and hands one peak a cycle to the sums and moments. The scan
+pauses while peaks wait. The centroid's two dividers are pipelined and take one
+candidate a cycle.
+
+Latency and throughput
+----------------------
+
+The latency bound of 128 cycles applies to a single-candidate event of one
+track (four hits, one on each layer), sent back to back to an engine that holds
+no earlier event. Latency counts from the transfer of the event's last hit to
+``cand_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Behind the event's first three hits
+     - 24
+   * - Intake, FIFO, window
+     - 3
+   * - Issue of the last hit
+     - 8
+   * - Trunk, lane and bank (T1 to A3)
+     - 14
+   * - Drain and scan start
+     - 2
+   * - Scan of at most 16 touched columns
+     - 32
+   * - Scan data to the peak finder, peak test, sums
+     - 7
+   * - Division and output
+     - 12
+   * - Total, against 128
+     - 102
+
+In general the latency is about ``8N + 38 + 2T`` cycles for ``N`` hits and
+``T`` touched columns. A full scan of 64 cycles would give 134, so skipping
+untouched columns is required. A track with extra noise hits, or an event that
+queues behind another, is outside the bound: it waits for more issue cycles or
+for the earlier event's issue and scan, which no design at eight cycles a hit
+can hide. The testbench reports such events as ``queued_latency_cycles``.
+
+A 160-hit event of 40 tracks takes 1,280 issue cycles, 14 cycles of drain, at
+most 64 scan cycles and about 20 cycles of candidate tail, about 1,380 against
+1,500. In sustained traffic the 11 cycles between the scan's last read and the
+first update of the next event come on top, about 1,390.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Word at address
+   * - Intercepts
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``, 416.64 x 118.78 um
+     - 16
+     - ``{z, u}`` at ``{layer, row bit, column}``
+   * - Accumulator
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``, 702.83 x 136.97 um
+     - 8
+     - ``{sum of lane 2k+1, sum of lane 2k}`` at ``{slot, row bit, column}``
+
+Both macros have a clock-to-output of 5.3 ns at the slow corner, a setup of
+about -0.9 ns and a hold of about 1.0 ns (0.4 ns at the fast corner) on every
+input. Read data are registered at the macro's pins with no logic in between.
+The SRAM clock pins are tapped about 0.5 ns ahead of the registers, which adds
+that much to the read path and removes most of the input hold; delay cells
+beside the pins fix the rest.
+
+Every delay-setting pin (``A_DLY``, and ``B_DLY`` of the two-port macros, 32
+pins) is tied high as the macro's datasheet requires, and the BIST inputs low.
+The SRAM models ignore these pins, so no simulation or sign-off check would see
+a wrong tie: a check on the final netlist confirms them. While ``scan_en`` is
+high the macros are disabled. AHB reaches the intercept memories only while the
+engine is stopped and idle.
+
+Clocks, resets and test
+-----------------------
+
+``rst_n`` is asserted asynchronously and released through ``reset_sync`` in
+the ``clk`` domain. ``hresetn`` arrives from the AHB fabric already released in
+step with ``hclk``, so it clears the ``hclk`` flip-flops directly and its
+release is timed as a synchronous input. A synchronizer on ``hresetn`` would
+hold the slave in reset for two more cycles and lose a transfer that the master
+may start in the first cycle after reset.
+
+An AHB request crosses into ``clk`` as a held word (write bit, address, write
+data) qualified by a four-phase request and acknowledge through ``sync_2ff``,
+and the response returns the same way. The held words have no reset, so a reset
+of one domain never changes a word that the other is still sampling; only the
+handshake flags are reset. The minimum reset lengths in the interface document
+let the old handshake clear before a new word loads.
+
+Lanes, banks and the peak finder are clock-gated by ``clock_gate``, which
+instantiates ``sg13g2_slgcp_1`` with its test enable on ``scan_en``. Every
+flip-flop is a scan flip-flop. There are 16 chains, 15 on ``clk`` and one on
+``hclk``, stitched by location after the first global placement. In test mode
+the reset synchronizer is bypassed. The ``func`` mode holds ``scan_en`` and
+``test_mode`` at 0. The ``shift`` mode holds both at 1 and runs both clocks at
+40 ns.
+
+Constraints
+-----------
+
+The port budgets are counted from the mean clock arrival at the registers,
+with 5% derates early and late and the uncertainties of the targets (setup
+200 ps on ``clk`` and 400 ps on ``hclk``, hold 50 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Clock
+     - Input delay
+     - Output delay
+     - Load
+   * - Hit link
+     - west
+     - ``clk``
+     - 3.0 ns
+     - 3.0 ns (``hit_ready``)
+     - 20 fF
+   * - Candidates
+     - east
+     - ``clk``
+     -
+     - 3.3 ns
+     - 50 fF
+   * - AHB-Lite
+     - north
+     - ``hclk``
+     - 7.3 ns
+     - 6.7 ns
+     - 30 fF
+   * - Clocks, resets, test
+     - south
+     -
+     -
+     -
+     - 20 fF
+
+Inputs are driven by ``sg13g2_buf_2`` on the hit link and AHB, and by
+``sg13g2_buf_4`` elsewhere.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area without fill or decap, divided by the
+core area less the macro area. The base outline is 1.5 times as wide as tall at
+60%; the revision keeps the width and the south edge and lowers the north edge
+by 6% of the base height, which gives about 66%. Its outline is then about 1.60
+times as wide as tall, because the fixed west, east and south pins fix its
+width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Content
+   * - West spine, full height, about 200 um wide
+     - hit intake with the hit pins at mid-height, AHB slave and bridge at the
+       north end, clock and south pins at the south end, broadcast trunk into
+       each channel
+   * - Band A, north core edge, pins south
+     - intercept SRAMs of lanes 0 to 3, bank 2
+   * - Channel 1
+     - lanes 0 to 5, banks 0 to 2
+   * - Band B, pins north
+     - banks 0 and 1, intercept SRAMs of lanes 4 and 5
+   * - Band C, pins south
+     - banks 3 and 4
+   * - Channel 2
+     - lanes 6 to 9, banks 3 and 4, peak finder at the centre, centroid and
+       output stage at the east end
+   * - Band D, pins north
+     - intercept SRAMs of lanes 6 to 9
+   * - Band E, pins south
+     - banks 6 and 7, intercept SRAMs of lanes 10 and 11
+   * - Channel 3
+     - lanes 10 to 15, banks 5 to 7
+   * - Band F, south core edge, pins north
+     - intercept SRAMs of lanes 12 to 15, bank 5
+
+A channel with three banks needs 6 x 416.64 + 3 x 702.83 = 4,609 um of macros
+on its two sides, so one of its bands is at least 2,305 um long. Bands A and F
+hold 2,370 um of macros, about 2,410 um with gaps, and with the 200 um spine the
+core must be at least 2,610 um wide. At 60% and 1.5 to 1 that needs about
+1.8 mm2 of routed cells; below that the bands are repacked before the outline
+is fixed. Only Metal5 crosses a macro, and it runs horizontally, so vertical
+traffic uses the west spine and a corridor about 100 um wide through bands B to
+E above and below the peak finder. Macros are placed R0 or MX only. Hit and
+candidate pins stay below the revision's north edge.
+
+Power
+-----
+
+Standard-cell rails are on Metal1. TopMetal1 straps run north to south over the
+whole block and carry its supply pins, on which the chip's TopMetal2 lands.
+Metal5 straps cross each macro band to reach the SRAMs' Metal4 supply pins
+(``VDD``, ``VDDARRAY``, ``VSS``). The strap pitch follows from the 3% static
+drop at the workload's power. No shape is drawn on TopMetal2.
+
+Verification
+------------
+
+The reference model (``model/``) computes the candidates, the counters and the
+latency estimates of a stimulus from this specification and the interface
+document, and writes the test cases in ``tests/cases/``. The self-checking
+testbench (``tb/``) runs them against the RTL and the netlists, measures the
+latency and throughput figures, and runs the reset and register tests. The
+design review table lists the findings that each test covers.
