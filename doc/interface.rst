@@ -167,8 +167,9 @@ holds ``u_i`` in bits 15:0 and ``z_i`` in bits 31:16.
 Accumulation. Each cell of the event's slot holds an unsigned 16-bit sum that
 starts at 0 for every event. ``sum = min(sum + vote, 65535)``. A sum that
 reaches 65535 stays there for the rest of the event. A cell that no hit of
-the event covers reads 0. ``SAT_COUNT`` counts the updates in which at least
-one of the 32 sums saturated.
+the event covers reads 0. An update adds to one cell in each lane, 16 cells in
+all, and it saturates a cell when ``sum + vote`` exceeds 65535. ``SAT_COUNT``
+counts the updates that saturate at least one of their cells.
 
 Peak test
 ---------
