@@ -348,7 +348,9 @@ burst is served as single transfers. IDLE and BUSY transfers, and cycles with
 ``ahb_hsel`` low, get a zero-wait OKAY.
 
 Every transfer that is taken crosses into the ``clk`` domain, so its data phase
-has wait states: typically 5 to 8 ``hclk`` cycles. It ends with OKAY, or with
+has wait states. A read alone takes about 6 ``hclk`` cycles and a write about 7;
+a transfer that follows another at once takes 9 to 11, because the previous
+handshake must first return to zero. It ends with OKAY, or with
 the two-cycle ERROR response, for these:
 
 - ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` other than 0;

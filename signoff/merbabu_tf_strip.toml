@@ -1,0 +1,32 @@
+# Merbabu-TF revision with the north strip ceded
+include = "signoff/merbabu_tf_strip.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/synth/merbabu_tf.v"
+def = "build/merbabu_tf_strip/final/merbabu_tf_strip.def"
+gds = "build/merbabu_tf_strip/final/merbabu_tf_strip.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched by location after the first global placement"
+
+[decks]
+extra_rules = false
