@@ -9,6 +9,7 @@
     "rtl/ahb_slave.sv",
     "rtl/cdc_bridge.sv",
     "rtl/weight_table.sv",
+    "rtl/trunk_stage.sv",
     "rtl/lane.sv",
     "rtl/acc_bank.sv",
     "rtl/hit_intake.sv",
@@ -19,18 +20,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 6.666, "target_ns": 6.666},
-    {"port": "hclk", "period_ns": 13.333, "target_ns": 13.333}
+    {
+      "port": "clk",
+      "period_ns": 6.666,
+      "target_ns": 6.666
+    },
+    {
+      "port": "hclk",
+      "period_ns": 13.333,
+      "target_ns": 13.333
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "merbabu_tf_tb",
-    "files": ["tb/merbabu_tf_tb.sv"],
+    "files": [
+      "tb/merbabu_tf_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -49,9 +70,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/merbabu_model.py",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/merbabu_tf.sdc"]},
-  "goal": {"figure": "bench_max_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/merbabu_tf.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,448 @@
+// Peak finder
+
+module peak_finder #(
+  parameter int LANES = 16
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+
+  input  logic                     scan_start,
+  input  logic [1:0]               scan_slot,
+  input  logic [11:0]              scan_tag,
+  input  logic [31:0]              scan_columns,
+  input  logic [15:0]              threshold,
+  output logic                     scan_ready,
+  output logic                     scan_last_read,
+  output logic                     scan_done,
+
+  output logic                     request_valid,
+  output logic [7:0]               request_address,
+  input  logic [LANES/2-1:0][31:0] bank_data,
+
+  output logic                     peak_valid,
+  output logic [11:0]              peak_tag,
+  output logic [4:0]               peak_column,
+  output logic [4:0]               peak_row,
+  output logic [7:0]               peak_number,
+  output logic [19:0]              peak_sum,
+  output logic signed [18:0]       peak_moment_x,
+  output logic signed [18:0]       peak_moment_y,
+  output logic                     busy
+);
+
+  localparam int ROWS = 2 * LANES;
+  localparam int BANKS = LANES / 2;
+  localparam int HALF = 32 * BANKS;
+  localparam logic [1:0] DEPTH = 2'd3;
+
+  localparam int LOWER = 0;
+  localparam int LEVEL = 1;
+  localparam int UPPER = 2;
+  localparam int LEFT = 0;
+  localparam int CENTRE = 1;
+  localparam int RIGHT = 2;
+
+  logic                  gated_clk;
+  logic                  gate_enable;
+
+  logic                  active;
+  logic [1:0]            slot;
+  logic [11:0]           tag;
+  logic [15:0]           limit;
+  logic [31:0]           remaining;
+  logic [31:0]           remaining_after;
+  logic                  phase;
+  logic [4:0]            read_column;
+  logic [4:0]            next_read_column;
+  logic [1:0]            credits;
+  logic                  reads_done;
+  logic                  flushed;
+  logic                  issue_even;
+  logic                  issue_odd;
+
+  logic [2:0]            return_valid;
+  logic [2:0]            return_odd;
+  logic [2:0][4:0]       return_column;
+
+  logic [2:0][HALF-1:0]  even_half;
+  logic [2:0][HALF-1:0]  odd_half;
+  logic [2:0][4:0]       fifo_column;
+  logic [1:0]            fifo_write;
+  logic [1:0]            fifo_read;
+  logic [1:0]            fifo_count;
+  logic                  fill_even;
+  logic                  fill_odd;
+  logic [ROWS-1:0][15:0] head_rows;
+
+  logic [ROWS-1:0][15:0] left_rows;
+  logic [ROWS-1:0][15:0] centre_rows;
+  logic [ROWS-1:0][15:0] right_rows;
+  logic                  left_valid;
+  logic                  centre_valid;
+  logic                  right_valid;
+  logic [4:0]            left_column;
+  logic [4:0]            centre_column;
+  logic [4:0]            right_column;
+  logic                  left_adjacent;
+  logic                  right_adjacent;
+
+  logic [ROWS-1:0]       rises;
+  logic [ROWS-1:0]       qualifies;
+  logic [ROWS-1:0]       covers_right_lower;
+  logic [ROWS-1:0]       covers_right_level;
+  logic [ROWS-2:0]       covers_right_upper;
+  logic [ROWS-1:0]       exceeds_left_lower;
+  logic [ROWS-1:0]       exceeds_left_level;
+  logic [ROWS-1:0]       exceeds_left_upper;
+  logic [ROWS-1:0]       peak_vector;
+
+  logic                  in_flight;
+  logic                  pop;
+  logic                  flush;
+  logic                  advance;
+  logic                  evaluate;
+  logic                  finish;
+
+  logic [ROWS-1:0]       peaks;
+  logic [ROWS-1:0]       lowest_peak;
+  logic                  select_valid;
+  logic [ROWS-1:0]       select;
+  logic [7:0]            count;
+
+  logic [2:0][2:0][15:0] tap_values;
+  logic [4:0]            select_row;
+  logic                  taps_valid;
+  logic [2:0][2:0][15:0] taps;
+  logic [4:0]            taps_row;
+  logic [4:0]            taps_column;
+  logic [11:0]           taps_tag;
+  logic [7:0]            taps_number;
+
+  logic                  totals_valid;
+  logic [17:0]           left_total;
+  logic [17:0]           centre_total;
+  logic [17:0]           right_total;
+  logic [17:0]           lower_total;
+  logic [17:0]           upper_total;
+  logic [4:0]            totals_row;
+  logic [4:0]            totals_column;
+  logic [11:0]           totals_tag;
+  logic [7:0]            totals_number;
+
+  logic [HALF-1:0]       head_even;
+  logic [HALF-1:0]       head_odd;
+  logic [4:0]            head_column;
+
+  // Clock gate
+  assign busy = active | select_valid | taps_valid | totals_valid | peak_valid;
+  assign gate_enable = scan_start | scan_done | busy;
+  assign scan_ready = ~active;
+
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (gate_enable),
+    .scan_en   (scan_en),
+    .gated_clk (gated_clk)
+  );
+
+  // Column reads.
+  // Each touched column is read as row bit 0 then row bit 1. A column takes a
+  // credit, one of the three FIFO entries, and returns it when the window takes it.
+  always_comb begin
+    next_read_column = '0;
+    for (int c = 31; c >= 0; c--)
+      if (remaining[c])
+        next_read_column = 5'(c);
+  end
+
+  assign remaining_after = remaining & ~(32'd1 << read_column);
+  assign issue_even = active && !reads_done && !phase && credits != '0;
+  assign issue_odd = active && phase;
+
+  always_ff @(posedge gated_clk or negedge rst_n)
+    if (!rst_n) begin
+      active <= 1'b0;
+      phase <= 1'b0;
+      remaining <= '0;
+      reads_done <= 1'b0;
+      flushed <= 1'b0;
+      credits <= '0;
+      request_valid <= 1'b0;
+      scan_last_read <= 1'b0;
+      scan_done <= 1'b0;
+    end else begin
+      request_valid <= issue_even | issue_odd;
+      scan_last_read <= 1'b0;
+      scan_done <= finish;
+      credits <= credits - {1'b0, issue_even} + {1'b0, pop};
+      if (scan_start) begin
+        active <= 1'b1;
+        phase <= 1'b0;
+        remaining <= scan_columns;
+        reads_done <= scan_columns == '0;
+        scan_last_read <= scan_columns == '0;
+        flushed <= 1'b0;
+        credits <= DEPTH;
+      end else begin
+        if (issue_even)
+          phase <= 1'b1;
+        if (issue_odd) begin
+          phase <= 1'b0;
+          remaining <= remaining_after;
+          if (remaining_after == '0) begin
+            reads_done <= 1'b1;
+            scan_last_read <= 1'b1;
+          end
+        end
+        if (flush)
+          flushed <= 1'b1;
+        if (finish)
+          active <= 1'b0;
+      end
+    end
+
+  always_ff @(posedge gated_clk) begin
+    if (scan_start) begin
+      slot <= scan_slot;
+      tag <= scan_tag;
+      limit <= threshold;
+    end
+    if (issue_even)
+      read_column <= next_read_column;
+    request_address <= {slot, issue_odd, issue_odd ? read_column : next_read_column};
+  end
+
+  // Track reads until their data sit in the bank read registers
+  always_ff @(posedge gated_clk or negedge rst_n)
+    if (!rst_n)
+      return_valid <= '0;
+    else
+      return_valid <= {return_valid[1:0], request_valid};
+
+  always_ff @(posedge gated_clk) begin
+    return_odd <= {return_odd[1:0], request_address[5]};
+    return_column <= {return_column[1:0], request_address[4:0]};
+  end
+
+  // Column FIFO
+  assign fill_even = return_valid[2] & ~return_odd[2];
+  assign fill_odd = return_valid[2] & return_odd[2];
+
+  always_ff @(posedge gated_clk) begin
+    if (fill_even) begin
+      even_half[fifo_write] <= bank_data;
+      fifo_column[fifo_write] <= return_column[2];
+    end
+    if (fill_odd)
+      odd_half[fifo_write] <= bank_data;
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n)
+    if (!rst_n) begin
+      fifo_write <= '0;
+      fifo_read <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (fill_odd)
+        fifo_write <= fifo_write == DEPTH - 2'd1 ? 2'd0 : fifo_write + 2'd1;
+      if (pop)
+        fifo_read <= fifo_read == DEPTH - 2'd1 ? 2'd0 : fifo_read + 2'd1;
+      fifo_count <= fifo_count + {1'b0, fill_odd} - {1'b0, pop};
+    end
+
+  // Rows of the FIFO head: bank k holds rows 4k + row bit and 4k + 2 + row bit
+  always_comb
+    case (fifo_read)
+      2'd1: begin
+        head_even = even_half[1];
+        head_odd = odd_half[1];
+        head_column = fifo_column[1];
+      end
+      2'd2: begin
+        head_even = even_half[2];
+        head_odd = odd_half[2];
+        head_column = fifo_column[2];
+      end
+      default: begin
+        head_even = even_half[0];
+        head_odd = odd_half[0];
+        head_column = fifo_column[0];
+      end
+    endcase
+
+  for (genvar k = 0; k < BANKS; k++) begin : g_head
+    assign head_rows[4*k] = head_even[32*k +: 16];
+    assign head_rows[4*k+1] = head_odd[32*k +: 16];
+    assign head_rows[4*k+2] = head_even[32*k+16 +: 16];
+    assign head_rows[4*k+3] = head_odd[32*k+16 +: 16];
+  end
+
+  // Window advance.
+  // The window moves at most every second cycle and only when no peak of the
+  // centre column waits, so the centre is evaluated once and its taps stay put.
+  assign in_flight = request_valid | (|return_valid);
+  assign pop = active && !evaluate && peaks == '0 && fifo_count != '0;
+  assign flush = active && reads_done && !flushed && !in_flight && fifo_count == '0 && !evaluate && peaks == '0;
+  assign advance = pop | flush;
+  assign finish = active && flushed && !evaluate && peaks == '0;
+
+  always_ff @(posedge gated_clk or negedge rst_n)
+    if (!rst_n) begin
+      left_valid <= 1'b0;
+      centre_valid <= 1'b0;
+      right_valid <= 1'b0;
+      evaluate <= 1'b0;
+    end else begin
+      evaluate <= advance;
+      if (scan_start) begin
+        left_valid <= 1'b0;
+        centre_valid <= 1'b0;
+        right_valid <= 1'b0;
+      end else if (advance) begin
+        left_valid <= centre_valid;
+        centre_valid <= right_valid;
+        right_valid <= pop;
+      end
+    end
+
+  // Keep the right-column comparisons as the left-column flags of the next centre
+  always_ff @(posedge gated_clk)
+    if (advance) begin
+      left_rows <= centre_rows;
+      centre_rows <= right_rows;
+      right_rows <= head_rows;
+      left_column <= centre_column;
+      centre_column <= right_column;
+      right_column <= head_column;
+      exceeds_left_lower <= {~covers_right_upper[ROWS-2:0], 1'b1};
+      exceeds_left_level <= ~covers_right_level;
+      exceeds_left_upper <= {1'b1, ~covers_right_lower[ROWS-1:1]};
+    end
+
+  assign left_adjacent = left_valid && {1'b0, left_column} + 6'd1 == {1'b0, centre_column};
+  assign right_adjacent = right_valid && {1'b0, centre_column} + 6'd1 == {1'b0, right_column};
+
+  // Peak test of the centre column
+  for (genvar r = 0; r < ROWS; r++) begin : g_test
+    assign qualifies[r] = centre_rows[r] >= limit && centre_rows[r] != '0;
+    assign covers_right_level[r] = centre_rows[r] >= right_rows[r];
+    if (r == 0) begin : g_bottom
+      assign rises[r] = 1'b1;
+      assign covers_right_lower[r] = 1'b1;
+    end else begin : g_lower
+      assign rises[r] = centre_rows[r] > centre_rows[r-1];
+      assign covers_right_lower[r] = centre_rows[r] >= right_rows[r-1];
+    end
+    if (r == ROWS - 1) begin : g_top
+      assign peak_vector[r] = centre_valid && qualifies[r] && rises[r]
+                           && (!right_adjacent || (covers_right_lower[r] && covers_right_level[r]))
+                           && (!left_adjacent || (exceeds_left_lower[r] && exceeds_left_level[r] && exceeds_left_upper[r]));
+    end else begin : g_upper
+      assign covers_right_upper[r] = centre_rows[r] >= right_rows[r+1];
+      assign peak_vector[r] = centre_valid && qualifies[r] && rises[r] && !rises[r+1]
+                           && (!right_adjacent || (covers_right_lower[r] && covers_right_level[r] && covers_right_upper[r]))
+                           && (!left_adjacent || (exceeds_left_lower[r] && exceeds_left_level[r] && exceeds_left_upper[r]));
+    end
+  end
+
+  // Peaks one a cycle, lowest row first
+  assign lowest_peak = peaks & (~peaks + 1'b1);
+
+  always_ff @(posedge gated_clk or negedge rst_n)
+    if (!rst_n) begin
+      peaks <= '0;
+      select_valid <= 1'b0;
+      count <= '0;
+    end else begin
+      if (evaluate)
+        peaks <= peak_vector;
+      else
+        peaks <= peaks & ~lowest_peak;
+      select_valid <= !evaluate && peaks != '0;
+      if (scan_start)
+        count <= '0;
+      else if (select_valid && count != 8'd255)
+        count <= count + 8'd1;
+    end
+
+  always_ff @(posedge gated_clk)
+    select <= lowest_peak;
+
+  // Gather the 3x3 cells around the selected peak
+  always_comb begin
+    tap_values = '0;
+    select_row = '0;
+    for (int r = 0; r < ROWS; r++)
+      if (select[r]) begin
+        select_row = select_row | 5'(r);
+        tap_values[LEFT][LEVEL] = tap_values[LEFT][LEVEL] | left_rows[r];
+        tap_values[CENTRE][LEVEL] = tap_values[CENTRE][LEVEL] | centre_rows[r];
+        tap_values[RIGHT][LEVEL] = tap_values[RIGHT][LEVEL] | right_rows[r];
+      end
+    for (int r = 1; r < ROWS; r++)
+      if (select[r]) begin
+        tap_values[LEFT][LOWER] = tap_values[LEFT][LOWER] | left_rows[r-1];
+        tap_values[CENTRE][LOWER] = tap_values[CENTRE][LOWER] | centre_rows[r-1];
+        tap_values[RIGHT][LOWER] = tap_values[RIGHT][LOWER] | right_rows[r-1];
+      end
+    for (int r = 0; r < ROWS - 1; r++)
+      if (select[r]) begin
+        tap_values[LEFT][UPPER] = tap_values[LEFT][UPPER] | left_rows[r+1];
+        tap_values[CENTRE][UPPER] = tap_values[CENTRE][UPPER] | centre_rows[r+1];
+        tap_values[RIGHT][UPPER] = tap_values[RIGHT][UPPER] | right_rows[r+1];
+      end
+    if (!left_adjacent)
+      tap_values[LEFT] = '0;
+    if (!right_adjacent)
+      tap_values[RIGHT] = '0;
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n)
+    if (!rst_n)
+      taps_valid <= 1'b0;
+    else
+      taps_valid <= select_valid;
+
+  always_ff @(posedge gated_clk) begin
+    taps <= tap_values;
+    taps_row <= select_row;
+    taps_column <= centre_column;
+    taps_tag <= tag;
+    taps_number <= count;
+  end
+
+  // Column and row totals
+  always_ff @(posedge gated_clk or negedge rst_n)
+    if (!rst_n) begin
+      totals_valid <= 1'b0;
+      peak_valid <= 1'b0;
+    end else begin
+      totals_valid <= taps_valid;
+      peak_valid <= totals_valid;
+    end
+
+  always_ff @(posedge gated_clk) begin
+    left_total <= {2'd0, taps[LEFT][LOWER]} + {2'd0, taps[LEFT][LEVEL]} + {2'd0, taps[LEFT][UPPER]};
+    centre_total <= {2'd0, taps[CENTRE][LOWER]} + {2'd0, taps[CENTRE][LEVEL]} + {2'd0, taps[CENTRE][UPPER]};
+    right_total <= {2'd0, taps[RIGHT][LOWER]} + {2'd0, taps[RIGHT][LEVEL]} + {2'd0, taps[RIGHT][UPPER]};
+    lower_total <= {2'd0, taps[LEFT][LOWER]} + {2'd0, taps[CENTRE][LOWER]} + {2'd0, taps[RIGHT][LOWER]};
+    upper_total <= {2'd0, taps[LEFT][UPPER]} + {2'd0, taps[CENTRE][UPPER]} + {2'd0, taps[RIGHT][UPPER]};
+    totals_row <= taps_row;
+    totals_column <= taps_column;
+    totals_tag <= taps_tag;
+    totals_number <= taps_number;
+  end
+
+  // Weight sum and first moments
+  always_ff @(posedge gated_clk) begin
+    peak_sum <= {2'd0, left_total} + {2'd0, centre_total} + {2'd0, right_total};
+    peak_moment_x <= $signed({1'b0, right_total}) - $signed({1'b0, left_total});
+    peak_moment_y <= $signed({1'b0, upper_total}) - $signed({1'b0, lower_total});
+    peak_row <= totals_row;
+    peak_column <= totals_column;
+    peak_tag <= totals_tag;
+    peak_number <= totals_number;
+  end
+
+endmodule
