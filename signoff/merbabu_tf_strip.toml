@@ -30,3 +30,30 @@ reason = "the scan chains are stitched by location after the first global placem
 
 [decks]
 extra_rules = false
+
+# Budgets that the locked entries leave open
+[[timing.port]]
+name = "hresetn"
+input_ns = [0.0, 7.3]
+
+[[timing.port]]
+name = "hit_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "cand_*"
+modes = ["shift"]
+output_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 7.3]
+output_ns = [0.0, 6.7]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 25]
+output_pct = [0, 25]
