@@ -277,7 +277,7 @@ addresses are served. Fields not listed read 0 and ignore writes.
    * - 0x0008
      - ``STATUS``
      - RO
-     -
+     - 0x0000_0002
      - [0] run; [1] idle; [13:8] FIFO level (0 to 32); [19:16] slots holding an
        event
    * - 0x000C
@@ -415,9 +415,10 @@ Resets
      - What it does
    * - ``rst_n`` alone
      - 5 ``hclk`` cycles with both clocks running
-     - clears every ``clk`` flip-flop: FIFO, pipelines, slots and touched bits,
-       counters, ``CTRL``, ``THRESHOLD``, ``WINDOW``, ``WEIGHT_CFG`` and
-       ``TABLE`` to their reset values. The intercept memories become
+     - clears all ``clk`` state seen at the ports and in the registers: FIFO,
+       pipelines, slots and touched bits, counters, ``CTRL``, ``THRESHOLD``,
+       ``WINDOW``, ``WEIGHT_CFG`` and ``TABLE`` return to their reset values.
+       Registers that only carry data behind a valid flag keep no reset. The intercept memories become
        undefined. ``hit_ready`` and ``cand_valid`` are low.
    * - ``hresetn`` alone
      - 4 ``hclk`` cycles with ``clk`` running
@@ -442,7 +443,9 @@ Any assertion of ``rst_n`` can corrupt the intercept memories, because it can
 fall while a memory is being accessed. Reload all of them before setting
 ``CTRL.run`` again.
 
-A transfer in progress when either reset falls is abandoned. A write in it
+A transfer in progress when ``rst_n`` falls ends within 6 ``hclk`` cycles of
+the fall, with ERROR or OKAY, and is never performed after the reset ends. A
+transfer in progress when either reset falls is abandoned. A write in it
 may have been performed or not, but never in part: the request word that
 crosses to ``clk`` is held unchanged until the request is acknowledged, and the
 reset clears only the handshake flags.
