@@ -42,6 +42,7 @@ module peak_finder #(
   localparam int LEFT = 0;
   localparam int CENTRE = 1;
   localparam int RIGHT = 2;
+  localparam int PREFIX_LEVELS = $clog2(ROWS);
 
   logic                  gated_clk;
   logic                  gate_enable;
@@ -106,6 +107,7 @@ module peak_finder #(
 
   logic [ROWS-1:0]       peaks;
   logic [ROWS-1:0]       lowest_peak;
+  logic [PREFIX_LEVELS:0][ROWS-1:0] peaks_below;
   logic                  select_valid;
   logic [ROWS-1:0]       select;
   logic [7:0]            count;
@@ -346,8 +348,22 @@ module peak_finder #(
     end
   end
 
-  // Peaks one a cycle, lowest row first
-  assign lowest_peak = peaks & (~peaks + 1'b1);
+  // Peaks one a cycle, lowest row first.
+  // The rows below each row are ORed in a prefix tree of log depth; an
+  // increment here built a 32-stage carry chain that missed the clock.
+  assign peaks_below[0] = {peaks[ROWS-2:0], 1'b0};
+
+  for (genvar level = 0; level < PREFIX_LEVELS; level++) begin : g_prefix
+    for (genvar r = 0; r < ROWS; r++) begin : g_row
+      if (r >= (1 << level)) begin : g_reach
+        assign peaks_below[level+1][r] = peaks_below[level][r] | peaks_below[level][r - (1 << level)];
+      end else begin : g_edge
+        assign peaks_below[level+1][r] = peaks_below[level][r];
+      end
+    end
+  end
+
+  assign lowest_peak = peaks & ~peaks_below[PREFIX_LEVELS];
 
   always_ff @(posedge gated_clk or negedge rst_n)
     if (!rst_n) begin
