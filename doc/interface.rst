@@ -348,9 +348,10 @@ burst is served as single transfers. IDLE and BUSY transfers, and cycles with
 ``ahb_hsel`` low, get a zero-wait OKAY.
 
 Every transfer that is taken crosses into the ``clk`` domain, so its data phase
-has wait states. A read alone takes about 6 ``hclk`` cycles and a write about 7;
-a transfer that follows another at once takes 9 to 11, because the previous
-handshake must first return to zero. It ends with OKAY, or with
+has wait states. With ``clk`` at twice the ``hclk`` rate, a read alone ends
+within 7 ``hclk`` cycles and a write alone within 8; a transfer that follows
+another at once takes 9 to 11, because the previous handshake must first
+return to zero. It ends with OKAY, or with
 the two-cycle ERROR response, for these:
 
 - ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` other than 0;
@@ -421,12 +422,18 @@ Resets
        Registers that only carry data behind a valid flag keep no reset. The intercept memories become
        undefined. ``hit_ready`` and ``cand_valid`` are low.
    * - ``hresetn`` alone
-     - 4 ``hclk`` cycles with ``clk`` running
+     - 4 ``hclk`` cycles with ``clk`` running, at a period of at most 1.5
+       ``hclk`` periods
      - clears the AHB slave and the handshake flags. The engine runs on
        undisturbed. ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
    * - both
      - 5 ``hclk`` cycles with both clocks running
      - both of the above
+
+The bridge works for any ``clk`` period up to 1.5 ``hclk`` periods. With a
+slower ``clk``, a minimum-length ``hresetn`` can end before the ``clk`` side has
+seen the abandoned request fall, and the first read after it can return the
+abandoned transfer's data.
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer, so the ``clk`` domain leaves reset on the second ``clk`` edge

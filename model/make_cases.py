@@ -128,10 +128,10 @@ class Geometry:
         return Hit(u=offset + (base << shift) + (1 << shift) // 2, z=FAR_Z, layer=layer, tag=0)
 
 
-def place_tracks(rng, count, columns, rows, pairs=0, spacing=2):
+def place_tracks(rng, count, columns, rows, pairs=0, spacing=2, fixed=()):
     """Track positions at least spacing cells apart, with some pairs at exactly that spacing."""
     low, high = columns
-    positions = []
+    positions = list(fixed)
 
     def free(c, r):
         return all(max(abs(c - pc), abs(r - pr)) >= spacing for pc, pr in positions)
@@ -153,20 +153,27 @@ def place_tracks(rng, count, columns, rows, pairs=0, spacing=2):
 # Cases
 
 def case_workload(lanes):
-    case = Case("workload", "Four back-to-back events of 40 tracks (160 hits) over the whole grid", lanes)
+    purpose = ("Eight back-to-back events of 40 tracks (160 hits) over the whole grid, twice round the four slots, "
+               "each opening with a hit whose cells later hits add to")
+    case = Case("workload", purpose, lanes)
     geometry = Geometry(case.rows)
     geometry.configure(case)
     # At this threshold the 40 tracks of each event give 39 or 40 candidates,
-    # 158 in all, because a few close pairs merge into one peak.
+    # because a few close pairs merge into one peak.
     case.threshold = 400
     rng = random.Random(1001)
 
-    for number in range(4):
-        hits = []
-        for column, row in place_tracks(rng, 40, (0.5, 31.5), case.rows, pairs=6):
-            hits += geometry.track(rng, column, row)
+    # Open each event with one hit of a track at column 29. Its updates are
+    # issued before the scan of the event ahead has ended, and the track's
+    # other three hits, which come later, add to the same cells.
+    for number in range(8):
+        opening = (29.0, rng.uniform(0.5, case.rows - 0.5))
+        tracks = [geometry.track(rng, column, row)
+                  for column, row in place_tracks(rng, 40, (0.5, 31.5), case.rows, pairs=6, fixed=[opening])]
+        first = tracks[0].pop(0)
+        hits = [hit for track in tracks for hit in track]
         rng.shuffle(hits)
-        case.add_event(hits, tag=0x100 + number, flags=FLAG_WORKLOAD)
+        case.add_event([first] + hits, tag=0x100 + number, flags=FLAG_WORKLOAD)
     return case
 
 
@@ -441,7 +448,7 @@ def case_stalls(lanes):
 
 
 def case_ahb(lanes):
-    case = Case("ahb", "A few short events for the register tests", lanes)
+    case = Case("ahb", "Short events for the register tests, then four events of six tracks with gaps on the link", lanes)
     geometry = Geometry(case.rows)
     geometry.configure(case)
     case.threshold = 150
@@ -453,6 +460,14 @@ def case_ahb(lanes):
     case.add_event([hit(0, 8.5), hit(1, 8.4)], tag=0x801, gaps=[WAIT_IDLE, 0])
     case.add_event([hit(0, 20.5)], tag=0x802, gaps=[WAIT_IDLE])
     case.add_event([hit(0, 4.5), hit(1, 25.5), hit(0, 4.6)], tag=0x803, gaps=[WAIT_IDLE, 0, 0])
+
+    # longer traffic with gaps on the link, for the counters read while counting
+    for number in range(4):
+        hits = []
+        for column, row in place_tracks(rng, 6, (3.5, 9.5), case.rows):
+            hits += geometry.track(rng, column, row)
+        rng.shuffle(hits)
+        case.add_event(hits, tag=0x810 + number, gaps=[rng.randint(0, 40) for _ in hits])
     return case
 
 
@@ -615,8 +630,16 @@ def readme(summaries):
         "adds to a sum held at 65535 while no other sum of the update overflows. So",
         "``SAT_COUNT`` does not depend on whether such an update counts.",
         "",
+        "Each ``workload`` event opens with one hit of a track at column 29. Sent",
+        "back to back, its updates are issued while the scan of the event ahead is",
+        "still finishing, and the track's other three hits, later in the event, add",
+        "to the same cells. With eight events every slot is used twice, so the",
+        "second round of events finds slots that an earlier event has left behind.",
+        "",
         "The ``stalls`` case is meant to run with random gaps on the link, which the",
         "testbench inserts itself, and the ``ahb`` case serves the register tests.",
+        "Its last four events have gaps of up to 40 idle cycles between hits, so that",
+        "the testbench can read the counters many times while they count.",
         "",
         "Timing estimates",
         "----------------",

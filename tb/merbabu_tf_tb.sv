@@ -194,6 +194,9 @@ module merbabu_tf_tb;
   int unsigned op_start [OPS];
   int unsigned op_end [OPS];
   int unsigned op_end_clk [OPS];
+  int op_hits [OPS][2];
+  int op_cands [OPS][2];
+  int unsigned op_stalls [OPS][2];
   int op_count;
   int last_iterations;
 
@@ -209,6 +212,7 @@ module merbabu_tf_tb;
   logic [31:0] log_data [LOG_ENTRIES];
   logic [31:0] counter_seen [5];
   int counter_reads;
+  int counts_moved;
   int level_max;
   int unsigned scan_end_clk [EVENT_WORDS];
   int scan_end_total;
@@ -240,11 +244,14 @@ module merbabu_tf_tb;
   end
 
   // engine clock
+  real clk_half;
+
   initial begin
     real period;
     clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", period)) period = 6.666;
-    forever #(period / 2.0) clk = ~clk;
+    clk_half = period / 2.0;
+    forever #(clk_half) clk = ~clk;
   end
 
   // AHB clock, about twice the engine period, free-running against it
@@ -492,9 +499,17 @@ module merbabu_tf_tb;
           op_waits[data_op] = waits;
           op_end[data_op] = hcycle + 1;
           op_end_clk[data_op] = cycle;
+          op_hits[data_op][1] = hits_sent;
+          op_cands[data_op][1] = cand_next;
+          op_stalls[data_op][1] = tb_stalls;
         end
         data_op = address_op;
-        if (data_op >= 0) op_start[data_op] = hcycle + 1;
+        if (data_op >= 0) begin
+          op_start[data_op] = hcycle + 1;
+          op_hits[data_op][0] = hits_sent;
+          op_cands[data_op][0] = cand_next;
+          op_stalls[data_op][0] = tb_stalls;
+        end
         address_op = -1;
         if (next_op < op_count) begin
           address_op = next_op;
@@ -959,6 +974,7 @@ module merbabu_tf_tb;
     start_engine();
     for (int i = 0; i < 5; i++) counter_seen[i] = 0;
     counter_reads = 0;
+    counts_moved = 0;
     level_max = 0;
     poll_stop = 1'b0;
     fork
@@ -997,8 +1013,8 @@ module merbabu_tf_tb;
     check_final_counters();
     if (tb_stalls == 0) fail("hit_ready never fell while a hit was offered");
     if (level_max < 30) fail($sformatf("the burst filled the FIFO to %0d only", level_max));
-    progress($sformatf("hit link stalled %0d cycles, FIFO level reached %0d, counters read %0d times", tb_stalls, level_max,
-                       counter_reads));
+    progress($sformatf("hit link stalled %0d cycles, FIFO level reached %0d, counters read %0d times (%0d counts had moved during their read)",
+                       tb_stalls, level_max, counter_reads, counts_moved));
   endtask
 
   // AHB transfers not taken get a zero-wait OKAY
@@ -1068,6 +1084,43 @@ module merbabu_tf_tb;
       fail($sformatf("CTRL reads %h %h %h, expected 0 1 0", op_rdata[1], op_rdata[3], op_rdata[5]));
     for (int k = 0; k < op_count; k++) if (op_resp[k]) fail("CTRL transfer ended with ERROR");
     progress($sformatf("%0d RW registers and CTRL read back as written", RW_TOTAL));
+  endtask
+
+  // lengths of transfers alone and back to back, at hclk phases spread over a clk period
+  task automatic check_transfer_lengths();
+    int length;
+    int kind;
+    int longest [3];
+    int shortest [3];
+    int limit [3];
+    string kinds [3];
+    kinds = '{"read alone", "write alone", "transfer after another"};
+    limit = '{7, 8, 11};
+    for (int k = 0; k < 3; k++) begin
+      longest[k] = 0;
+      shortest[k] = 1000;
+    end
+    for (int i = 0; i < 32; i++) begin
+      // Leave the previous handshake time to close, so that the next transfer is alone.
+      repeat (8 + i % 3) @(negedge hclk);
+      op_clear();
+      op_add(i % 2 == 1, REG_THRESHOLD, shadow[REG_THRESHOLD[8:2]]);
+      op_add(1'b0, REG_THRESHOLD);
+      op_add(1'b1, REG_THRESHOLD, shadow[REG_THRESHOLD[8:2]]);
+      ahb_run(-1, RESET_NONE, 1'b1);
+      for (int k = 0; k < op_count; k++) begin
+        if (op_resp[k]) fail($sformatf("transfer %0d to THRESHOLD ended with ERROR", k));
+        length = int'(op_end[k] - op_start[k]) + 1;
+        kind = k > 0 ? 2 : int'(op_write[k]);
+        if (length > longest[kind]) longest[kind] = length;
+        if (length < shortest[kind]) shortest[kind] = length;
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      progress($sformatf("%s: %0d to %0d hclk cycles", kinds[k], shortest[k], longest[k]));
+      if (longest[k] > limit[k]) fail($sformatf("a %s takes %0d hclk cycles, more than %0d", kinds[k], longest[k], limit[k]));
+    end
+    if (shortest[2] < 9) fail($sformatf("a transfer after another takes %0d hclk cycles, fewer than 9", shortest[2]));
   endtask
 
   // transfers that must end with ERROR and change nothing
@@ -1156,6 +1209,12 @@ module merbabu_tf_tb;
   endtask
 
   // counters read while counting
+  task automatic check_count_window(input string name, input logic [31:0] value, input int unsigned low, input int unsigned high);
+    if (value < low || value > high)
+      fail($sformatf("%s reads %0d while the link counted %0d at its address phase and %0d at its end", name, value, low, high));
+    if (value > low) counts_moved++;
+  endtask
+
   task automatic read_counters_once();
     op_clear();
     for (int i = 0; i < 5; i++) op_add(1'b0, counter_address(i));
@@ -1169,9 +1228,13 @@ module merbabu_tf_tb;
         fail($sformatf("counter %h reads %0d, above its final %0d", op_addr[i], op_rdata[i], expect_mem[i + 1][31:0]));
       counter_seen[i] = op_rdata[i];
     end
-    if (counter_seen[0] > 32'(hits_sent)) fail($sformatf("HIT_COUNT %0d ahead of %0d hits sent", counter_seen[0], hits_sent));
-    if (counter_seen[2] > 32'(cand_next)) fail($sformatf("CAND_COUNT %0d ahead of %0d candidates seen", counter_seen[2], cand_next));
-    if (counter_seen[4] > tb_stalls) fail($sformatf("STALL_COUNT %0d ahead of %0d stall cycles", counter_seen[4], tb_stalls));
+
+    // The read is performed in a clk cycle between its address phase and its end, so the counts seen
+    // on the link at those two times bound it.
+    check_count_window("HIT_COUNT", op_rdata[0], op_hits[0][0], op_hits[0][1]);
+    check_count_window("CAND_COUNT", op_rdata[2], op_cands[2][0], op_cands[2][1]);
+    check_count_window("STALL_COUNT", op_rdata[4], op_stalls[4][0], op_stalls[4][1]);
+    if (counter_seen[1] > 32'(events_sent)) fail($sformatf("EVENT_COUNT %0d ahead of %0d events sent", counter_seen[1], events_sent));
     if (op_resp[5] || !op_rdata[5][0] || op_rdata[5][13:8] > 32) fail($sformatf("STATUS %h while running", op_rdata[5]));
     if (int'(op_rdata[5][13:8]) > level_max) level_max = int'(op_rdata[5][13:8]);
     if (op_resp[6] || op_waits[6] != 0) fail("IDLE transfer while running did not get a zero-wait OKAY");
@@ -1181,9 +1244,11 @@ module merbabu_tf_tb;
   task automatic poll_counters();
     for (int i = 0; i < 5; i++) counter_seen[i] = 0;
     counter_reads = 0;
+    counts_moved = 0;
     level_max = 0;
     while (!poll_stop) read_counters_once();
-    progress($sformatf("counters read %0d times while counting, never falling", counter_reads));
+    progress($sformatf("counters read %0d times while counting, never falling and always within the link's counts (%0d counts had moved during their read)",
+                       counter_reads, counts_moved));
   endtask
 
   // replay one event around a THRESHOLD change
@@ -1274,6 +1339,7 @@ module merbabu_tf_tb;
     check_reset_values("after reset");
     check_idle_transfers();
     check_rw_registers();
+    check_transfer_lengths();
     check_errors(1'b0);
     check_intercepts_stopped();
     configure_engine();
@@ -1293,6 +1359,8 @@ module merbabu_tf_tb;
       end
       poll_counters();
     join
+    if (counter_reads < 16 || counts_moved == 0)
+      fail($sformatf("counters read %0d times while counting, %0d counts moved during a read: the case is too short", counter_reads, counts_moved));
     check_final_counters();
     check_threshold_change();
 
@@ -1369,9 +1437,65 @@ module merbabu_tf_tb;
         fail({what, $sformatf(" gave %h", log_data[k])});
       end
     end
+    if (must_error == 0) fail("no transfer was taken in the part of rst_n that must answer ERROR");
     if (served == 0) fail("no transfer served after rst_n");
     progress($sformatf("%0d transfers around rst_n: %0d that the reset must stop ended with ERROR, %0d after it were served",
                        log_total, must_error, served));
+  endtask
+
+  // rst_n falling from 3.25 hclk cycles before a read's address phase to 0.25 after it
+  task automatic sweep_reset_around_read();
+    real lead;
+    for (int step = 0; step < 8; step++) begin
+      lead = 3.25 - 0.5 * step;
+      repeat (8) @(negedge hclk);
+      op_clear();
+      op_add(1'b0, REG_THRESHOLD);
+      fork
+        begin
+          repeat (4) @(negedge hclk);
+          ahb_run(-1, RESET_NONE, 1'b1);
+        end
+        begin
+          #((4.5 - lead) * hclk_period);
+          rst_n = 1'b0;
+          rst_fall_h = hcycle;
+          #(5.0 * hclk_period);
+          rst_n = 1'b1;
+          rst_rise_h = hcycle;
+        end
+      join
+      if (!op_resp[0] && (op_rdata[0] !== 32'h100 || op_end[0] > rst_fall_h + 6))
+        fail($sformatf("read with rst_n falling %0.2f hclk cycles before its address phase gave %h, ending at hclk edge %0d of the reset",
+                       lead, op_rdata[0], op_end[0] - rst_fall_h));
+
+      // A handshake left open by the abandoned read would hold this one.
+      repeat (5) @(negedge hclk);
+      expect_read(REG_THRESHOLD, 32'h100, $sformatf("after rst_n fell %0.2f hclk cycles before a read", lead));
+    end
+    progress("rst_n swept around the address phase of a read, every later read served");
+  endtask
+
+  // STALL_COUNT counts from the first clk edge out of reset, the third after rst_n rises
+  task automatic check_stalls_after_reset();
+    localparam int OFFERED = 6;
+    @(negedge clk);
+    hit_data = hits_mem[1][47:0];
+    hit_valid = 1'b1;
+    rst_n = 1'b0;
+    rst_fall_h = hcycle;
+
+    // hold just over 5 hclk periods
+    repeat (11) @(negedge clk);
+
+    // Release at a falling edge of clk, so that no edge of the synchronizer is in doubt.
+    rst_n = 1'b1;
+    rst_rise_h = hcycle;
+    repeat (2 + OFFERED) @(negedge clk);
+    hit_valid = 1'b0;
+    repeat (5) @(negedge hclk);
+    expect_read(REG_STALL_COUNT, OFFERED, "after a hit offered across the release of rst_n");
+    progress($sformatf("hit offered across the release of rst_n: STALL_COUNT %0d from the third clk edge on", OFFERED));
   endtask
 
   task automatic test_reset_clk();
@@ -1400,11 +1524,14 @@ module merbabu_tf_tb;
         ready_low = 1'b1;
         cands_blocked = 1'b1;
         progress($sformatf("rst_n asserted after %0d hits and %0d candidates", hits_sent, cand_next));
-        #(5.0 * hclk_period);
+
+        // Hold it for twice the minimum, so that for any seed the polling takes some transfer in the part of
+        // the reset that must answer ERROR.
+        #(10.0 * hclk_period);
         rst_n = 1'b1;
         rst_rise_h = hcycle;
         progress("rst_n released");
-        repeat (16) @(negedge hclk);
+        repeat (24) @(negedge hclk);
         play_abort = 1'b1;
         poll_stop = 1'b1;
       end
@@ -1455,6 +1582,8 @@ module merbabu_tf_tb;
     join
     repeat (6) @(negedge hclk);
     progress("read inside rst_n ended with ERROR");
+    sweep_reset_around_read();
+    check_stalls_after_reset();
 
     // rst_n once more, with a write and a read in the first hclk cycle after it
     @(negedge hclk);
@@ -1542,6 +1671,61 @@ module merbabu_tf_tb;
                        pick(table_mode, " to TABLE", "")));
   endtask
 
+  // hresetn over an INTERCEPT access with the clk period stretched to 1.2 hclk periods, so that the next
+  // transfer reaches the clk domain before the abandoned one has had its response
+  task automatic sweep_hresetn_slow_clk();
+    logic [15:0] target;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    real saved_half;
+    int span;
+    int unsigned released;
+    if (sample_total == 0) fail("the case writes no INTERCEPT word to probe");
+    target = sample_address[0];
+    old_value = sample_data[0];
+    saved_half = clk_half;
+    @(negedge clk);
+    clk_half = 0.6 * hclk_period;
+    op_clear();
+    op_add(1'b0, target);
+    ahb_run();
+    span = last_iterations;
+    if (op_resp[0] || op_rdata[0] !== old_value) fail($sformatf("INTERCEPT %h reads %h with clk slowed, expected %h", target, op_rdata[0], old_value));
+    progress($sformatf("clk slowed to %0.1f ns, an INTERCEPT read takes %0d hclk cycles", 2.0 * clk_half, span));
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = 0; offset <= span + 1; offset++) begin
+        new_value = ~old_value;
+        op_clear();
+        if (kind == 1) op_add(1'b1, target, new_value);
+        else op_add(1'b0, target);
+        ahb_run(offset, RESET_AHB);
+        repeat (4) @(negedge hclk);
+        hresetn = 1'b1;
+        released = hcycle;
+
+        // The first read must get its own response, never the one of the abandoned access.
+        op_clear();
+        op_add(1'b0, REG_ID);
+        op_add(1'b0, target);
+        op_add(1'b0, REG_THRESHOLD);
+        ahb_run(-1, RESET_NONE, 1'b1);
+        if (op_start[0] != released + 1) fail($sformatf("first transfer after hresetn taken at hclk edge %0d, not %0d", op_start[0], released + 1));
+        if (op_resp[0] || op_rdata[0] !== ID_VALUE)
+          fail($sformatf("ID reads %h (%s) after hresetn at offset %0d of an INTERCEPT %s", op_rdata[0], pick(op_resp[0], "ERROR", "OKAY"),
+                         offset, pick(kind == 1, "write", "read")));
+        if (op_resp[1] || (op_rdata[1] !== old_value && (kind == 0 || op_rdata[1] !== new_value)))
+          fail($sformatf("INTERCEPT %h reads %h after hresetn at offset %0d, expected %h%s", target, op_rdata[1], offset, old_value,
+                         pick(kind == 1, $sformatf(" or %h", new_value), "")));
+        if (op_resp[2] || op_rdata[2] !== shadow[REG_THRESHOLD[8:2]]) fail($sformatf("THRESHOLD reads %h after hresetn", op_rdata[2]));
+        old_value = op_rdata[1];
+      end
+    end
+    @(negedge clk);
+    clk_half = saved_half;
+    ahb_write(target, sample_data[0]);
+    progress($sformatf("hresetn swept over %0d cycles of an INTERCEPT read and write with clk slowed", span + 2));
+  endtask
+
   task automatic test_reset_ahb();
     int span;
     release_resets(6);
@@ -1574,6 +1758,7 @@ module merbabu_tf_tb;
     stop_engine();
     wait_status_idle();
     sweep_hresetn(1'b1, span, 1'b1);
+    sweep_hresetn_slow_clk();
   endtask
 
   // both resets, swept over the cycles of a transfer, then a full case
