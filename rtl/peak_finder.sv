@@ -325,23 +325,46 @@ module peak_finder #(
   assign left_adjacent = left_valid && {1'b0, left_column} + 6'd1 == {1'b0, centre_column};
   assign right_adjacent = right_valid && {1'b0, centre_column} + 6'd1 == {1'b0, right_column};
 
+  // Compare sums in four-bit groups.
+  // A plain comparison was mapped as a 16-stage ripple chain, which missed
+  // the clock after placement; groups compared side by side halve the depth.
+  function automatic logic at_least(input logic [15:0] a, input logic [15:0] b);
+    logic [3:0] greater;
+    logic [3:0] equal;
+    for (int g = 0; g < 4; g++) begin
+      greater[g] = a[4*g +: 4] > b[4*g +: 4];
+      equal[g] = a[4*g +: 4] == b[4*g +: 4];
+    end
+    return greater[3] | (equal[3] & (greater[2] | (equal[2] & (greater[1] | (equal[1] & (greater[0] | equal[0]))))));
+  endfunction
+
+  function automatic logic above(input logic [15:0] a, input logic [15:0] b);
+    logic [3:0] greater;
+    logic [3:0] equal;
+    for (int g = 0; g < 4; g++) begin
+      greater[g] = a[4*g +: 4] > b[4*g +: 4];
+      equal[g] = a[4*g +: 4] == b[4*g +: 4];
+    end
+    return greater[3] | (equal[3] & (greater[2] | (equal[2] & (greater[1] | (equal[1] & greater[0])))));
+  endfunction
+
   // Peak test of the centre column
   for (genvar r = 0; r < ROWS; r++) begin : g_test
-    assign qualifies[r] = centre_rows[r] >= limit && centre_rows[r] != '0;
-    assign covers_right_level[r] = centre_rows[r] >= right_rows[r];
+    assign qualifies[r] = at_least(centre_rows[r], limit) && centre_rows[r] != '0;
+    assign covers_right_level[r] = at_least(centre_rows[r], right_rows[r]);
     if (r == 0) begin : g_bottom
       assign rises[r] = 1'b1;
       assign covers_right_lower[r] = 1'b1;
     end else begin : g_lower
-      assign rises[r] = centre_rows[r] > centre_rows[r-1];
-      assign covers_right_lower[r] = centre_rows[r] >= right_rows[r-1];
+      assign rises[r] = above(centre_rows[r], centre_rows[r-1]);
+      assign covers_right_lower[r] = at_least(centre_rows[r], right_rows[r-1]);
     end
     if (r == ROWS - 1) begin : g_top
       assign peak_vector[r] = centre_valid && qualifies[r] && rises[r]
                            && (!right_adjacent || (covers_right_lower[r] && covers_right_level[r]))
                            && (!left_adjacent || (exceeds_left_lower[r] && exceeds_left_level[r] && exceeds_left_upper[r]));
     end else begin : g_upper
-      assign covers_right_upper[r] = centre_rows[r] >= right_rows[r+1];
+      assign covers_right_upper[r] = at_least(centre_rows[r], right_rows[r+1]);
       assign peak_vector[r] = centre_valid && qualifies[r] && rises[r] && !rises[r+1]
                            && (!right_adjacent || (covers_right_lower[r] && covers_right_level[r] && covers_right_upper[r]))
                            && (!left_adjacent || (exceeds_left_lower[r] && exceeds_left_level[r] && exceeds_left_upper[r]));
