@@ -1,0 +1,55 @@
+# Placement
+
+source [file join [file dirname [info script]] settings.tcl]
+set out_dir $::env(OUT_DIR)
+
+# Read the grid and the slow corner
+read_db $::env(IN_DB)
+foreach lib $slow_lib_files {
+    read_liberty $lib
+}
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+# Give each tie its own cell
+# Every delay pin of the memories then has a tie-high cell beside it.
+repair_tie_fanout $tie_high_cell/L_HI
+repair_tie_fanout $tie_low_cell/L_LO
+
+# Spread the cells
+global_placement -timing_driven -density $place_density
+
+# Stitch the scan chains
+set ::scan_chains_file $out_dir/scan_chains.txt
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# Buffer the ports
+# This comes after the stitch, which gives scan_in its first loads.
+buffer_ports
+
+# Repair slew, load and fanout
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$repair_tool_options
+
+# Legalize, then mend the few nets that legalizing stretched
+detailed_placement
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$repair_tool_options
+detailed_placement
+check_placement
+
+# Report the slow corner
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/timing.rpt
+foreach clock {clk hclk} {
+    puts "place: worst path on $clock"
+    report_checks -path_delay max -path_group $clock -digits 3
+}
+
+# Save the placement
+write_db $out_dir/place.odb
+write_def $out_dir/place.def

@@ -1,0 +1,109 @@
+# Flow settings
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_lane RM_IHPSG13_1P_256x32_c2_bm_bist
+set sram_bank RM_IHPSG13_2P_256x32_c2_bm_bist
+
+set lef_files [list \
+    $platform_dir/lef/sg13g2_tech.lef \
+    $platform_dir/lef/sg13g2_stdcell.lef \
+    $sram_dir/lef/$sram_lane.lef \
+    $sram_dir/lef/$sram_bank.lef]
+
+set gds_files [list \
+    $platform_dir/gds/sg13g2_stdcell.gds \
+    $sram_dir/gds/$sram_lane.gds \
+    $sram_dir/gds/$sram_bank.gds]
+# The memories' GDS holds empty placeholders of the bit cell kit.
+set gds_allowed_empty {^RM_IHPSG13_\dP_BITKIT_16x2_}
+
+set slow_lib_files [list \
+    $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $sram_dir/lib/${sram_lane}_slow_1p08V_125C.lib \
+    $sram_dir/lib/${sram_bank}_slow_1p08V_125C.lib]
+
+set fast_lib_files [list \
+    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $sram_dir/lib/${sram_lane}_fast_1p32V_m55C.lib \
+    $sram_dir/lib/${sram_bank}_fast_1p32V_m55C.lib]
+
+# Cells the repairs must not pick
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set tie_high_cell sg13g2_tiehi
+set tie_low_cell sg13g2_tielo
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set decap_cells {sg13g2_decap_4 sg13g2_decap_8}
+
+# Floorplan
+# The outline follows this standard-cell area without fill or decap, taken
+# from the routed base level of the first full pass. The synthesized
+# netlist alone (1.42 mm2, 1.66 mm2 with scan) leaves bands A and F too
+# little room beside the spine, and the floorplan then stops.
+set std_cell_area_um2 1.845e6
+set site_name CoreSite
+set utilization 0.60
+set die_aspect 1.5
+set strip_share 0.06
+# Margins keep the core on the site and row grid.
+set core_margin_x 10.08
+set core_margin_y 11.34
+set spine_width 200.0
+set corridor_width 100.0
+set channel_min_height 120.0
+# Channel heights follow the cells that each channel holds, traced from
+# their registers in the first full pass. The peak finder and the centroid
+# give channel 2 twice the cells of channel 1 or 3.
+set channel_shares {0.26 0.50 0.24}
+set halo_pin_side 10.0
+set halo_other_sides 5.0
+# Lane 2k+j is g_pair[k].g_lane[j], bank k is g_pair[k].u_bank.
+set lane_name_pattern {pair[^0-9]*([0-9]+)[^0-9]*lane[^0-9]*([0-9]+)}
+set bank_name_pattern {pair[^0-9]*([0-9]+)[^0-9.]*\.u_bank}
+set pin_pitch_horizontal 2.52
+set pin_pitch_vertical 1.92
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set signal_layers Metal2-Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Power grid
+set supply_volts 1.2
+set ir_drop_limit 0.03
+# The estimate takes every memory at one access a cycle (about 160 mW at
+# the typical corner) and about as much again for logic and clocks. Current
+# near the memories and the clock trunk is taken at twice the average.
+set power_estimate_mw 300.0
+set power_hot_spot 2.0
+set rail_width 0.44
+set top_strap_width 5.0
+set sram_strap_width 3.0
+set sram_strap_pitch 40.0
+
+# Options of the router in use, from the tools' make include
+set tree_tool_options [expr {[info exists ::env(TREE_TOOL_OPTIONS)] ? $::env(TREE_TOOL_OPTIONS) : {}}]
+set repair_tool_options [expr {[info exists ::env(REPAIR_TOOL_OPTIONS)] ? $::env(REPAIR_TOOL_OPTIONS) : {}}]
+
+# Placement
+set place_density 0.70
+# Repairs keep some of each slew and load limit in hand for the wires that
+# detailed routing lengthens and for sign-off's worst-case extraction.
+set slew_margin 20
+set cap_margin 30
+
+# Clock tree
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+# Liberty allows a fanout of 8, clock nets included.
+set clock_cluster_size 8
+# Repairs aim past zero slack, because detailed routes and extraction
+# took 0.2 to 0.4 ns from the slack of the global routes.
+set setup_margin 0.3
+# The memories' inputs need 0.1 ns of hold margin on this kit.
+set hold_margin 0.1
+
+# Routing
+set routing_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
