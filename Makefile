@@ -121,6 +121,99 @@ $(BUILD)/picture.png: $(BUILD)/final/$(LEVEL).odb flow/picture.py
 check-floorplan: $(BUILD)/place/place.odb
 	LEVEL=$(LEVEL) IN_DB=$< $(call place_and_route,$(PNR_THREADS),flow/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
 
+# Reference model and generated cases
+.PHONY: model bench function bridge checks-faults early route-result equivalence own-checks signoff-level signoff ci handoff
+
+model:
+	python3 model/make_cases.py --check
+	python3 model/test_model.py
+
+# Testbench, coverage and mutants on the RTL
+bench:
+	signoff run signoff/merbabu_tf.toml --only lock,design,bench --out build/signoff/bench
+
+function:
+	signoff run signoff/merbabu_tf.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# Bridge reset sweep and the own checks' bad inputs
+bridge:
+	tests/bridge/run
+
+checks-faults:
+	checks/run_faults
+
+# Constraints and taps of the placed level
+early: $(BUILD)/place/place.odb
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place/place.def --out build/signoff/$(LEVEL).early
+
+# Router violations and slack against the open items
+route-result: $(BUILD)/route/route.odb
+	checks/route_result $(LEVEL) $(BUILD)/route
+
+# Final netlist against the RTL
+equivalence: $(BUILD)/final/$(LEVEL).gds
+	$(call prove_equal,$(BUILD)/final/$(LEVEL).v,$(SYNTH_DIR)/stages,build/eqcheck/$(LEVEL))
+
+# The project's own checks on a finished level
+UTILIZATION_merbabu_tf := 60
+UTILIZATION_merbabu_tf_strip := 66
+
+own-checks: $(BUILD)/final/$(LEVEL).gds
+	checks/utilization $(BUILD)/final/$(LEVEL).def $(UTILIZATION_$(LEVEL)) 3
+	checks/accumulate_path $(BUILD)/final/$(LEVEL).v
+	checks/dly_ties $(BUILD)/final/$(LEVEL).v
+	checks/topmetal2 $(BUILD)/final/$(LEVEL).gds
+	checks/scan_shift $(BUILD)/final/$(LEVEL).v $(BUILD)/place/scan_chains.txt --out build/checks/$(LEVEL)/scan
+	checks/reset_sim --netlist $(BUILD)/final/$(LEVEL).v --out build/checks/$(LEVEL)/reset
+
+# Sign-off of one level, in full
+signoff-level: $(BUILD)/final/$(LEVEL).gds $(BUILD)/picture.png
+	signoff run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL)
+
+# Both levels from a clean checkout to GDS, with sign-off and the own checks
+signoff:
+	$(MAKE) model bridge checks-faults
+	checks/reset_sim --out build/checks/rtl/reset
+	$(MAKE) final pictures own-checks equivalence LEVEL=merbabu_tf
+	$(MAKE) final pictures own-checks equivalence LEVEL=merbabu_tf_strip
+	checks/pin_compare build/merbabu_tf/final/merbabu_tf.def build/merbabu_tf_strip/final/merbabu_tf_strip.def
+	$(MAKE) signoff-level LEVEL=merbabu_tf
+	$(MAKE) signoff-level LEVEL=merbabu_tf_strip
+
+# Hand-off views of a signed-off level
+CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF := $(BUILD)/handoff
+SIGNED := build/signoff/$(LEVEL)
+
+handoff: $(BUILD)/final/$(LEVEL).gds
+	@test -f $(SIGNED)/report.json || { echo "handoff: run make signoff-level LEVEL=$(LEVEL) first"; exit 1; }
+	@mkdir -p $(HANDOFF)/reports
+	@for corner in $(CORNERS); do \
+	  echo "handoff: $$corner"; \
+	  LEVEL=$(LEVEL) CORNER=$$corner SDC=$(SDC) SPEF=$(SIGNED)/parasitics/$$corner.spef \
+	    IN_DB=$(BUILD)/final/$(LEVEL).odb OUT_DIR=$(HANDOFF) \
+	    $(call place_and_route,$(PNR_THREADS),flow/handoff.tcl,$(HANDOFF)/handoff_$$corner.log) > /dev/null || exit 1; \
+	  cp $(SIGNED)/parasitics/$$corner.spef $(HANDOFF)/$(LEVEL)_$$corner.spef; \
+	done
+	cp $(BUILD)/final/$(LEVEL).gds $(BUILD)/final/$(LEVEL).v $(HANDOFF)/
+	cp $(SIGNED)/timing/func/slow_1p08V_125C/effective.sdc $(HANDOFF)/$(LEVEL)_func.sdc
+	cp $(SIGNED)/timing/shift/slow_1p08V_125C/effective.sdc $(HANDOFF)/$(LEVEL)_shift.sdc
+	for mode in func shift; do for corner in $(CORNERS); do \
+	  cp $(SIGNED)/timing/$$mode/$$corner/setup.rpt $(HANDOFF)/reports/setup_$${mode}_$$corner.rpt; \
+	  cp $(SIGNED)/timing/$$mode/$$corner/hold.rpt $(HANDOFF)/reports/hold_$${mode}_$$corner.rpt; \
+	done; done
+	cp $(SIGNED)/ir/VDD.log $(HANDOFF)/reports/ir_VDD.log
+	cp $(SIGNED)/ir/VSS.log $(HANDOFF)/reports/ir_VSS.log
+	cp $(SIGNED)/report.json $(HANDOFF)/reports/signoff.json
+	@echo "handoff: views in $(HANDOFF)"
+
+# Continuous integration
+ci:
+	$(MAKE) model function bridge checks-faults
+	$(MAKE) final early check-floorplan route-result equivalence LEVEL=merbabu_tf
+	$(MAKE) final early check-floorplan route-result equivalence LEVEL=merbabu_tf_strip
+	checks/pin_compare build/merbabu_tf/final/merbabu_tf.def build/merbabu_tf_strip/final/merbabu_tf_strip.def
+
 clean:
 	rm -rf $(BUILD)
 

@@ -9,3 +9,4 @@ global_connect
 set name $::env(LEVEL)
 write_db $::env(OUT_DIR)/$name.odb
 write_def $::env(OUT_DIR)/$name.def
+write_verilog $::env(OUT_DIR)/$name.v

@@ -24,6 +24,11 @@ set slow_lib_files [list \
     $sram_dir/lib/${sram_lane}_slow_1p08V_125C.lib \
     $sram_dir/lib/${sram_bank}_slow_1p08V_125C.lib]
 
+set typ_lib_files [list \
+    $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $sram_dir/lib/${sram_lane}_typ_1p20V_25C.lib \
+    $sram_dir/lib/${sram_bank}_typ_1p20V_25C.lib]
+
 set fast_lib_files [list \
     $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $sram_dir/lib/${sram_lane}_fast_1p32V_m55C.lib \

@@ -99,6 +99,13 @@ def rtl_without_hresp_reset(out_dir):
     print(f"make_faults: wrote {os.path.relpath(out_dir, ROOT)} without the reset of hresp", flush=True)
 
 
+def route_folder(path, setup_ns, markers):
+    os.makedirs(path, exist_ok=True)
+    write(os.path.join(path, "route.log"), f"worst slack max {setup_ns:.2f}\nworst slack min 0.08\ntns max 0.00\n")
+    write(os.path.join(path, "drc.rpt"), "violation type: Short\n" * markers)
+    write(os.path.join(path, "pending"), "")
+
+
 def main():
     out = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build", "checks", "faults")
     write(os.path.join(out, "bank_good.v"), bank_netlist(False, False))
@@ -109,6 +116,9 @@ def main():
     write(os.path.join(out, "strip_good.def"), small_def(cells=12400, height=282.0))
     write(os.path.join(out, "strip_moved.def"), small_def(cells=12400, height=282.0, west_pin_y=100.48))
     topmetal2_gds(os.path.join(out, "topmetal2.gds"))
+    route_folder(os.path.join(out, "route_good"), 0.05, 0)
+    route_folder(os.path.join(out, "route_late"), -0.12, 0)
+    route_folder(os.path.join(out, "route_shorted"), 0.05, 2)
     rtl_without_hresp_reset(os.path.join(out, "rtl_no_hresp_reset"))
     for name, broken in (("scan_good", None), ("scan_broken", 6)):
         command = [sys.executable, os.path.join(HERE, "scan_chain_netlist.py"), os.path.join(out, name)]
