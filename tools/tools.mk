@@ -26,3 +26,6 @@ TOOL_VERSIONS := $(SYNTH_VERSION) $(PNR_VERSION)
 LAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
 draw = $(LAYOUT_PYTHON) flow/picture.py $(1) $(2)
 merge_gds = $(LAYOUT_PYTHON) flow/gds.py $(1) $(2)
+
+# Equivalence: netlist, synthesis stages, work folder
+prove_equal = tclsh tools/eqcheck.tcl $(1) $(2) $(3) 16
