@@ -126,12 +126,15 @@ first.
 Power
 -----
 
-The block's ``VDD`` and ``VSS`` pins are its TopMetal1 straps, which run north
-to south over the whole block. Land the chip's TopMetal2 straps across them;
-the block's static-drop budget of 3% per rail assumes supply only where
-TopMetal2 crosses the straps, as stated in the specification, and the chip's
-own drop comes on top of it. Draw nothing on Metal1 to TopMetal1 over the
-block.
+The block's ``VDD`` and ``VSS`` pins are its TopMetal1 straps, 5 um wide,
+which run north to south over the whole block at a pitch of about 196 um for
+each net. Land the chip's TopMetal2 straps across them. The strap pitch was
+derived so that the drop stays within the block's 3% per rail even if
+TopMetal2 fed each strap only at its north and south ends (2.95% estimated at
+300 mW). Sign-off feeds the grid over the whole length of the TopMetal1 pins,
+which stands for a dense TopMetal2 grid, and reads a far smaller drop; the
+README gives the figure. The chip's own drop comes on top of the block's.
+Draw nothing on Metal1 to TopMetal1 over the block.
 
 Test
 ----

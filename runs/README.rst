@@ -1,0 +1,53 @@
+Runs
+====
+
+Each row is a run that decided something. Figures are from sign-off (slow
+corner setup, fast corner hold) unless the stage column says otherwise; area is
+the standard-cell area without fill. The record of each run gives the failing
+paths or report lines, the diagnosis and the fix that followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - GR overflow
+     - DRC
+     - Cell area (mm2)
+     - Record
+   * - 1
+     - ``merbabu_tf``
+     - GDS, full sign-off
+     - -0.205
+     - -0.48
+     - +0.020
+     - 0
+     - 0
+     - 1.891
+     - ``run01_first_pass.rst``
+   * - 2
+     - ``merbabu_tf``
+     - GDS, slack and electrical
+     - -0.477
+     - -1.78
+     - +0.056
+     - 0
+     - 0
+     - 1.84
+     - ``run02_channel_heights.rst``
+   * - 2
+     - ``merbabu_tf_strip``
+     - GDS, slack and electrical
+     - -0.224
+     - -1.79
+     - +0.004
+     - 0
+     - 0
+     - 1.84
+     - ``run02_channel_heights.rst``
+
+The testbench's mutant runs are recorded in ``bench_mutants.rst``.
