@@ -167,10 +167,11 @@ module acc_bank (
   // Port B has one requester a cycle
   assert property (@(posedge clk) disable iff (!rst_n) !(update_valid && scan_valid));
 
-  // A scan read comes after every update of its slot has been written
+  // A scan read comes after every update of its slot has been written.
+  // An update in A2 writes at the end of this cycle, one edge before the
+  // scan's read; one still in A0 or A1 would write on or after that edge.
   assert property (@(posedge clk) disable iff (!rst_n)
     !scan_valid || !((read_update && read_address[7:6] == scan_address[7:6])
-                  || (access_update && access_address[7:6] == scan_address[7:6])
-                  || (data_update && data_address[7:6] == scan_address[7:6])));
+                  || (access_update && access_address[7:6] == scan_address[7:6])));
 
 endmodule

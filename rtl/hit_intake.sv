@@ -42,8 +42,9 @@ module hit_intake (
   localparam int BANK_DELAY = 8;
 
   // Hold the scan this long after an event's last update, so that the update is
-  // written before the scan's first read, two cycles after scan_start. One cycle
-  // less reads a stale word.
+  // written before the scan's first read, two cycles after scan_start. Nine
+  // cycles are the least that the bank allows since its sum goes straight to
+  // port A; the tenth stays from the earlier write register.
   localparam logic [3:0] DRAIN_CYCLES = 4'd10;
 
   typedef struct packed {
