@@ -15,15 +15,17 @@ SDC := constraints/merbabu_tf.sdc
 SETTINGS := flow/settings.tcl
 RTL := $(shell sed -n 's/^ *"\(rtl\/[^"]*\)".*/\1/p' design.json)
 
-.PHONY: synth floorplan place cts route final pictures check-floorplan clean FORCE
+.PHONY: synth floorplan place cts route eco final pictures check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 
 # Stamp the inputs of a stage
 # The stamp holds the sums of its inputs' content and is rewritten only when
-# they change, so a checkout laid anew with new dates redoes nothing.
+# they change, so a checkout laid anew with new dates redoes nothing. The
+# level is left out, because the layout stamps lie in each level's own folder
+# and synthesis serves both levels.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo "$(TOOL_VERSIONS) $(LEVEL)"; md5sum $(1); } > $@.new
+	@{ echo "$(TOOL_VERSIONS)"; md5sum $(1); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) has new inputs"; fi
 endef
 
@@ -96,14 +98,23 @@ $(BUILD)/route/inputs.md5: $(BUILD)/cts/inputs.md5 FORCE
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.md5 | $(BUILD)/cts/cts.odb
 	$(call layout_stage,$(PNR_PLACE_THREADS),flow/route.tcl,$(BUILD)/cts/cts.odb)
 
+# ECO on the routed database
+eco: $(BUILD)/eco/eco.odb
+
+$(BUILD)/eco/inputs.md5: $(BUILD)/route/inputs.md5 FORCE
+	$(call stamp,flow/eco.tcl $(SETTINGS) $(BUILD)/route/inputs.md5)
+
+$(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.md5 | $(BUILD)/route/route.odb
+	$(call layout_stage,$(PNR_PLACE_THREADS),flow/eco.tcl,$(BUILD)/route/route.odb)
+
 # Final database and GDS
 final: $(BUILD)/final/$(LEVEL).gds
 
-$(BUILD)/final/inputs.md5: $(BUILD)/route/inputs.md5 FORCE
-	$(call stamp,flow/finish.tcl flow/gds.py $(SETTINGS) $(BUILD)/route/inputs.md5)
+$(BUILD)/final/inputs.md5: $(BUILD)/eco/inputs.md5 FORCE
+	$(call stamp,flow/finish.tcl flow/gds.py $(SETTINGS) $(BUILD)/eco/inputs.md5)
 
-$(BUILD)/final/$(LEVEL).odb: $(BUILD)/final/inputs.md5 | $(BUILD)/route/route.odb
-	$(call layout_stage,$(PNR_THREADS),flow/finish.tcl,$(BUILD)/route/route.odb)
+$(BUILD)/final/$(LEVEL).odb: $(BUILD)/final/inputs.md5 | $(BUILD)/eco/eco.odb
+	$(call layout_stage,$(PNR_THREADS),flow/finish.tcl,$(BUILD)/eco/eco.odb)
 
 $(BUILD)/final/$(LEVEL).gds: $(BUILD)/final/$(LEVEL).odb
 	$(call merge_gds,$(BUILD)/final/$(LEVEL).def,$@)

@@ -103,6 +103,11 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 # Liberty allows a fanout of 8, clock nets included.
 set clock_cluster_size 8
+# The memories have 5.3 ns from clock to output and about 1 ns of input
+# hold at the slow corner, so their clocks are tapped up to this much ahead
+# of the registers. The gated trees are three buffers deep, which gives
+# 0.15 to 0.35 ns.
+set sram_clock_lead 0.5
 # Repairs aim past zero slack, because detailed routes and extraction
 # took 0.2 to 0.4 ns from the slack of the global routes.
 set setup_margin 0.3
@@ -112,3 +117,11 @@ set hold_margin 0.1
 # Routing
 set routing_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
+
+# ECO on the routes
+# Sign-off times the slow corner at the kit's maximum capacitance and the
+# fast corner at its minimum, 12% over and under what extraction gives, so
+# the ECO scales its extraction alike. What is left between the two readings
+# was under 0.05 ns, and the ECO keeps 0.1 ns of setup in hand for it.
+set corner_cap_scale {slow 1.12 fast 0.88}
+set eco_setup_margin 0.1

@@ -1,0 +1,150 @@
+# Routed ECO
+
+source [file join [file dirname [info script]] settings.tcl]
+set out_dir $::env(OUT_DIR)
+
+# Read the routes and both corners
+define_corners slow fast
+foreach lib $slow_lib_files {
+    read_liberty -corner slow $lib
+}
+foreach lib $fast_lib_files {
+    read_liberty -corner fast $lib
+}
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# List the pins of a net
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [lsort $pins]
+}
+
+# Tell a cell's master, place and orientation
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Extract the routes and time each corner at its own capacitance
+proc time_routes {name} {
+    global platform_dir out_dir corner_cap_scale
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out_dir/$name.spef
+    dict for {corner scale} $corner_cap_scale {
+        exec sed "1,20s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $out_dir/$name.spef > $out_dir/$name.$corner.spef
+        read_spef -corner $corner $out_dir/$name.$corner.spef
+    }
+    file delete $out_dir/$name.spef
+}
+
+# Read the parasitics of the routes
+# A folder of sign-off's SPEF files, one a corner, can stand in for the
+# flow's own extraction in the first round. It must come from this same
+# routed database.
+if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
+    read_spef -corner slow $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
+    read_spef -corner fast $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
+} else {
+    time_routes route
+}
+
+# Repair in rounds
+# A buffer that the first round adds is placed on estimated wires, and its
+# routed load can pass the limit, so a second round follows when anything
+# is left.
+foreach round {1 2} {
+    set setup_slack [sta::worst_slack -max]
+    set hold_slack [sta::worst_slack -min]
+    set slew_misses [sta::max_slew_violation_count]
+    set cap_misses [sta::max_capacitance_violation_count]
+    set fanout_misses [sta::max_fanout_violation_count]
+    puts [format "eco: round %d starts at setup %.3f ns, hold %.3f ns, %d slew, %d load and %d fanout misses" \
+        $round $setup_slack $hold_slack $slew_misses $cap_misses $fanout_misses]
+    if {$round > 1 && $setup_slack >= 0 && $hold_slack >= 0 && $slew_misses + $cap_misses + $fanout_misses == 0} {
+        break
+    }
+
+    # Record each cell and the pins of each net
+    set cells_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set cells_before [$inst getName] [cell_state $inst]
+    }
+    set pins_before [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set pins_before [$net getName] [net_pins $net]
+        }
+    }
+
+    # Take out the fill and repair
+    # Hold repair keeps the setup margin, because delay cells on a shared
+    # input of a late path otherwise take back what setup repair gained.
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$repair_tool_options
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+    detailed_placement
+    check_placement
+
+    # Destroy the wires of nets whose pins changed or moved
+    set touched 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set name [$net getName]
+        set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+        foreach iterm [$net getITerms] {
+            if {$changed} break
+            set inst_name [[$iterm getInst] getName]
+            if {![dict exists $cells_before $inst_name] || [dict get $cells_before $inst_name] ne [cell_state [$iterm getInst]]} {
+                set changed 1
+            }
+        }
+        if {$changed} {
+            odb::dbWire_destroy [$net getWire]
+            incr touched
+        }
+    }
+    puts "eco: round $round routes $touched changed nets again"
+    global_route -end_incremental
+
+    # Repair antennas and fill the rows again
+    repair_antennas $antenna_cell
+    filler_placement $fill_cells
+    check_placement
+
+    # Route in detail
+    detailed_route -output_drc $out_dir/drc.rpt
+    if {[file exists $out_dir/drc.rpt] && [file size $out_dir/drc.rpt] > 0} {
+        error "eco: the router left violations in $out_dir/drc.rpt"
+    }
+    if {[check_antennas] > 0} {
+        error "eco: antenna violations are left"
+    }
+    global_connect
+
+    # Save the routes before extraction, which drops the router's patches
+    write_db $out_dir/eco.odb
+    write_def $out_dir/eco.def
+    time_routes eco
+}
+
+# Report both corners on extracted wires
+report_design_area
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/timing.rpt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/hold.rpt
