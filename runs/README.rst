@@ -49,5 +49,65 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - 1.84
      - ``run02_channel_heights.rst``
+   * - 3
+     - ``merbabu_tf``
+     - GDS, slack and electrical
+     - -0.162
+     - -0.42
+     - +0.049
+     - 0
+     - 0
+     - 1.846
+     - ``run03_eco.rst``
+   * - 3
+     - ``merbabu_tf_strip``
+     - GDS, slack and electrical
+     - -2.010
+     - -4.41
+     - +0.059
+     - 0
+     - 0
+     - 1.870
+     - ``run03_eco.rst``
+   * - 3e
+     - ``merbabu_tf``
+     - ECO on run 3, slack and electrical
+     - -0.147
+     - -0.29
+     - +0.100
+     - 0
+     - 0
+     - 1.864
+     - ``run03_eco.rst``
+   * - 3e
+     - ``merbabu_tf_strip``
+     - ECO on run 3, slack and electrical
+     - -0.191
+     - -0.51
+     - +0.098
+     - 0
+     - 0
+     - 1.888
+     - ``run03_eco.rst``
+   * - 4
+     - ``merbabu_tf``
+     - GDS with ECO, slack and electrical
+     - +0.053
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 1.855
+     - ``run03_eco.rst``
+   * - 4
+     - ``merbabu_tf_strip``
+     - GDS with ECO, slack and electrical
+     - +0.080
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 1.891
+     - ``run03_eco.rst``
 
 The testbench's mutant runs are recorded in ``bench_mutants.rst``.
