@@ -157,9 +157,9 @@ checks-faults:
 early: $(BUILD)/place/place.odb
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place/place.def --out build/signoff/$(LEVEL).early
 
-# Router violations and slack against the open items
-route-result: $(BUILD)/route/route.odb
-	checks/route_result $(LEVEL) $(BUILD)/route
+# Router violations and slack after the ECO against the open items
+route-result: $(BUILD)/eco/eco.odb
+	checks/route_result $(LEVEL) $(BUILD)/eco
 
 # Final netlist against the RTL
 equivalence: $(BUILD)/final/$(LEVEL).gds

@@ -101,7 +101,7 @@ def rtl_without_hresp_reset(out_dir):
 
 def route_folder(path, setup_ns, markers):
     os.makedirs(path, exist_ok=True)
-    write(os.path.join(path, "route.log"), f"worst slack max {setup_ns:.2f}\nworst slack min 0.08\ntns max 0.00\n")
+    write(os.path.join(path, os.path.basename(path) + ".log"), f"worst slack max {setup_ns:.2f}\nworst slack min 0.08\ntns max 0.00\n")
     write(os.path.join(path, "drc.rpt"), "violation type: Short\n" * markers)
     write(os.path.join(path, "pending"), "")
 
