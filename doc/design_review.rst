@@ -96,9 +96,12 @@ testbench.
        reads the word on the same edge as hit 1's write, three cycles earlier,
        and a two-cycle forwarding history loses hit 1's vote
      - serious
-     - A3 forwards the write values of the three previous cycles
-     - ``test=overlap`` with recurrences at distances 1 to 4 and idle gaps
-       between hits
+     - the bank forwards the sum whose write shares the read's edge; the
+       update just ahead never shares the word, since consecutive updates
+       alternate the row bit
+     - ``test=overlap`` with recurrences at distances 2 to 13 and idle gaps
+       between hits; assertion in ``acc_bank`` that consecutive updates never
+       share a word
    * - 11
      - ``rst_n`` falls while software writes an intercept; the macro's inputs
        change inside its hold window and another word can be written

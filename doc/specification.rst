@@ -44,9 +44,15 @@ for 16 lanes.
    * - SRAMs
      - 16 ``RM_IHPSG13_1P_256x32_c2_bm_bist``, 8 ``RM_IHPSG13_2P_256x32_c2_bm_bist``
 
-Both levels are one flat netlist. At about 110,000 cells the design fits one
-sign-off run on this kit, and partitions would add budgets and abstract views
-to the revision without relieving any limit.
+The first synthesis at 16 lanes gave 81,089 cells (75,750 without buffers and
+ties, 17,018 flip-flops) and 1.44 mm2 of cells, below the planned 110,000, so
+``LANES`` stays 16 and the planned size is corrected to about 81,000
+synthesized cells. After the scan swap, the clock tree and repair, the routed
+base holds about 104,000 cells in 1.85 mm2. Nothing was added to reach a size.
+
+Both levels are one flat netlist. At this size the design fits one sign-off
+run on this kit, and partitions would add budgets and abstract views to the
+revision without relieving any limit.
 
 Units
 -----
@@ -98,10 +104,13 @@ Units
 Pipeline
 --------
 
-A hit is registered at the port (F0) and written into the FIFO (F1). The window
-generator (W) derives the base column from u with the layer's offset and
-shift. The issue sequencer (S) sends eight updates, one a cycle, over a
-broadcast that two trunk register stages (T1, T2) carry to the sixteen lanes.
+A hit is registered at the port (F0), its base column is derived from u with
+the layer's offset and shift (W, two stages), and it is written into the FIFO
+(F1). The issue sequencer (S) sends eight updates, one a cycle, over a
+broadcast that two trunk register stages (T1, T2) carry to the sixteen lanes;
+T2 has one copy for each lane pair, next to its lanes and bank. The bank's
+request trails the broadcast by eight cycles, so that its read data and the
+lanes' votes reach the adder together.
 
 .. list-table::
    :header-rows: 1
@@ -116,39 +125,45 @@ broadcast that two trunk register stages (T1, T2) carry to the sixteen lanes.
      - issue, eight cycles a hit
    * - T1, T2
      - broadcast trunk registers
-   * - L0 to L7
-     - SRAM address, SRAM access, read register, differences, squares, sum and
-       shift, table read, scale
+   * - L0 to L9
+     - SRAM address, SRAM access, read register, differences saturated to 10
+       bits, partial squares on 5-bit halves, squared distance and shift, table
+       index, table read, scale in two halves
    * - A0
-     - bank read on port B, with the first-touch flag
+     - bank read address on port B, with the first-touch flag
    * - A1
-     - SRAM access
+     - SRAM access, read data registered at the macro's pins
    * - A2
-     - read data register
-   * - A3
      - select the forwarded or read value, add both halves, saturate, write on
        port A
 
 Each accumulator word holds the sums of the bank's two lanes at address
-``{slot, row bit, column}``. The accumulate loop is A2 to A3 in one cycle: from
-the registered read data, through the forwarding select, the add and the
+``{slot, row bit, column}``. The accumulate loop is one cycle: from the
+registered read data, through the forwarding select, the add and the
 saturation, to the write port. It does not yield to another stage, because the
 next update of the same word can follow in the next cycle.
 
 Forwarding
 ~~~~~~~~~~
 
-An update in A3 in cycle *n* writes at the clock edge that ends cycle *n*. A
-later update of the same word reads the SRAM at the edge that starts its A1. If
-it is in A3 at cycle *n + d*, that edge is the one that ends cycle
-*n + d - 3*. For *d* = 1 or 2 the read comes before the write, and for *d* = 3
-it shares the write's edge, where the two-port macro gives no defined value. So
-A3 forwards the write values of the three previous cycles by address, the most
-recent first, and only an update four or more cycles later reads the SRAM.
+Port B's address is registered in A0 and the macro reads it at the edge that
+ends A0. A1 is the macro's access, and its data are registered at the macro's
+pins at the edge that ends A1. In A2 the bank selects the base value, adds the
+two votes and saturates, and the result goes straight to port A, which writes
+it at the edge that ends A2.
 
-Back-to-back hits make the same word recur at even distances only. A gap of one
-idle cycle between two hits whose windows share a column gives the odd
-distances, the case that a forwarding history of two cycles misses.
+An update in A2 in cycle *n* writes at the edge that ends cycle *n*. A later
+update of the same word, *d* cycles behind, reads at the edge that ends cycle
+*n + d - 2*. For *d* = 2 it reads on the write's own edge, where the two-port
+macro gives no defined value, so the bank forwards the sum written two cycles
+earlier, matched by address a stage ahead. For *d* = 1 the read would come
+before the write, but consecutive updates always alternate the row bit, so two
+updates in a row never share a word; an assertion in the bank holds that. From
+*d* = 3 on the read sees the write.
+
+Back-to-back hits make a word recur at even distances only. An idle cycle
+between two hits whose windows share a column gives the odd distances, which
+the overlap case exercises from 2 to 13 cycles.
 
 First touch
 ~~~~~~~~~~~
@@ -203,7 +218,7 @@ no earlier event. Latency counts from the transfer of the event's last hit to
      - 3
    * - Issue of the last hit
      - 8
-   * - Trunk, lane and bank (T1 to A3)
+   * - Trunk, lane and bank (T1 to A2)
      - 14
    * - Drain and scan start
      - 2
@@ -216,6 +231,10 @@ no earlier event. Latency counts from the transfer of the event's last hit to
    * - Total, against 128
      - 102
 
+The RTL splits the squares and the scale into two stages each, which the
+budget's margin allows. The testbench measures 70 to 82 cycles for 4 to 16
+touched columns, and 125 cycles for a four-hit event queued behind another.
+
 In general the latency is about ``8N + 38 + 2T`` cycles for ``N`` hits and
 ``T`` touched columns. A full scan of 64 cycles would give 134, so skipping
 untouched columns is required. A track with extra noise hits, or an event that
@@ -225,8 +244,10 @@ can hide. The testbench reports such events as ``queued_latency_cycles``.
 
 A 160-hit event of 40 tracks takes 1,280 issue cycles, 14 cycles of drain, at
 most 64 scan cycles and about 20 cycles of candidate tail, about 1,380 against
-1,500. In sustained traffic the 11 cycles between the scan's last read and the
-first update of the next event come on top, about 1,390.
+1,500. In sustained traffic the cycles between the scan's last read and the
+first update of the next event come on top, about 1,390. The testbench
+measures 1,422 cycles for an event on an idle engine and 1,403 between scan
+ends in sustained traffic.
 
 Memories
 --------
@@ -369,6 +390,18 @@ width.
    * - Band F, south core edge, pins north
      - intercept SRAMs of lanes 12 to 15, bank 5
 
+The outline is sized from the routed standard-cell area of the first full
+pass, 1.845 mm2. With the 1.562 mm2 of macros, 60% gives a core of 4.637 mm2;
+with a margin of 10.08 um on the sides and 11.34 um at top and bottom, which
+keeps the core on the site grid, the base die is 2,664.48 x 1,776.60 um (1.50
+to 1). The revision lowers the north edge by 109.62 um, 6% of the base height
+rounded up to whole rows, to 2,664.48 x 1,666.98 um, at 66.2%.
+
+The three channels share the height left by the bands in proportion to the
+cells that each holds: 26%, 50% and 24%. Channel 2 carries the peak finder
+and the centroid, about twice the cells of channel 1 or 3; with equal heights
+its logic spilled over the bands into the corridor.
+
 A channel with three banks needs 6 x 416.64 + 3 x 702.83 = 4,609 um of macros
 on its two sides, so one of its bands is at least 2,305 um long. Bands A and F
 hold 2,370 um of macros, about 2,410 um with gaps, and with the 200 um spine the
@@ -387,6 +420,15 @@ whole block and carry its supply pins, on which the chip's TopMetal2 lands.
 Metal5 straps cross each macro band to reach the SRAMs' Metal4 supply pins
 (``VDD``, ``VDDARRAY``, ``VSS``). The strap pitch follows from the 3% static
 drop at the workload's power. No shape is drawn on TopMetal2.
+
+The pitch is derived for the worst feed, with the chip's TopMetal2 landing on
+each strap only at the block's north and south edges. At an assumed 300 mW
+with a hot-spot factor of 2, the drop along a 5 um TopMetal1 strap of the full
+height and along the Metal1 rails between straps stays within 36 mV (3% of
+1.2 V) up to a pitch of 199.6 um. The grid uses 196.08 um in the base (35.3 mV
+estimated) and 200.64 um in the revision (34.1 mV). Metal5 straps 3 um wide at
+a 40 um pitch cross every memory band and add about 1.3 mV. The workload's
+measured power is far below the assumed 300 mW (see the README).
 
 Verification
 ------------
