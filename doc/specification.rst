@@ -50,6 +50,10 @@ ties, 17,018 flip-flops) and 1.44 mm2 of cells, below the planned 110,000, so
 synthesized cells. After the scan swap, the clock tree and repair, the routed
 base holds about 104,000 cells in 1.85 mm2. Nothing was added to reach a size.
 
+The RTL is frozen at commit ``d715135``, after the first full pass of both
+levels through sign-off. A later change of the RTL needs a reason from a
+report, a review or a failing test.
+
 Both levels are one flat netlist. At this size the design fits one sign-off
 run on this kit, and partitions would add budgets and abstract views to the
 revision without relieving any limit.

@@ -109,5 +109,25 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - 1.891
      - ``run03_eco.rst``
+   * - 5
+     - ``merbabu_tf``
+     - GDS, full sign-off: PASS
+     - +0.053
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 1.888
+     - ``run05_signoff.rst``
+   * - 5
+     - ``merbabu_tf_strip``
+     - GDS, full sign-off: clocks fail
+     - +0.080
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 1.924
+     - ``run05_signoff.rst``
 
 The testbench's mutant runs are recorded in ``bench_mutants.rst``.
