@@ -303,6 +303,14 @@ of one domain never changes a word that the other is still sampling; only the
 handshake flags are reset. The minimum reset lengths in the interface document
 let the old handshake clear before a new word loads.
 
+The ``clk`` tree is built from the south pin with at most 8 sinks for each
+buffer, the Liberty limit. Once it is built, each memory's clock pin moves up
+its gated branch to an earlier tap, 0.14 to 0.35 ns ahead of the registers.
+A trunk up the west spine to a root at the centre of channel 2 was tried and
+met timing, but it added 0.7 ns of latency and 6% of cell area in hold and
+clock buffers, so the tree stays rooted at the pin; the runs give the
+figures. The ``hclk`` tree serves the register interface alone.
+
 Lanes, banks and the peak finder are clock-gated by ``clock_gate``, which
 instantiates ``sg13g2_slgcp_1`` with its test enable on ``scan_en``. Every
 flip-flop is a scan flip-flop. There are 16 chains, 15 on ``clk`` and one on

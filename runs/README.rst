@@ -129,5 +129,15 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - 1.924
      - ``run05_signoff.rst``
+   * - 6
+     - ``merbabu_tf``
+     - trunk to a root in channel 2; slack, electrical, clocks
+     - +0.173
+     - 0
+     - +0.107
+     - 0
+     - 0
+     - 1.969
+     - ``run06_clock_trunk.rst``
 
 The testbench's mutant runs are recorded in ``bench_mutants.rst``.
