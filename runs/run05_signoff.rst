@@ -40,8 +40,8 @@ Diagnosis of the revision's clock slew
 --------------------------------------
 
 The six pins hang on ``clknet_leaf_40__001045_``, whose ``sg13g2_buf_16``
-sits at (896.6, 1334.3) um in the gap above a macro band while its eight
-lane registers sit about 190 um lower in channel 2. Only Metal5 crosses a
+sits at (896.6, 1334.3) um while its eight lane registers sit about 190 um
+lower, across a band of macros. Only Metal5 crosses a
 macro, so the wire detours round the band. The base has leaf nets of the
 same reach (225 of them with a sink beyond 150 um) whose wires do not cross
 a band, and its worst clock-pin slew is 69 ps. The tree builder clusters
