@@ -163,7 +163,7 @@ route-result: $(BUILD)/eco/eco.odb
 
 # Final netlist against the RTL
 equivalence: $(BUILD)/final/$(LEVEL).gds
-	$(call prove_equal,$(BUILD)/final/$(LEVEL).v,$(SYNTH_DIR)/stages,build/eqcheck/$(LEVEL))
+	$(call prove_equal,$(BUILD)/final/$(LEVEL).v,$(SYNTH_DIR)/stages,build/equivalence/$(LEVEL))
 
 # The project's own checks on a finished level
 UTILIZATION_merbabu_tf := 60
