@@ -139,5 +139,15 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - 1.969
      - ``run06_clock_trunk.rst``
+   * - 7
+     - ``merbabu_tf_strip``
+     - ECO with clock-leaf split; clocks, slack, electrical, routing
+     - -0.066
+     - -0.07
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - ``run07_clock_split.rst``
 
 The testbench's mutant runs are recorded in ``bench_mutants.rst``.
