@@ -144,10 +144,10 @@ paths or report lines, the diagnosis and the fix that followed.
      - ECO with clock-leaf split; clocks, slack, electrical, routing
      - -0.066
      - -0.07
-     - n/a
+     - +0.104
      - 0
      - 0
-     - n/a
+     - not measured
      - ``run07_clock_split.rst``
 
 The testbench's mutant runs are recorded in ``bench_mutants.rst``.

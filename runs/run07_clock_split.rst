@@ -25,7 +25,10 @@ second round.
      - +0.105 / +0.094 ns
    * - Revision, sign-off clocks
      - fail, 259.1 ps at 6 pins
-     - pass
+     - pass, worst 107 ps
+   * - Revision, sign-off hold
+     - +0.107 ns
+     - +0.104 ns
    * - Revision, sign-off setup
      - +0.080 ns
      - -0.066 ns at 1 endpoint
