@@ -46,7 +46,10 @@ second round.
 
 The split closes the clock slew, but the round's repairs then differ, and a
 lane's clock-gate enable from the register interface lands 66 ps short at
-sign-off while the flow read +0.105 ns there. Antennas, routing and the
+sign-off while the flow, with its scaled extraction, reads +0.17 ns on the
+same path (required 7.29 ns, arrival 7.12 ns). A gap of 0.24 ns on one path
+is far beyond the 0.05 to 0.08 ns seen elsewhere, so the next step is to
+compare the two extractions of this net before adding margin. Antennas, routing and the
 electrical limits passed. The step was not adopted in this session, since
 the revision would have traded one open item for another and both levels
 would have needed a new sign-off; it is the starting point for closing the
