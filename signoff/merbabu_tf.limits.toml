@@ -84,7 +84,8 @@ max = 128
 figure = "macro_area_um2"
 min = 1550000
 
-# outline bound
+# outline at 60% utilization of the frozen netlist, within one point
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+min = 4750000
+max = 4860000

@@ -84,7 +84,8 @@ max = 128
 figure = "macro_area_um2"
 min = 1550000
 
-# outline bound
+# outline of the base less a north strip of 6% of its height
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+min = 4455000
+max = 4565000
