@@ -166,11 +166,16 @@ equivalence: $(BUILD)/final/$(LEVEL).gds
 	$(call prove_equal,$(BUILD)/final/$(LEVEL).v,$(SYNTH_DIR)/stages,build/equivalence/$(LEVEL))
 
 # The project's own checks on a finished level
+# Utilization must lie within one point of its target. The outline is sized
+# in whole rows from the measured cell area, and a row moves either level by
+# about 0.4 points, so one point is two rows either way. A wider tolerance
+# would pass an outline that no longer follows from the measured area.
 UTILIZATION_merbabu_tf := 60
 UTILIZATION_merbabu_tf_strip := 66
+UTILIZATION_TOLERANCE := 1
 
 own-checks: $(BUILD)/final/$(LEVEL).gds
-	checks/utilization $(BUILD)/final/$(LEVEL).def $(UTILIZATION_$(LEVEL)) 3
+	checks/utilization $(BUILD)/final/$(LEVEL).def $(UTILIZATION_$(LEVEL)) $(UTILIZATION_TOLERANCE)
 	checks/accumulate_path $(BUILD)/final/$(LEVEL).v
 	checks/dly_ties $(BUILD)/final/$(LEVEL).v
 	checks/topmetal2 $(BUILD)/final/$(LEVEL).gds

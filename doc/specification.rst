@@ -402,12 +402,44 @@ width.
    * - Band F, south core edge, pins north
      - intercept SRAMs of lanes 12 to 15, bank 5
 
-The outline is sized from the routed standard-cell area of the first full
-pass, 1.845 mm2. With the 1.562 mm2 of macros, 60% gives a core of 4.637 mm2;
-with a margin of 10.08 um on the sides and 11.34 um at top and bottom, which
-keeps the core on the site grid, the base die is 2,664.48 x 1,776.60 um (1.50
-to 1). The revision lowers the north edge by 109.62 um, 6% of the base height
-rounded up to whole rows, to 2,664.48 x 1,666.98 um, at 66.2%.
+The outline is given in rows of 3.78 um and sized from the routed
+standard-cell area of the frozen netlist, 1.888 mm2 in the base (run 5), beside
+1.562 mm2 of macros. The revision's north edge comes down by 6% of the base die
+height rounded up to whole rows, which is 29 rows at every size considered
+here, so the two utilization targets fix one row count between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Core rows
+     - Base die (um)
+     - Base utilization
+     - Revision die (um)
+     - Revision utilization
+   * - 467
+     - 2,681.76 x 1,787.94
+     - 60.2%
+     - 2,681.76 x 1,678.32
+     - 66.4%
+   * - 468
+     - 2,687.52 x 1,791.72
+     - 59.8%
+     - 2,687.52 x 1,682.10
+     - 65.9%
+   * - 469
+     - 2,693.28 x 1,795.50
+     - 59.4%
+     - 2,693.28 x 1,685.88
+     - 65.5%
+
+The core is 468 rows (1,769.04 um) high, which puts both levels nearest their
+targets at equal cell area. The die is 1.5 times as wide as it is tall, with a
+margin of 10.08 um on the sides and 11.34 um at top and bottom that keeps the
+core on the site grid: 2,687.52 x 1,791.72 um (4.815 mm2) for the base and
+2,687.52 x 1,682.10 um (4.521 mm2) for the revision, whose core is 439 rows.
+Both levels must route within one point of their targets. A row moves either
+level by about 0.4 points, so the revision can carry only about 1% more cell
+area than the base. Its repairs must therefore cost no more than the base's.
 
 The three channels share the height left by the bands in proportion to the
 cells that each holds: 26%, 50% and 24%. Channel 2 carries the peak finder

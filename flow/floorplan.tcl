@@ -68,24 +68,20 @@ if {[dict size $lane_srams] != 16 || [dict size $bank_srams] != 8} {
 puts [format "floorplan: 24 memories, %.0f um2" $macro_area]
 
 # Size the base outline
-# The core holds the macros and the cells at the planned utilization, and
-# the die is die_aspect times as wide as tall.
+# The core is core_rows high, and the die is die_aspect times as wide as
+# tall.
 foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $site_name]
     if {$site ne "NULL"} break
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set core_area [expr {$std_cell_area_um2 / $utilization + $macro_area}]
 set mx $core_margin_x
 set my $core_margin_y
-set a $die_aspect
-set b [expr {2 * $a * $my + 2 * $mx}]
-set die_height [expr {($b + sqrt($b * $b - 4 * $a * (4 * $mx * $my - $core_area))) / (2 * $a)}]
-set core_width [snap [expr {$a * $die_height - 2 * $mx}] $site_width]
-set core_height [snap [expr {$die_height - 2 * $my}] $row_height]
-set die_width [expr {$core_width + 2 * $mx}]
+set core_height [expr {round($core_rows * $row_height * 1000) / 1000.0}]
 set base_die_height [expr {$core_height + 2 * $my}]
+set core_width [snap [expr {$die_aspect * $base_die_height - 2 * $mx}] $site_width]
+set die_width [expr {$core_width + 2 * $mx}]
 
 # Cede the north strip in the revision
 set strip_height [snap [expr {$strip_share * $base_die_height}] $row_height ceil]

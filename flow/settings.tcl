@@ -42,13 +42,13 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set decap_cells {sg13g2_decap_4 sg13g2_decap_8}
 
 # Floorplan
-# The outline follows this standard-cell area without fill or decap, taken
-# from the routed base level of the first full pass. The synthesized
-# netlist alone (1.42 mm2, 1.66 mm2 with scan) leaves bands A and F too
-# little room beside the spine, and the floorplan then stops.
-set std_cell_area_um2 1.845e6
+# The outline is given in rows, derived in the specification from the
+# routed cell area of the frozen netlist: 468 rows put the base near 60%
+# and the revision, 6% lower, near 66%. The cell area below is the routed
+# figure that the derivation uses, and only the floorplan's report reads it.
+set core_rows 468
+set std_cell_area_um2 1.888e6
 set site_name CoreSite
-set utilization 0.60
 set die_aspect 1.5
 set strip_share 0.06
 # Margins keep the core on the site and row grid.
@@ -103,6 +103,10 @@ set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 # Liberty allows a fanout of 8, clock nets included.
 set clock_cluster_size 8
+# A leaf cluster that spans a band of macros gets a wire that detours round
+# the band, with a slow edge at its far registers. Clusters no wider than
+# this stay within one channel.
+set clock_cluster_diameter 60.0
 # The memories have 5.3 ns from clock to output and about 1 ns of input
 # hold at the slow corner, so their clocks are tapped up to this much ahead
 # of the registers. The gated trees are three buffers deep, which gives
