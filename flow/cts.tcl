@@ -18,7 +18,8 @@ set_dont_use $dont_use_cells
 
 # Build the trees
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-    -sink_clustering_size $clock_cluster_size {*}$tree_tool_options
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    {*}$tree_tool_options
 report_clock_skew
 
 # Tap the memories' clocks ahead of their registers
