@@ -15,13 +15,15 @@ if {[info exists ::scan_chains_file]} {
 }
 
 # Trace a clock pin back to its port through buffers, inverters and clock gates
+# The result also names the nearest clock gate, or is empty for a free-running pin.
 proc scan_clock_source {iterm} {
     set inverted 0
+    set gate ""
     set net [$iterm getNet]
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
-                return [list [$bterm getName] $inverted]
+                return [list [$bterm getName] $inverted $gate]
             }
         }
         set driver ""
@@ -36,6 +38,9 @@ proc scan_clock_source {iterm} {
         set master [[$inst getMaster] getName]
         if {[regexp {^sg13g2_s?lgcp_} $master]} {
             set input CLK
+            if {$gate eq ""} {
+                set gate [$inst getName]
+            }
         } elseif {[regexp {^sg13g2_buf_} $master]} {
             set input A
         } elseif {[regexp {^sg13g2_inv_} $master]} {
@@ -84,7 +89,7 @@ foreach inst [$block getInsts] {
     if {$source eq ""} {
         error "scan_stitch: $name has a clock that reaches no port"
     }
-    lassign $source port inverted
+    lassign $source port inverted gate
     if {![dict exists $flops $port]} {
         error "scan_stitch: $name is clocked by $port, which has no chain"
     }
@@ -94,7 +99,7 @@ foreach inst [$block getInsts] {
     lassign [$inst getLocation] x y
     set x [expr {int(($x - [$die xMin]) / $width * $scale)}]
     set y [expr {int(($y - [$die yMin]) / $height * $scale)}]
-    dict lappend flops $port [list $name $inverted [scan_hilbert $x $y $order]]
+    dict lappend flops $port [list $name $inverted [scan_hilbert $x $y $order] $gate]
     dict set by_name $name $inst
 }
 
@@ -120,10 +125,29 @@ set followers [dict values $follower]
 puts "scan_stitch: [dict size $follower] synchroniser pairs kept together"
 
 # Order each clock's flip-flops
-# Inverted-clock flip-flops go first in their chains, ahead of the rising-edge ones.
+# Flip-flops behind one clock gate stay together, and the groups follow the
+# curve by their mean position. A shift from one gated branch to another
+# meets the two branches' difference in clock arrival, which costs hold
+# buffers, so the chains make as few such steps as they can. Inverted-clock
+# flip-flops go first in their chains, ahead of the rising-edge ones.
 set ordered [dict create]
 dict for {port entries} $flops {
-    set entries [lsort -integer -index 2 $entries]
+    set group_sum [dict create]
+    set group_count [dict create]
+    foreach entry $entries {
+        lassign $entry name inverted position gate
+        dict incr group_count $gate
+        dict incr group_sum $gate $position
+    }
+    set keyed {}
+    foreach entry $entries {
+        lassign $entry name inverted position gate
+        set group_position [expr {[dict get $group_sum $gate] / [dict get $group_count $gate]}]
+        lappend keyed [list $name $inverted $position $group_position $gate]
+    }
+    set entries [lsort -integer -index 2 $keyed]
+    set entries [lsort -index 4 $entries]
+    set entries [lsort -integer -index 3 $entries]
     set entries [lsort -integer -decreasing -index 1 $entries]
     set names {}
     foreach entry $entries {
