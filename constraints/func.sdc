@@ -17,8 +17,10 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [get_ports ahb_* -filter "directi
 
 # Count port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
-set clk_edge [at_mean_arrival clk]
-set hclk_edge [at_mean_arrival hclk]
+set clk_late_edge [at_mean_arrival clk]
+set clk_early_edge $clk_late_edge
+set hclk_late_edge [at_mean_arrival hclk]
+set hclk_early_edge $hclk_late_edge
 
 source constraints/clk_ports.sdc
 source constraints/hclk_ports.sdc

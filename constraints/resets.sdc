@@ -8,5 +8,5 @@ set_false_path -hold -from [get_ports rst_n]
 
 # Bus reset
 # The fabric releases hresetn in step with hclk, so its release is timed like an AHB input.
-set_input_delay {*}$hclk_edge -max 7.3 [get_ports hresetn]
-set_input_delay {*}$hclk_edge -min 0.0 [get_ports hresetn]
+set_input_delay {*}$hclk_late_edge -max 7.3 [get_ports hresetn]
+set_input_delay {*}$hclk_early_edge -min 0.0 [get_ports hresetn]

@@ -9,11 +9,11 @@ for {set chain 0} {$chain < 15} {incr chain} {
 }
 
 # No tester timing is given, so each side of a chain takes a quarter of its period.
-set_input_delay {*}$clk_edge -max [expr {$clk_period / 4}] [get_ports $clk_scan_in]
-set_input_delay {*}$clk_edge -min 0.0 [get_ports $clk_scan_in]
-set_output_delay {*}$clk_edge -max [expr {$clk_period / 4}] [get_ports $clk_scan_out]
-set_output_delay {*}$clk_edge -min 0.0 [get_ports $clk_scan_out]
-set_input_delay {*}$hclk_edge -max [expr {$hclk_period / 4}] [get_ports {scan_in[15]}]
-set_input_delay {*}$hclk_edge -min 0.0 [get_ports {scan_in[15]}]
-set_output_delay {*}$hclk_edge -max [expr {$hclk_period / 4}] [get_ports {scan_out[15]}]
-set_output_delay {*}$hclk_edge -min 0.0 [get_ports {scan_out[15]}]
+set_input_delay {*}$clk_late_edge -max [expr {$clk_period / 4}] [get_ports $clk_scan_in]
+set_input_delay {*}$clk_early_edge -min 0.0 [get_ports $clk_scan_in]
+set_output_delay {*}$clk_late_edge -max [expr {$clk_period / 4}] [get_ports $clk_scan_out]
+set_output_delay {*}$clk_early_edge -min 0.0 [get_ports $clk_scan_out]
+set_input_delay {*}$hclk_late_edge -max [expr {$hclk_period / 4}] [get_ports {scan_in[15]}]
+set_input_delay {*}$hclk_early_edge -min 0.0 [get_ports {scan_in[15]}]
+set_output_delay {*}$hclk_late_edge -max [expr {$hclk_period / 4}] [get_ports {scan_out[15]}]
+set_output_delay {*}$hclk_early_edge -min 0.0 [get_ports {scan_out[15]}]

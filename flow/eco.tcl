@@ -36,15 +36,76 @@ proc cell_state {inst} {
 }
 
 # Extract the routes and time each corner at its own capacitance
+# OpenRCX extracts a written DEF in OpenROAD, as at sign-off. The router's
+# own extraction takes the cut resistance that setRC.tcl leaves in the
+# database (2 ohms against the LEF's 20) and puts about 0.2 fF more on each
+# net, and its slacks missed sign-off's by up to 0.2 ns.
+set flow_dir [file dirname [info script]]
 proc time_routes {name} {
-    global platform_dir out_dir corner_cap_scale
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $out_dir/$name.spef
+    global out_dir corner_cap_scale flow_dir
+    write_def $out_dir/$name.routes.def
+    set ::env(EXTRACT_DEF) $out_dir/$name.routes.def
+    set ::env(EXTRACT_SPEF) $out_dir/$name.spef
+    exec openroad -exit -no_splash -threads 4 $flow_dir/extract.tcl > $out_dir/$name.rcx.log 2>@1
     dict for {corner scale} $corner_cap_scale {
         exec sed "1,20s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $out_dir/$name.spef > $out_dir/$name.$corner.spef
         read_spef -corner $corner $out_dir/$name.$corner.spef
     }
     file delete $out_dir/$name.spef
+    time_corners $name
+    file delete $out_dir/$name.routes.def
+
+    # Count the port budgets from each corner's own reference registers
+    read_sdc $::env(SDC)
+}
+
+# Time each corner alone
+# Sign-off reads one corner a session, so the stage's result is read the
+# same way, and it gives the reference registers of the port budgets.
+proc time_corners {name} {
+    global out_dir corner_cap_scale flow_dir
+    set rows {}
+    set endpoints {}
+    set ::port_references {}
+    dict for {corner scale} $corner_cap_scale {
+        set ::env(TIMING_CORNER) $corner
+        set ::env(TIMING_DEF) $out_dir/$name.routes.def
+        set ::env(TIMING_SPEF) $out_dir/$name.$corner.spef
+        set ::env(TIMING_TABLE) $out_dir/$name.$corner.endpoints.tsv
+        set ::env(TIMING_REFERENCES) $out_dir/$name.$corner.references
+        exec openroad -exit -no_splash -threads 4 $flow_dir/corner_timing.tcl > $out_dir/$name.$corner.timing.log 2>@1
+        set log [read [open $out_dir/$name.$corner.timing.log]]
+        set check [expr {$corner eq "slow" ? "max" : "min"}]
+        if {![regexp -line "^worst slack $check (\\S+)" $log -> slack]} {
+            error "eco: no worst slack in $out_dir/$name.$corner.timing.log"
+        }
+        dict set rows $corner $slack
+
+        # Keep setup from the slow corner and hold from the fast one
+        set table [open $out_dir/$name.$corner.endpoints.tsv]
+        gets $table
+        while {[gets $table line] >= 0} {
+            lassign [split $line \t] row_corner row_check
+            if {($corner eq "slow") == ($row_check eq "setup")} {
+                lappend endpoints $line
+            }
+        }
+        close $table
+        set references [open $out_dir/$name.$corner.references]
+        while {[gets $references line] >= 0} {
+            lassign $line clock pin
+            set side [expr {$corner eq "slow" ? "late" : "early"}]
+            dict set ::port_references ${clock}_${side}_edge $pin
+        }
+        close $references
+    }
+    set table [open $out_dir/endpoint_slacks.tsv w]
+    puts $table "corner\tcheck\tendpoint\tslack_ns"
+    puts $table [join $endpoints \n]
+    close $table
+    set ::corner_slacks $rows
+    puts "eco: slow corner alone, worst setup slack [dict get $rows slow] ns"
+    puts "eco: fast corner alone, worst hold slack [dict get $rows fast] ns"
 }
 
 # Read the parasitics of the routes
@@ -148,3 +209,10 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/timing.rpt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/hold.rpt
+
+# Give each corner's own reading as the stage's result
+if {[info exists ::corner_slacks]} {
+    puts "eco: the result is each corner read alone"
+    puts "worst slack max [dict get $::corner_slacks slow]"
+    puts "worst slack min [dict get $::corner_slacks fast]"
+}

@@ -115,8 +115,9 @@ set sram_clock_lead 0.5
 # Repairs aim past zero slack, because detailed routes and extraction
 # took 0.2 to 0.4 ns from the slack of the global routes.
 set setup_margin 0.3
-# The memories' inputs need 0.1 ns of hold margin on this kit.
-set hold_margin 0.1
+# Hold is repaired with a small margin only, because the ECO's last reading
+# matches sign-off's and repairs what the earlier estimates leave.
+set hold_margin 0.03
 
 # Routing
 set routing_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
@@ -125,7 +126,8 @@ set antenna_cell sg13g2_antennanp
 # ECO on the routes
 # Sign-off times the slow corner at the kit's maximum capacitance and the
 # fast corner at its minimum, 12% over and under what extraction gives, so
-# the ECO scales its extraction alike. What is left between the two readings
-# was under 0.05 ns, and the ECO keeps 0.1 ns of setup in hand for it.
+# the ECO scales its extraction alike. It extracts as sign-off does, and its
+# readings then lay within 12 ps of sign-off's on the 100 worst endpoints of
+# each corner (base level of run 5), so a small setup margin is kept.
 set corner_cap_scale {slow 1.12 fast 0.88}
-set eco_setup_margin 0.1
+set eco_setup_margin 0.05
