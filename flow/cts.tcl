@@ -22,6 +22,112 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     {*}$tree_tool_options
 report_clock_skew
 
+# Keep tree wires from crossing the bands
+# A tree net whose driver and load lie on opposite sides of a band of macros
+# is routed round the band through the spine or the corridor, up to ten times
+# its estimated length, and the branch behind it arrives late. Each buffer
+# load that such a net crosses a band to reach moves to a net of the same
+# level and branch whose driver lies on its own side, where one has room.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# Tell whether every vertical way between two points meets a macro
+proc crosses_band {x0 y0 x1 y1} {
+    global macro_boxes
+    set low [expr {min($y0, $y1)}]
+    set high [expr {max($y0, $y1)}]
+    set left [expr {min($x0, $x1)}]
+    set right [expr {max($x0, $x1)}]
+    set spans {}
+    foreach box $macro_boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$by1 <= $low || $by0 >= $high || $bx1 <= $left || $bx0 >= $right + 1} continue
+        lappend spans [list $bx0 $bx1]
+    }
+    set reach $left
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span bx0 bx1
+        if {$bx0 > $reach} {
+            return 0
+        }
+        set reach [expr {max($reach, $bx1)}]
+    }
+    return [expr {$reach >= $right}]
+}
+
+# Group the tree's nets by level and branch
+set tree_nets [dict create]
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set name [[$driver getInst] getName]
+    if {![regexp {^clkbuf_([0-9]+)_[0-9]+_(?:0|_f)_(.+)$} $name -> level branch]} continue
+    dict lappend tree_nets "$level $branch" $net
+}
+
+# Move the loads that cross
+set moved 0
+set stranded 0
+dict for {key nets} $tree_nets {
+    foreach net $nets {
+        set driver [[$net getFirstOutput] getInst]
+        lassign [$driver getLocation] dx dy
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            if {[[$load getMaster] getName] ni $clock_buffers} continue
+            lassign [$load getLocation] lx ly
+            if {![crosses_band $dx $dy $lx $ly]} continue
+
+            # Find the nearest net of the key on the load's side with room
+            set best ""
+            set best_distance 0
+            foreach other $nets {
+                if {$other eq $net || [llength [$other getITerms]] > $clock_cluster_size} continue
+                lassign [[[$other getFirstOutput] getInst] getLocation] ox oy
+                if {[crosses_band $ox $oy $lx $ly]} continue
+                set distance [expr {abs($ox - $lx) + abs($oy - $ly)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $other
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} {
+                incr stranded
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+            puts [format "cts: %s moves from %s to %s" [$load getName] [$net getName] [$best getName]]
+        }
+    }
+}
+puts "cts: $moved tree buffers moved to their own side of a band, $stranded left crossing"
+
+# Remove tree buffers that drive nothing now
+set removed 0
+dict for {key nets} $tree_nets {
+    foreach net $nets {
+        if {[llength [$net getITerms]] > 1} continue
+        set driver [[$net getFirstOutput] getInst]
+        foreach pin [$driver getITerms] {
+            $pin disconnect
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+puts "cts: removed $removed tree buffers left without loads"
+
 # Tap the memories' clocks ahead of their registers
 # Each memory clock pin moves up its own gated tree to the buffer output
 # that arrives nearest to sram_clock_lead earlier and has room for another
