@@ -106,6 +106,145 @@ def route_folder(path, setup_ns, markers):
     write(os.path.join(path, "pending"), "")
 
 
+# Sign-off slacks of two corners, and flow tables that match them, stop short or miss them
+def correlation_inputs(out):
+    endpoints = {"slow": [("u_csr.resp_rdata[10]$_DFFE_PP0P_/D", 0.053), ("g_pair[7].g_lane[1].u_lane.u_clock_gate.u_cell/GATE", 0.150),
+                          ("u_finder.peaks[10]$_DFF_PP0_/D", 0.184), ("u_csr.resp_rdata[8]$_DFFE_PP0P_/D", 0.188)],
+                 "fast": [("u_finder.centre_rows[242]$_DFFE_PP_/SCD", 0.107), ("g_pair[2].g_lane[0].u_lane.u_stage[4]$_DFF_P_/D", 0.109),
+                          ("g_pair[2].u_bank.u_memory.u_macro/A_DIN[21]", 0.297)]}
+    folders = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+    for corner, rows in endpoints.items():
+        lines = ["cell\tsg13g2_buf_4\t0.1"]
+        # The other check of each corner lies far from the flow's
+        for side, shift in (("max", 0.0 if corner == "slow" else 2.3), ("min", 0.0 if corner == "fast" else 0.3)):
+            lines += [f"slack\t{side}\t{'setup' if side == 'max' else 'hold'}\t0\t{slack + shift:.6f}\t{pin}\tu_start/Q" for pin, slack in rows]
+        lines += ["worst\tmax\t0.053", "end"]
+        write(os.path.join(out, "correlation_signoff", "timing", "func", folders[corner], "sta.tsv"), "\n".join(lines) + "\n")
+    good = ["corner\tcheck\tendpoint\tslack_ns"]
+    good += [f"slow\tsetup\t{pin}\t{slack + 0.004:.6f}" for pin, slack in endpoints["slow"]]
+    good += [f"fast\thold\t{pin}\t{slack - 0.002:.6f}" for pin, slack in endpoints["fast"]]
+    write(os.path.join(out, "correlation_good.tsv"), "\n".join(good) + "\n")
+    far = list(good)
+    far[2] = far[2].replace("0.154000", "0.230000")
+    write(os.path.join(out, "correlation_far.tsv"), "\n".join(far) + "\n")
+    cut = "\n".join(good)
+    write(os.path.join(out, "correlation_cut.tsv"), cut[:cut.index("g_pair[2].g_lane[0]") + 12])
+
+
+# A gated clock, two scan flip-flops, a memory and a hold buffer, with or without the buffer
+def clock_block_def(with_hold):
+    components = [("u_root", "sg13g2_buf_16"), ("u_gate.u_clock_gate.u_cell", "sg13g2_slgcp_1"), ("u_leaf", "sg13g2_buf_4"),
+                  ("reg_a", "sg13g2_sdfrbpq_1"), ("reg_b", "sg13g2_sdfrbpq_1"), ("u_high", "sg13g2_tiehi"), ("u_low", "sg13g2_tielo"),
+                  ("u_memory.u_macro", "RM_IHPSG13_1P_256x32_c2_bm_bist")]
+    nets = [("clk", ["PIN clk", "u_root A"]), ("clk_root", ["u_root X", "u_gate.u_clock_gate.u_cell CLK", "reg_a CLK"]),
+            ("gated", ["u_gate.u_clock_gate.u_cell GCLK", "u_leaf A", "u_memory.u_macro A_CLK"]), ("gated_leaf", ["u_leaf X", "reg_b CLK"]),
+            ("high", ["u_high L_HI", "u_gate.u_clock_gate.u_cell GATE", "reg_a RESET_B", "reg_b RESET_B", "u_memory.u_macro A_DLY"]),
+            ("low", ["u_low L_LO", "u_gate.u_clock_gate.u_cell SCE", "reg_a SCE", "reg_b SCE", "reg_a SCD"]),
+            ("hit_valid", ["PIN hit_valid", "reg_a D"]), ("cand_valid", ["PIN cand_valid", "reg_b Q"])]
+    if with_hold:
+        components.append(("hold1", "sg13g2_dlygate4sd3_1"))
+        nets += [("first", ["reg_a Q", "hold1 A", "reg_b D"]), ("first_late", ["hold1 X", "reg_b SCD"])]
+    else:
+        nets.append(("first", ["reg_a Q", "reg_b D", "reg_b SCD"]))
+    text = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN clock_block ;", "UNITS DISTANCE MICRONS 1000 ;",
+            "DIEAREA ( 0 0 ) ( 600000 300000 ) ;", f"COMPONENTS {len(components)} ;"]
+    text += [f"    - {name} {master} ;" for name, master in components]
+    text += ["END COMPONENTS", "PINS 3 ;"]
+    for name, direction in (("clk", "INPUT"), ("hit_valid", "INPUT"), ("cand_valid", "OUTPUT")):
+        text.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL ;")
+    text += ["END PINS", f"NETS {len(nets)} ;"]
+    for name, pins in nets:
+        text.append(f"    - {name} " + " ".join(f"( {pin} )" for pin in pins) + " ;")
+    text += ["END NETS", "END DESIGN"]
+    return "\n".join(text) + "\n"
+
+
+# Constraints and parasitics of the clock block, and a SPEF cut off in its header
+def clock_block(out):
+    write(os.path.join(out, "clock_block.def"), clock_block_def(True))
+    write(os.path.join(out, "clock_block_place.def"), clock_block_def(False))
+    write(os.path.join(out, "clock_block.sdc"), "create_clock -name clk -period 6.666 [get_ports clk]\n"
+          "set_input_delay 1.0 -clock clk [get_ports hit_valid]\nset_output_delay 1.0 -clock clk [get_ports cand_valid]\n")
+    header = ["*SPEF \"ieee 1481-1999\"", "*DESIGN \"clock_block\"", "*DATE \"\"", "*VENDOR \"\"", "*PROGRAM \"\"", "*VERSION \"\"",
+              "*DESIGN_FLOW \"NAME_SCOPE LOCAL\"", "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER []", "*T_UNIT 1 NS", "*C_UNIT 1 PF",
+              "*R_UNIT 1 OHM", "*L_UNIT 1 HENRY"]
+    for corner in ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"):
+        write(os.path.join(out, "clock_block_spef", f"{corner}.spef"), "\n".join(header + ["", "*D_NET clk 0.002", "*CONN", "*P clk I",
+                                                                                      "*I u_root:A I", "*CAP", "1 clk 0.002", "*END"]) + "\n")
+        write(os.path.join(out, "clock_block_spef_cut", f"{corner}.spef"), "\n".join(header[:9]) + "\n*D_NET clk\n")
+
+
+# A block with a port of each group and a Liberty view whose figures are far from its timing
+def liberty_block(out):
+    registers = [("reg_hit", "clk", "hit_valid", "ready_d"), ("reg_data", "clk", "hit_data[0]", "cand_d"),
+                 ("reg_ready", "clk", "ready_d", "hit_ready"), ("reg_cand", "clk", "cand_d", "cand_valid"),
+                 ("reg_cand_data", "clk", "ready_d", "cand_data[0]"), ("reg_bus", "hclk", "ahb_hsel", "bus_d"),
+                 ("reg_bus_out", "hclk", "bus_d", "ahb_hrdata[0]")]
+    ports = [("clk", "INPUT"), ("hclk", "INPUT"), ("hit_valid", "INPUT"), ("hit_data[0]", "INPUT"), ("hit_ready", "OUTPUT"),
+             ("cand_valid", "OUTPUT"), ("cand_data[0]", "OUTPUT"), ("ahb_hsel", "INPUT"), ("ahb_hrdata[0]", "OUTPUT")]
+    port_names = {name for name, _ in ports}
+    nets = {"clk": ["PIN clk", "u_clock A"], "clk_tree": ["u_clock X"], "hclk": ["PIN hclk"], "high": ["u_high L_HI"]}
+    for name, clock, data, output in registers:
+        nets["clk_tree" if clock == "clk" else "hclk"].append(f"{name} CLK")
+        nets["high"].append(f"{name} RESET_B")
+        nets.setdefault(data, [f"PIN {data}"] if data in port_names else []).append(f"{name} D")
+        nets.setdefault(output, [f"PIN {output}"] if output in port_names else []).append(f"{name} Q")
+    components = [("u_clock", "sg13g2_buf_4"), ("u_high", "sg13g2_tiehi")] + [(name, "sg13g2_dfrbpq_1") for name, *_ in registers]
+    text = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN liberty_block ;", "UNITS DISTANCE MICRONS 1000 ;",
+            "DIEAREA ( 0 0 ) ( 200000 200000 ) ;", f"COMPONENTS {len(components)} ;"]
+    text += [f"    - {name} {master} ;" for name, master in components]
+    text += ["END COMPONENTS", f"PINS {len(ports)} ;"]
+    text += [f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL ;" for name, direction in ports]
+    text += ["END PINS", f"NETS {len(nets)} ;"]
+    text += [f"    - {name} " + " ".join(f"( {pin} )" for pin in pins) + " ;" for name, pins in nets.items()]
+    text += ["END NETS", "END DESIGN"]
+    write(os.path.join(out, "liberty_block.def"), "\n".join(text) + "\n")
+    write(os.path.join(out, "liberty_block.sdc"), "\n".join([
+        "create_clock -name clk -period 6.666 [get_ports clk]", "create_clock -name hclk -period 13.333 [get_ports hclk]",
+        "set_propagated_clock [all_clocks]",
+        "set_input_delay 1.0 -clock clk [get_ports {hit_valid hit_data[0]}]",
+        "set_output_delay 1.0 -clock clk [get_ports {hit_ready cand_valid cand_data[0]}]",
+        "set_input_delay 2.0 -clock hclk [get_ports ahb_hsel]", "set_output_delay 2.0 -clock hclk [get_ports {ahb_hrdata[0]}]",
+        "set_load 0.02 [all_outputs]"]) + "\n")
+    header = ["*SPEF \"ieee 1481-1999\"", "*DESIGN \"liberty_block\"", "*DATE \"\"", "*VENDOR \"\"", "*PROGRAM \"\"", "*VERSION \"\"",
+              "*DESIGN_FLOW \"NAME_SCOPE LOCAL\"", "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER []", "*T_UNIT 1 NS", "*C_UNIT 1 PF",
+              "*R_UNIT 1 OHM", "*L_UNIT 1 HENRY"]
+    tree = ["", "*D_NET clk_tree 0.01", "*CONN", "*I u_clock:X O"] + [f"*I {name}:CLK I" for name, clock, *_ in registers if clock == "clk"]
+    tree += ["*CAP", "1 clk_tree 0.01", "*END"]
+    write(os.path.join(out, "liberty_far", "liberty_block_slow_1p08V_125C.spef"), "\n".join(header + tree) + "\n")
+
+    # Write a view whose checks and delays lie about a nanosecond from the block's
+    templates = ["  lu_table_template(check) {", "    variable_1 : related_pin_transition;", "    variable_2 : constrained_pin_transition;",
+                 "    index_1(\"0,0.5\");", "    index_2(\"0,0.5\");", "  }", "  lu_table_template(delay) {",
+                 "    variable_1 : input_net_transition;", "    variable_2 : total_output_net_capacitance;", "    index_1(\"0,0.5\");",
+                 "    index_2(\"0.001,0.1\");", "  }"]
+
+    def table(kind, template, value):
+        return [f"        {kind}({template}) {{", f"          values(\"{value:.3f},{value + 0.1:.3f}\", \"{value + 0.1:.3f},{value + 0.2:.3f}\");", "        }"]
+
+    pins = []
+    for name, direction in ports:
+        pins += [f"    pin(\"{name}\") {{", f"      direction : {direction.lower()};"]
+        if name in ("clk", "hclk"):
+            pins += ["      clock : true;", "    }"]
+            continue
+        clock = "hclk" if name.startswith("ahb") else "clk"
+        if direction == "INPUT":
+            for check, value in (("setup_rising", 1.2), ("hold_rising", 1.1)):
+                pins += ["      timing() {", f"        related_pin : \"{clock}\";", f"        timing_type : {check};"]
+                pins += table("rise_constraint", "check", value) + table("fall_constraint", "check", value) + ["      }"]
+        else:
+            for early, value in ((True, 2.4), (False, 2.6)):
+                pins += ["      timing() {", f"        related_pin : \"{clock}\";", "        timing_type : rising_edge;"]
+                pins += ["        sdf_cond : \"1'b1\";"] if early else []
+                pins += table("cell_rise", "delay", value) + table("cell_fall", "delay", value) + ["      }"]
+        pins.append("    }")
+    library = ["library (liberty_block_slow_1p08V_125C) {", "  time_unit : \"1ns\";", "  capacitive_load_unit (1,pF);"] + templates
+    library += ["  cell (liberty_block) {"] + pins + ["  }", "}"]
+    for folder in ("liberty_far", "liberty_no_spef"):
+        write(os.path.join(out, folder, "liberty_block_slow_1p08V_125C.lib"), "\n".join(library) + "\n")
+
+
 def main():
     out = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build", "checks", "faults")
     write(os.path.join(out, "bank_good.v"), bank_netlist(False, False))
@@ -119,7 +258,10 @@ def main():
     route_folder(os.path.join(out, "route_good"), 0.05, 0)
     route_folder(os.path.join(out, "route_late"), -0.12, 0)
     route_folder(os.path.join(out, "route_shorted"), 0.05, 2)
+    correlation_inputs(out)
     rtl_without_hresp_reset(os.path.join(out, "rtl_no_hresp_reset"))
+    liberty_block(out)
+    clock_block(out)
     for name, broken in (("scan_good", None), ("scan_broken", 6)):
         command = [sys.executable, os.path.join(HERE, "scan_chain_netlist.py"), os.path.join(out, name)]
         if broken is not None:
