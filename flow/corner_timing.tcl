@@ -19,8 +19,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 # Report the corner
-report_worst_slack -max
-report_worst_slack -min
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 report_tns
 write_endpoint_slacks $::env(TIMING_TABLE) 1000 $corner $corner
 

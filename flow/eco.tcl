@@ -120,10 +120,10 @@ if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
 }
 
 # Repair in rounds
-# A buffer that the first round adds is placed on estimated wires, and its
-# routed load can pass the limit, so a second round follows when anything
-# is left.
-foreach round {1 2} {
+# A buffer that a round adds is placed on estimated wires, and its routed
+# load can pass the limit, so another round follows while anything is left,
+# up to three.
+foreach round {1 2 3} {
     set setup_slack [sta::worst_slack -max]
     set hold_slack [sta::worst_slack -min]
     set slew_misses [sta::max_slew_violation_count]
