@@ -197,30 +197,39 @@ signoff:
 	$(MAKE) signoff-level LEVEL=merbabu_tf_strip
 
 # Hand-off views of a signed-off level
+# FINAL and SIGNED name the final database and the sign-off folder that
+# judged it, CHAINS the scan chain table and HANDOFF the folder of the
+# views, which is emptied first.
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF := $(BUILD)/handoff
+FINAL := $(BUILD)/final
 SIGNED := build/signoff/$(LEVEL)
+CHAINS := $(BUILD)/place/scan_chains.txt
+HANDOFF := $(BUILD)/handoff
+MODEL_SDC := constraints/func.sdc
 
-handoff: $(BUILD)/final/$(LEVEL).gds
-	@test -f $(SIGNED)/report.json || { echo "handoff: run make signoff-level LEVEL=$(LEVEL) first"; exit 1; }
+handoff:
+	@test -n "$(HANDOFF)" || { echo "handoff: HANDOFF names no folder"; exit 1; }
+	@for file in $(FINAL)/$(LEVEL).odb $(FINAL)/$(LEVEL).def $(SIGNED)/report.json $(CHAINS); do \
+	  test -f $$file || { echo "handoff: missing $$file; run make final and make signoff-level LEVEL=$(LEVEL) first"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/reports
 	@for corner in $(CORNERS); do \
-	  echo "handoff: $$corner"; \
-	  LEVEL=$(LEVEL) CORNER=$$corner SDC=$(SDC) SPEF=$(SIGNED)/parasitics/$$corner.spef \
-	    IN_DB=$(BUILD)/final/$(LEVEL).odb OUT_DIR=$(HANDOFF) \
-	    $(call place_and_route,$(PNR_THREADS),flow/handoff.tcl,$(HANDOFF)/handoff_$$corner.log) > /dev/null || exit 1; \
-	  cp $(SIGNED)/parasitics/$$corner.spef $(HANDOFF)/$(LEVEL)_$$corner.spef; \
+	  echo "handoff: writing the $$corner views"; \
+	  log=$(HANDOFF)/handoff_$$corner.log; \
+	  LEVEL=$(LEVEL) CORNER=$$corner SDC=$(MODEL_SDC) SPEF=$(SIGNED)/parasitics/$$corner.spef \
+	    IN_DB=$(FINAL)/$(LEVEL).odb OUT_DIR=$(HANDOFF) \
+	    $(call place_and_route,$(PNR_THREADS),flow/handoff.tcl,$$log) > /dev/null || { tail -n 20 $$log; exit 1; }; \
+	  grep '^handoff:' $$log; \
 	done
-	cp $(BUILD)/final/$(LEVEL).gds $(BUILD)/final/$(LEVEL).v $(HANDOFF)/
-	cp $(SIGNED)/timing/func/slow_1p08V_125C/effective.sdc $(HANDOFF)/$(LEVEL)_func.sdc
-	cp $(SIGNED)/timing/shift/slow_1p08V_125C/effective.sdc $(HANDOFF)/$(LEVEL)_shift.sdc
-	for mode in func shift; do for corner in $(CORNERS); do \
-	  cp $(SIGNED)/timing/$$mode/$$corner/setup.rpt $(HANDOFF)/reports/setup_$${mode}_$$corner.rpt; \
-	  cp $(SIGNED)/timing/$$mode/$$corner/hold.rpt $(HANDOFF)/reports/hold_$${mode}_$$corner.rpt; \
-	done; done
-	cp $(SIGNED)/ir/VDD.log $(HANDOFF)/reports/ir_VDD.log
-	cp $(SIGNED)/ir/VSS.log $(HANDOFF)/reports/ir_VSS.log
-	cp $(SIGNED)/report.json $(HANDOFF)/reports/signoff.json
+	@echo "handoff: writing the abstract and the pin table"
+	@log=$(HANDOFF)/abstract.log; LEVEL=$(LEVEL) IN_DB=$(FINAL)/$(LEVEL).odb OUT_DIR=$(HANDOFF) \
+	  $(call place_and_route,$(PNR_THREADS),flow/abstract.tcl,$$log) > /dev/null || { tail -n 20 $$log; exit 1; }; \
+	  grep '^handoff:' $$log
+	python3 flow/handoff_files.py --level $(LEVEL) --final $(FINAL) --signed $(SIGNED) --chains $(CHAINS) \
+	  --out $(HANDOFF) --corners $(CORNERS) --command "make handoff $(MAKEOVERRIDES)"
+	checks/liberty_vs_flat $(LEVEL) $(HANDOFF) $(FINAL)/$(LEVEL).def --sdc $(MODEL_SDC) \
+	  --corners $(CORNERS) --out $(HANDOFF)/reports/liberty_vs_flat.txt
 	@echo "handoff: views in $(HANDOFF)"
 
 # Continuous integration

@@ -1,10 +1,10 @@
-# Hand-off views
+# Hand-off views of one corner
 
 source [file join [file dirname [info script]] settings.tcl]
 set level $::env(LEVEL)
 set corner $::env(CORNER)
 set out_dir $::env(OUT_DIR)
-file mkdir $out_dir
+file mkdir $out_dir $out_dir/reports
 
 # Read one corner only
 # With several corners loaded, the fast view would get the slow corner's
@@ -23,6 +23,38 @@ read_db $::env(IN_DB)
 # input arc, and the chip adds its own.
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
+
+# Keep the derates that the constraints set
+# The timing model applies them to its input checks but leaves them off
+# its output arcs, which then read short by the late derate and long by
+# the early one. The output tables are scaled after writing, which is exact
+# only where one derate holds for every cell and net of a side.
+set derates [dict create]
+rename set_timing_derate sdc_set_timing_derate
+proc set_timing_derate {args} {
+    set sides {early late}
+    set kinds {}
+    foreach word $args {
+        switch -regexp -- $word {
+            {^-(early|late)$} { set sides [string range $word 1 end] }
+            {^-(cell_delay|net_delay)$} { lappend kinds [string range $word 1 end] }
+            {^-(rise|fall|clock|data)$} { error "handoff: set_timing_derate $word is not scaled into the output arcs" }
+            {^-cell_check$} {}
+            {^[0-9.]+$} { set factor $word }
+            default { error "handoff: set_timing_derate on $word is not scaled into the output arcs" }
+        }
+    }
+    if {![llength $kinds]} {
+        set kinds {cell_delay net_delay}
+    }
+    foreach side $sides {
+        foreach kind $kinds {
+            dict set ::derates $side $kind $factor
+        }
+    }
+    sdc_set_timing_derate {*}$args
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
@@ -30,41 +62,79 @@ read_sdc $::env(SDC)
 read_spef $::env(SPEF)
 
 # Write the timing view
-write_timing_model -library_name ${level}_$corner $out_dir/${level}_$corner.lib
-puts "handoff: wrote $out_dir/${level}_$corner.lib"
+set lib $out_dir/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner $lib
 
-# Write the abstract and the pin table once
-if {$corner eq "slow_1p08V_125C"} {
-    write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
-    puts "handoff: wrote $out_dir/$level.lef"
+# Derate the output arcs
+# Early arcs are the ones with an sdf_cond.
+set factors {}
+foreach side {early late} {
+    set cell [expr {[dict exists $derates $side cell_delay] ? [dict get $derates $side cell_delay] : 1.0}]
+    set net [expr {[dict exists $derates $side net_delay] ? [dict get $derates $side net_delay] : 1.0}]
+    if {$cell != $net} {
+        error "handoff: $side derates of cells ($cell) and nets ($net) differ, and one factor can't stand for both"
+    }
+    dict set factors $side $cell
+}
+set handle [open $lib]
+set lines [split [read $handle] "\n"]
+close $handle
+set output 0
+set scale {}
+set scaled 0
+set written {}
+foreach line $lines {
+    if {[regexp {^\s*(pin|bus)\(} $line]} {
+        set output 0
+    } elseif {[regexp {^\s*direction : output;} $line]} {
+        set output 1
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+        set side late
+    } elseif {[regexp {^\s*sdf_cond :} $line]} {
+        set side early
+    } elseif {$output && [regexp {^\s*cell_(rise|fall)\(} $line]} {
+        set scale [dict get $factors $side]
+        incr scaled
+    } elseif {[regexp {^\s*\}} $line]} {
+        set scale {}
+    } elseif {$scale ne {} && [regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head numbers tail]} {
+        set line $head[join [lmap number [split $numbers ,] {format %.5f [expr {$number * $scale}]}] ,]$tail
+    }
+    lappend written $line
+}
+set handle [open $lib w]
+puts -nonewline $handle [join $written "\n"]
+close $handle
+puts "handoff: wrote $lib, $scaled output tables derated by [dict get $factors early] and [dict get $factors late]"
 
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set die [$block getDieArea]
-    set table [open $out_dir/${level}_pins.csv w]
-    puts $table "pin,direction,layer,edge,x_um,y_um"
-    foreach term [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
-        if {[$term getSigType] in {POWER GROUND}} {
-            continue
-        }
-        foreach pin [$term getBPins] {
-            foreach box [$pin getBoxes] {
-                set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-                set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-                if {[$box xMin] <= [$die xMin]} {
-                    set edge west
-                } elseif {[$box xMax] >= [$die xMax]} {
-                    set edge east
-                } elseif {[$box yMin] <= [$die yMin]} {
-                    set edge south
-                } else {
-                    set edge north
-                }
-                puts $table [format "%s,%s,%s,%s,%.3f,%.3f" [$term getName] [string tolower [$term getIoType]] \
-                    [[$box getTechLayer] getName] $edge $x $y]
-            }
+# Report the clock insertion delay without derates
+# The derates of the constraints would widen the spread by 10% of the
+# latency, which the chip's tree does not see.
+unset_timing_derate
+set block [ord::get_db_block]
+set clock_report [open $out_dir/reports/clocks_$corner.txt w]
+puts $clock_report "clock,sinks,kind,min_ns,mean_ns,max_ns,spread_ns"
+foreach clock {clk hclk} {
+    set flops {}
+    set macros {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[[[$block findInst [get_full_name $cell]] getMaster] isBlock]} {
+            lappend macros [get_property $pin arrival_max_rise]
+        } elseif {![llength [get_pins -quiet -of_objects $cell -filter "is_clock && direction == output"]]} {
+            lappend flops [get_property $pin arrival_max_rise]
         }
     }
-    close $table
-    puts "handoff: wrote $out_dir/${level}_pins.csv"
+    foreach kind {flops macros} {
+        set times [set $kind]
+        if {![llength $times]} {
+            continue
+        }
+        set low [tcl::mathfunc::min {*}$times]
+        set high [tcl::mathfunc::max {*}$times]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        puts $clock_report [format "%s,%d,%s,%.4f,%.4f,%.4f,%.4f" $clock [llength $times] $kind $low $mean $high [expr {$high - $low}]]
+    }
 }
+close $clock_report
+puts "handoff: wrote $out_dir/reports/clocks_$corner.txt"
