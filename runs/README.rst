@@ -149,5 +149,85 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - not measured
      - ``run07_clock_split.rst``
+   * - 8
+     - ``merbabu_tf``
+     - outline in rows, leaf clusters of 60 um; slack, electrical, clocks
+     - +0.206
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 1.915
+     - ``run08_outline_and_leaves.rst``
+   * - 8
+     - ``merbabu_tf_strip``
+     - as base, with chains by clock gate; slack, electrical, clocks
+     - +0.173
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 1.875
+     - ``run08_outline_and_leaves.rst``
+   * - 9
+     - ``merbabu_tf``
+     - chains by clock gate; slack, electrical, clocks: port skew fails
+     - +0.283
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 1.921
+     - ``run08_outline_and_leaves.rst``
+   * - 10
+     - ``merbabu_tf``
+     - sign-off's extraction, hold margin 0.03 ns; slack, electrical, clocks
+     - +0.155
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 1.878
+     - ``run10_signoff_timing.rst``
+   * - 10
+     - ``merbabu_tf_strip``
+     - as base; slack fails at the candidate outputs
+     - -0.185
+     - -4.37
+     - +0.012
+     - 0
+     - 0
+     - 1.876
+     - ``run10_signoff_timing.rst``
+   * - 12
+     - ``merbabu_tf``
+     - each corner timed alone, tree nets off the bands; slack, electrical, clocks
+     - +0.051
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 1.877
+     - ``run10_signoff_timing.rst``
+   * - 12
+     - ``merbabu_tf_strip``
+     - as base; slack, electrical, clocks
+     - +0.105
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 1.875
+     - ``run10_signoff_timing.rst``
+   * - 13
+     - both
+     - chains stitched again by clock arrival; flow only, not adopted
+     - +0.103, +0.090 (flow)
+     - 0
+     - +0.035, +0.058 (flow)
+     - 0
+     - 0
+     - 1.890, 1.871
+     - ``run13_chains_by_arrival.rst``
 
 The testbench's mutant runs are recorded in ``bench_mutants.rst``.
