@@ -133,7 +133,7 @@ check-floorplan: $(BUILD)/place/place.odb
 	LEVEL=$(LEVEL) IN_DB=$< $(call place_and_route,$(PNR_THREADS),flow/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
 
 # Reference model and generated cases
-.PHONY: model bench function bridge checks-faults early route-result equivalence own-checks signoff-level signoff ci handoff
+.PHONY: model bench function bridge checks-faults early route-result equivalence own-checks signoff-level correlation clock-reports signoff ci handoff
 
 model:
 	python3 model/make_cases.py --check
@@ -182,19 +182,35 @@ own-checks: $(BUILD)/final/$(LEVEL).gds
 	checks/scan_shift $(BUILD)/final/$(LEVEL).v $(BUILD)/place/scan_chains.txt --out build/checks/$(LEVEL)/scan
 	checks/reset_sim --netlist $(BUILD)/final/$(LEVEL).v --out build/checks/$(LEVEL)/reset
 
-# Sign-off of one level, in full
+# Sign-off of one level, in full, with its figures recorded
 signoff-level: $(BUILD)/final/$(LEVEL).gds $(BUILD)/picture.png
-	signoff run signoff/$(LEVEL).toml --out build/signoff/$(LEVEL)
+	signoff run signoff/$(LEVEL).toml --record --out build/signoff/$(LEVEL)
+
+# The ECO's last endpoint slacks against sign-off's
+correlation:
+	checks/timing_correlation $(BUILD)/eco/endpoint_slacks.tsv build/signoff/$(LEVEL)
+
+# Clock arrivals and hold buffers of a signed-off level
+clock-reports:
+	checks/clock_report $(BUILD)/final/$(LEVEL).def build/signoff/$(LEVEL)/parasitics --out build/checks/$(LEVEL)/clock
+	checks/hold_buffers $(BUILD)/final/$(LEVEL).def build/signoff/$(LEVEL)/parasitics/fast_1p32V_m40C.spef \
+	  --stage place=$(BUILD)/place/place.def --stage tree=$(BUILD)/cts/cts.def \
+	  --stage route=$(BUILD)/route/route.def --stage eco=$(BUILD)/eco/eco.def --out build/checks/$(LEVEL)/hold
 
 # Both levels from a clean checkout to GDS, with sign-off and the own checks
+# Both levels are judged even when the first fails, and the target then fails.
 signoff:
 	$(MAKE) model bridge checks-faults
 	checks/reset_sim --out build/checks/rtl/reset
+	$(MAKE) synth
 	$(MAKE) final pictures own-checks equivalence LEVEL=merbabu_tf
 	$(MAKE) final pictures own-checks equivalence LEVEL=merbabu_tf_strip
 	checks/pin_compare build/merbabu_tf/final/merbabu_tf.def build/merbabu_tf_strip/final/merbabu_tf_strip.def
-	$(MAKE) signoff-level LEVEL=merbabu_tf
-	$(MAKE) signoff-level LEVEL=merbabu_tf_strip
+	status=0; \
+	for level in $(LEVELS); do \
+	  $(MAKE) signoff-level correlation clock-reports LEVEL=$$level || status=1; \
+	done; \
+	exit $$status
 
 # Hand-off views of a signed-off level
 # FINAL and SIGNED name the final database and the sign-off folder that
