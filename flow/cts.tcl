@@ -27,7 +27,8 @@ report_clock_skew
 # is routed round the band through the spine or the corridor, up to ten times
 # its estimated length, and the branch behind it arrives late. Each buffer
 # load that such a net crosses a band to reach moves to a net of the same
-# level and branch whose driver lies on its own side, where one has room.
+# level and branch whose driver lies on its own side, where one has room
+# within clock_move_reach, and long nets get buffers afterwards.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macro_boxes {}
@@ -94,6 +95,7 @@ dict for {key nets} $tree_nets {
                 lassign [[[$other getFirstOutput] getInst] getLocation] ox oy
                 if {[crosses_band $ox $oy $lx $ly]} continue
                 set distance [expr {abs($ox - $lx) + abs($oy - $ly)}]
+                if {$distance > $clock_move_reach * $dbu} continue
                 if {$best eq "" || $distance < $best_distance} {
                     set best $other
                     set best_distance $distance
@@ -127,6 +129,10 @@ dict for {key nets} $tree_nets {
     }
 }
 puts "cts: removed $removed tree buffers left without loads"
+
+# Buffer the tree nets that the moves lengthened
+estimate_parasitics -placement
+repair_clock_nets
 
 # Tap the memories' clocks ahead of their registers
 # Each memory clock pin moves up its own gated tree to the buffer output

@@ -107,6 +107,9 @@ set clock_cluster_size 8
 # the band, with a slow edge at its far registers. Clusters no wider than
 # this stay within one channel.
 set clock_cluster_diameter 60.0
+# A tree buffer that reaches its net across a band moves to another net of
+# its level no further than this away.
+set clock_move_reach 400.0
 # The memories have 5.3 ns from clock to output and about 1 ns of input
 # hold at the slow corner, so their clocks are tapped up to this much ahead
 # of the registers. The gated trees are three buffers deep, which gives
