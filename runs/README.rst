@@ -229,5 +229,35 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - 1.890, 1.871
      - ``run13_chains_by_arrival.rst``
+   * - 14
+     - both
+     - tree skew limit 0.10 ns; slack, electrical, clocks: revision's port skew fails; not adopted
+     - +0.065, +0.076
+     - 0
+     - +0.053, +0.044
+     - 0
+     - 0
+     - 1.882, 1.877
+     - ``run14_tree_skew_limit.rst``
+   * - 15
+     - ``merbabu_tf``
+     - tree moves bounded to 400 um, long tree nets buffered; slack, electrical, clocks
+     - +0.055
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 1.879
+     - ``run15_tree_moves_bounded.rst``
+   * - 15
+     - ``merbabu_tf_strip``
+     - as base; slack, electrical, clocks
+     - +0.122
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 1.867
+     - ``run15_tree_moves_bounded.rst``
 
 The testbench's mutant runs are recorded in ``bench_mutants.rst``.
