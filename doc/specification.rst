@@ -304,17 +304,26 @@ handshake flags are reset. The minimum reset lengths in the interface document
 let the old handshake clear before a new word loads.
 
 The ``clk`` tree is built from the south pin with at most 8 sinks for each
-buffer, the Liberty limit. Once it is built, each memory's clock pin moves up
-its gated branch to an earlier tap, 0.14 to 0.35 ns ahead of the registers.
-A trunk up the west spine to a root at the centre of channel 2 was tried and
-met timing, but it added 0.7 ns of latency and 6% of cell area in hold and
-clock buffers, so the tree stays rooted at the pin; the runs give the
-figures. The ``hclk`` tree serves the register interface alone.
+buffer, the Liberty limit, and leaf clusters at most 60 um across, so that no
+leaf spans a band of macros. Once it is built, each tree buffer whose net
+reaches it across a band moves to a net of the same level and branch on its
+own side, within 400 um, and long tree nets get buffers. The router takes a
+net that joins both sides of a band round through the spine or the corridor,
+and the branch behind it then arrives late, which the tree builder cannot
+see. Each memory's clock pin then moves up its gated branch to an earlier
+tap, ahead of the registers. A trunk up the west spine to a root at the
+centre of channel 2 was tried and met timing, but it added 0.7 ns of latency
+and 6% of cell area in hold and clock buffers, so the tree stays rooted at
+the pin; the runs give the figures. The ``hclk`` tree serves the register
+interface alone.
 
 Lanes, banks and the peak finder are clock-gated by ``clock_gate``, which
 instantiates ``sg13g2_slgcp_1`` with its test enable on ``scan_en``. Every
 flip-flop is a scan flip-flop. There are 16 chains, 15 on ``clk`` and one on
-``hclk``, stitched by location after the first global placement. In test mode
+``hclk``, stitched by location after the first global placement. Each clock
+gate's flip-flops stay together in the chains, because a shift between two
+gated branches meets their difference in clock arrival and needs hold
+buffers. In test mode
 the reset synchronizer is bypassed. The ``func`` mode holds ``scan_en`` and
 ``test_mode`` at 0. The ``shift`` mode holds both at 1 and runs both clocks at
 40 ns.
@@ -324,7 +333,10 @@ Constraints
 
 The port budgets are counted from the mean clock arrival at the registers,
 with 5% derates early and late and the uncertainties of the targets (setup
-200 ps on ``clk`` and 400 ps on ``hclk``, hold 50 ps).
+200 ps on ``clk`` and 400 ps on ``hclk``, hold 50 ps). The reference is the
+register nearest that mean at the corner being timed, so the late delays
+count from one register at the slow corner and the early delays may count
+from another at the fast corner.
 
 .. list-table::
    :header-rows: 1
