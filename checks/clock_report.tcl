@@ -47,7 +47,8 @@ foreach clock [get_clocks *] {
         set arrival [clock_arrival $pin $inverted max]
         set cell [get_full_name [get_cells -of_objects [get_pins $pin]]]
         set port_side [expr {$role eq "register" && [dict exists $port_registers $cell]}]
-        puts $records [join [list sink $clock $branch $role [get_full_name [get_pins $pin]] $level $arrival $port_side] \t]
+        set slew [get_property [get_pins $pin] slew_max]
+        puts $records [join [list sink $clock $branch $role [get_full_name [get_pins $pin]] $level $arrival $port_side $slew] \t]
         incr count
     }
     puts "clock_report: $clock has [llength $sinks] sinks under [llength $gates] gates"
