@@ -31,7 +31,10 @@ proc verdict {name faults} {
 }
 
 # Utilization
-# Standard cells without fill or decap, over the core less the macros.
+# Standard cells without fill or decap, over the core less the macros. The
+# target holds for the routed level, and the tree, hold and repair buffers
+# added 3.3 to 3.6 points after placement in runs 12 and 15, so the placed
+# level must lie between the target and six points below it.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -51,8 +54,8 @@ set target [expr {$level eq "merbabu_tf_strip" ? 66.0 : 60.0}]
 puts [format "check: %.0f um2 of cells, %.0f um2 of macros, utilization %.1f%% against %.0f%%" \
     $cell_area $macro_area $percent $target]
 set faults {}
-if {abs($percent - $target) > 3.0} {
-    lappend faults [format "utilization %.1f%% is over 3 points from %.0f%%" $percent $target]
+if {$percent > $target || $percent < $target - 6.0} {
+    lappend faults [format "utilization %.1f%% lies outside %.0f%% to %.0f%%" $percent [expr {$target - 6.0}] $target]
 }
 verdict utilization $faults
 
