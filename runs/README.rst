@@ -259,5 +259,25 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - 1.867
      - ``run15_tree_moves_bounded.rst``
+   * - 16
+     - ``merbabu_tf``
+     - ``make signoff`` from a clean checkout of ``bedba6d``: SIGNOFF PASS
+     - +0.055
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 1.879
+     - ``run16_release_signoff.rst``
+   * - 16
+     - ``merbabu_tf_strip``
+     - as base: SIGNOFF PASS
+     - +0.122
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 1.867
+     - ``run16_release_signoff.rst``
 
 The testbench's mutant runs are recorded in ``bench_mutants.rst``.
