@@ -9,9 +9,9 @@ yours. It comes in two floorplans with the same function and ports. The base
 which case you place the revision ``merbabu_tf_strip``. Both sets of views name
 the cell ``merbabu_tf``, so a chip reads the views of one level only.
 
-Every figure in this guide comes from the final layouts and sign-off of run 5,
-unless its table names another run. The layouts are being closed again on a
-new outline, and the figures will be replaced from the release build.
+Every figure in this guide comes from run 16, the release build made from
+commit ``bedba6d``, with its final layouts, its sign-off and the hand-off views
+made from them, unless the text names another run.
 
 Hand-off views
 --------------
@@ -68,31 +68,33 @@ parasitics and constraints, one corner at a time, and compares setup and hold
 of every input and the delay of every output of the hit link, the candidate
 port and the AHB port with the view. It fails on any difference over 20 ps.
 
-.. list-table:: Largest difference between the Liberty views and flat timing, run 5
+.. list-table:: Largest difference between the Liberty views and flat timing, run 16
    :header-rows: 1
 
    * - Corner
      - ``merbabu_tf``
      - ``merbabu_tf_strip``
    * - ``slow_1p08V_125C``
-     - +12.2 ps, AHB setup at ``ahb_haddr[0]``
-     - +9.3 ps, AHB setup at ``ahb_haddr[0]``
+     - +12.5 ps, AHB setup at ``ahb_haddr[0]``
+     - +9.7 ps, AHB setup at ``ahb_haddr[0]``
    * - ``typ_1p20V_25C``
-     - +9.3 ps, AHB setup at ``ahb_haddr[0]``
-     - +7.2 ps, AHB setup at ``ahb_haddr[0]``
+     - +9.9 ps, AHB setup at ``ahb_haddr[0]``
+     - +8.0 ps, AHB setup at ``ahb_haddr[0]``
    * - ``fast_1p32V_m40C``
-     - +5.2 ps, AHB setup at ``ahb_haddr[0]``
-     - +4.7 ps, AHB setup at ``ahb_haddr[0]``
+     - +6.1 ps, AHB setup at ``ahb_haddr[0]``
+     - +4.9 ps, AHB setup at ``ahb_haddr[0]``
 
-A positive difference means a larger check or a later output in the view.
-Views written without the derating of the output arcs failed the same check on
-the base at the slow corner, with outputs up to 192 ps early for setup and
-195 ps late for hold.
+A positive difference means a larger check or a later output in the view. The
+check passed at every corner on both levels. The largest difference in the hit
+link was 1.6 ps and in the candidate port 6.3 ps. On run 5's base, views
+written without the derating of the output arcs failed the same check at the
+slow corner, with outputs up to 192 ps early for setup and 195 ps late for
+hold.
 
 Outline
 -------
 
-.. list-table:: Outlines, from the final layouts of run 5
+.. list-table:: Outlines, from the final DEFs of run 16
    :header-rows: 1
 
    * - Level
@@ -101,14 +103,14 @@ Outline
      - Area (mm2)
      - Width to height
    * - ``merbabu_tf``
-     - 2,664.48
-     - 1,776.60
-     - 4.734
+     - 2,687.52
+     - 1,791.72
+     - 4.815
      - 1.50
    * - ``merbabu_tf_strip``
-     - 2,664.48
-     - 1,666.98
-     - 4.442
+     - 2,687.52
+     - 1,682.10
+     - 4.521
      - 1.60
 
 The origin is the south-west corner in both levels. The revision cedes a strip
@@ -139,7 +141,7 @@ east or south pins of the levels differ or the north pins move in x.
 
 .. pin table begins
 
-.. list-table:: Signal pins of both levels, from the pin tables of run 5
+.. list-table:: Signal pins of both levels, from the pin tables of run 16
    :header-rows: 1
 
    * - Edge
@@ -153,31 +155,31 @@ east or south pins of the levels differ or the north pins move in x.
      - output
      - Metal3
      - 0.72 x 0.20
-     - 771.96
+     - 779.52
    * - west
      - ``hit_data[47:0]``
      - input
      - Metal3
      - 0.72 x 0.20
-     - 892.92 (bit 0) to 774.48 (bit 47), step -2.52
+     - 900.48 (bit 0) to 782.04 (bit 47), step -2.52
    * - west
      - ``hit_valid``
      - input
      - Metal3
      - 0.72 x 0.20
-     - 895.44
+     - 903.00
    * - east
      - ``cand_data[63:0]``
      - output
      - Metal3
      - 0.72 x 0.20
-     - 911.82 (bit 0) to 753.06 (bit 63), step -2.52
+     - 919.38 (bit 0) to 760.62 (bit 63), step -2.52
    * - east
      - ``cand_valid``
      - output
      - Metal3
      - 0.72 x 0.20
-     - 914.34
+     - 921.90
    * - north
      - ``ahb_hsel``
      - input
@@ -306,7 +308,7 @@ east or south pins of the levels differ or the north pins move in x.
      - 54.24 (bit 0) to 83.04 (bit 15), step +1.92
 
 Positions along the west and east edges are y, along the north and south edges
-x. The north pins' centres lie at y = 1776.24 um in the base and 1666.62 um in
+x. The north pins' centres lie at y = 1791.36 um in the base and 1681.74 um in
 the revision. Every other coordinate is the same in both levels.
 
 .. pin table ends
@@ -325,7 +327,7 @@ specification, section Clocks, resets and test). The Liberty views carry the
 least and the largest insertion as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` of each clock pin, for a tree builder that reads them.
 
-.. list-table:: Clock insertion delay in ns, from the final layouts of run 5
+.. list-table:: Clock insertion delay in ns, from the hand-off of run 16
    :header-rows: 1
 
    * - Level
@@ -336,43 +338,43 @@ least and the largest insertion as ``min_clock_tree_path`` and
      - ``hclk`` flip-flops, mean (skew)
    * - ``merbabu_tf``
      - slow
-     - 2.310
-     - 2.160 to 2.962 (0.802)
-     - 1.632 to 2.297
-     - 0.741 (0.006)
+     - 2.476
+     - 2.326 to 2.702 (0.376)
+     - 1.795 to 2.383
+     - 0.711 (0.005)
    * - ``merbabu_tf``
      - typical
-     - 1.501
-     - 1.391 to 1.976 (0.585)
-     - 1.084 to 1.492
-     - 0.499 (0.005)
+     - 1.603
+     - 1.487 to 1.793 (0.305)
+     - 1.176 to 1.566
+     - 0.475 (0.004)
    * - ``merbabu_tf``
      - fast
-     - 1.036
-     - 0.959 to 1.397 (0.439)
-     - 0.764 to 1.026
-     - 0.359 (0.007)
+     - 1.106
+     - 1.011 to 1.263 (0.252)
+     - 0.819 to 1.093
+     - 0.341 (0.003)
    * - ``merbabu_tf_strip``
      - slow
-     - 2.285
-     - 2.144 to 2.795 (0.651)
-     - 1.534 to 2.333
-     - 0.674 (0.005)
+     - 2.380
+     - 2.231 to 2.701 (0.470)
+     - 1.699 to 2.209
+     - 0.694 (0.009)
    * - ``merbabu_tf_strip``
      - typical
-     - 1.489
-     - 1.384 to 1.878 (0.494)
-     - 1.021 to 1.596
-     - 0.447 (0.004)
+     - 1.561
+     - 1.462 to 1.835 (0.372)
+     - 1.131 to 1.444
+     - 0.459 (0.007)
    * - ``merbabu_tf_strip``
      - fast
-     - 1.030
-     - 0.948 to 1.344 (0.396)
-     - 0.720 to 1.148
-     - 0.320 (0.004)
+     - 1.089
+     - 1.019 to 1.315 (0.296)
+     - 0.798 to 1.006
+     - 0.328 (0.006)
 
 The registers on port paths lie closer to the mean than the whole tree does.
-Sign-off held them within 0.21 ns of the mean in the base and 0.38 ns in the
+Sign-off held them within 0.16 ns of the mean in the base and 0.12 ns in the
 revision, at the slow corner, against a limit of 0.5 ns.
 
 For scan shift you drive both clocks at 25 MHz (40 ns) through the same pins
@@ -492,11 +494,12 @@ Power
 
 The supply pins are the block's TopMetal1 straps, 5.0 um wide, which run from
 the south edge to the north edge. ``VDD`` and ``VSS`` alternate, each at the
-pitch below, so a strap of the other net lies half a pitch away. Short pieces
-of 137 to 148 um near the east edge, and in the base two at x = 1,677.44 um,
-are joined to the grid inside the block and need no TopMetal2 of yours.
+pitch below, so a strap of the other net lies half a pitch away. Near the east
+edge, short pieces of 145 to 148 um (two of each net in the base, two of
+``VDD`` in the revision) are joined to the grid inside the block and need no
+TopMetal2 of yours.
 
-.. list-table:: Full-height TopMetal1 supply straps, from the pin tables of run 5
+.. list-table:: Full-height TopMetal1 supply straps, from the pin tables of run 16
    :header-rows: 1
 
    * - Level
@@ -516,8 +519,8 @@ are joined to the grid inside the block and need no TopMetal2 of yours.
      - 196.08
    * - ``merbabu_tf_strip``
      - ``VSS``
-     - 13
-     - 60.24 to 2,467.92
+     - 14
+     - 60.24 to 2,668.56
      - 200.64
    * - ``merbabu_tf_strip``
      - ``VDD``
@@ -536,7 +539,7 @@ line where the two run side by side for more than 50 um (rule TM2.bR, SG13G2
 Layout Rules, section 5.25 TopMetal2), so plan the TopMetal2 grid over the
 block with that spacing between wide straps.
 
-.. list-table:: Supply current and static drop at the workload, sign-off of run 5
+.. list-table:: Supply current and static drop at the workload, sign-off of run 16
    :header-rows: 1
 
    * - Level
@@ -545,15 +548,15 @@ block with that spacing between wide straps.
      - Worst drop ``VDD``
      - Worst drop ``VSS``
    * - ``merbabu_tf``
-     - 67.5 mW
-     - 56.2 mA
-     - 2.44 mV (0.20%)
-     - 1.80 mV (0.15%)
+     - 67.9 mW
+     - 56.5 mA
+     - 3.14 mV (0.26%)
+     - 1.85 mV (0.15%)
    * - ``merbabu_tf_strip``
-     - 67.2 mW
-     - 56.0 mA
-     - 2.74 mV (0.23%)
-     - 2.34 mV (0.19%)
+     - 67.8 mW
+     - 56.5 mA
+     - 2.15 mV (0.18%)
+     - 2.06 mV (0.17%)
 
 The power is that of the workload test of the testbench, in functional mode at
 the typical corner, with activity from a run without cell delays. The drop
@@ -566,11 +569,12 @@ Test
 ----
 
 Every flip-flop of the block is in one of 16 scan chains, which run from
-``scan_in[i]`` to ``scan_out[i]`` on the south edge. The chains are the same
-in both levels and are listed in ``LEVEL_scan_chains.txt`` with their first
-and last flip-flop.
+``scan_in[i]`` to ``scan_out[i]`` on the south edge. Both levels have the same
+chains by clock and length, but each level orders its flip-flops by its own
+placement, so test patterns must be made from the level that you place. Its
+``LEVEL_scan_chains.txt`` lists every chain with its first and last flip-flop.
 
-.. list-table:: Scan chains, from run 5
+.. list-table:: Scan chains of both levels, from the hand-off of run 16
    :header-rows: 1
 
    * - Chains
@@ -615,28 +619,46 @@ document.
 Estimates and open checks
 -------------------------
 
+Both levels were signed off in run 16. The sign-off report of each level
+(``reports/signoff.json`` in its hand-off) gives the verdict PASS, with 29
+checks passed and none failed. The other five checks (frozen, rebuilt, levels,
+faults and record) do not apply to this block. The project's own checks passed
+on both final layouts as well: utilization 59.53% (base) and 65.19% (revision),
+nothing on TopMetal2, 16 of 16 chains shift, and each final netlist was proved
+equal to the RTL.
+
 These figures rest on an estimate or on a single corner:
 
 - The strap pitch and its 35 mV for a feed at the block's edges come from the
   estimate of the grid script at an assumed 300 mW, not from an analysis.
 - The drop figures assume ideal supplies over the whole TopMetal1 pins.
-- Power and clock-pin slew are judged at the typical corner only, and the
-  power leaves out glitches.
+- Power and the clock-pin slew of the registers are judged at the typical
+  corner only, and the power leaves out glitches.
 - The SRAMs are timed by the kit's Liberty views of the macros.
 - The Liberty views are abstracts. They were checked against flat timing only
   at the ports of the hit link, the candidate port and the AHB port, at zero
   input slew and at the loads above, and they leave out path exceptions that
   name a ``-through`` or ``-to`` point.
 
+Note these two limits of the views and of sign-off:
+
+- The memories' clock pins are slower than the registers'. In run 15's
+  revision they reach 256 ps (slow), 192 ps (typical) and 154 ps (fast), above
+  the 150 ps that sign-off holds the registers' clock pins to at the typical
+  corner. The clock report of run 16, without derates, gives the same figures
+  for the revision and 319, 247 and 200 ps for the base. Sign-off's
+  clock-slew check covers register clock pins only, and the memories' pins
+  pass the limits of the macros' Liberty views, which sign-off's electrical
+  check holds at every corner.
+- The Liberty views are of the func mode only. There is no view of the shift
+  mode.
+
 These were not checked:
 
 - Scan capture (``test_mode`` 1, ``scan_en`` 0) has no timing mode in
-  sign-off, and the shift mode has constraints but no Liberty view.
+  sign-off.
 - The resets and scan ports are not in the Liberty check.
 - The drop and electromigration with your TopMetal2 grid and bumps, and
   crosstalk from wires over the block, were not analysed.
 - The block carries no metal fill. Its TopMetal1 covers about 5% of its area,
   against the kit's global minimum of 25%, and density is left to the chip.
-- The revision is not signed off. At run 5 its clock-pin slew at the typical
-  corner reached 259 ps at 6 pins against 150 ps, and its utilization 69.1%
-  against 66%.
