@@ -279,5 +279,25 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - 1.867
      - ``run16_release_signoff.rst``
+   * - 17
+     - ``merbabu_tf``
+     - release build: ``make signoff`` from a clean checkout of ``65c21ec``, then ``--release``: SIGNOFF PASS
+     - +0.055
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 1.879
+     - ``run16_release_signoff.rst``
+   * - 17
+     - ``merbabu_tf_strip``
+     - as base: SIGNOFF PASS
+     - +0.122
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 1.867
+     - ``run16_release_signoff.rst``
 
 The testbench's mutant runs are recorded in ``bench_mutants.rst``.

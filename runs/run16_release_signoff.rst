@@ -276,3 +276,28 @@ fails a check.
    :width: 49%
 
 The pictures of run 15 show these layouts, whose DEFs run 16 reproduced.
+
+Run 17, the release build
+-------------------------
+
+Run 17 repeated ``make signoff`` from a clean checkout of the release commit
+``65c21ec`` with an empty build folder, and then ran ``signoff run
+--release`` on each level of that build. The final DEFs were byte-identical
+to run 16's, and so were the verdicts.
+
+.. code-block:: text
+
+   make signoff: 3134.08 s, exit 0
+   SIGNOFF PASS merbabu_tf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS merbabu_tf_strip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   timing_correlation: PASS (both levels)
+   signoff run --release
+   SIGNOFF PASS merbabu_tf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS merbabu_tf_strip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The first ``--release`` runs of this build stopped with "No space left on
+device", because the trial runs' build folders had filled the disk. Those
+folders were removed, and both ``--release`` runs were made again from the
+start. The lines above are from the second runs, which took 1,124 s and
+1,113 s. Run 16's build also passed ``--release`` on both levels (30 passed
+each).
