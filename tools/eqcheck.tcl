@@ -34,7 +34,7 @@ set libraries [list \
 
 # Write the reference without scan_out
 # The chains exist only in the netlist, and scan_en is held low below.
-puts "eqcheck: writing the reference, LANES=$lanes"
+puts "equivalence: writing the reference, LANES=$lanes"
 set library_words {}
 foreach library $libraries {
     lappend library_words --lib $library
@@ -54,13 +54,13 @@ set channel [open $work/in/ref.findings]
 foreach line [split [read $channel] "\n"] {
     set kind [lindex [split $line] 0]
     if {$line eq "" || $kind in {wire memory module file box}} continue
-    puts "eqcheck: reference finding: $line"
+    puts "equivalence: reference finding: $line"
     if {$kind in {x undriven full_case parallel_case}} {
         set golden_x dont_care
     }
 }
 close $channel
-puts "eqcheck: golden_x $golden_x"
+puts "equivalence: golden_x $golden_x"
 
 # Refuse a netlist older than the RTL
 foreach source $sources {
@@ -118,7 +118,7 @@ close $job
 
 # Prove
 # Only exit 0 is a proof: 1 is a difference, 2 no answer, 3 to 5 a refused input or setup.
-puts "eqcheck: proving $netlist in $work"
+puts "equivalence: proving $netlist in $work"
 set start [clock seconds]
 cd $work
 set status [catch {exec eqcheck --config job.yaml >@stdout 2>@stderr}]
@@ -131,8 +131,8 @@ if {$status} {
 }
 set seconds [expr {[clock seconds] - $start}]
 if {$code == 0} {
-    puts "eqcheck: PROVED equal in $seconds s"
+    puts "equivalence: PROVED equal in $seconds s"
 } else {
-    puts "eqcheck: NOT PROVED (exit $code) after $seconds s, see $work/eqcheck.log"
+    puts "equivalence: NOT PROVED (exit $code) after $seconds s, see $work/eqcheck.log"
 }
 exit $code
