@@ -21,7 +21,7 @@ identical to run 15's.
    topmetal2: PASS (0 TopMetal2 shapes, 0 spacing violations)
    scan_shift: PASS (16 of 16 chains shift correctly)
    reset_sim: PASS (netlist, 276 checks)
-   eqcheck: PROVED equal in 16 s
+   equivalence: PROVED equal in 16 s
    pin_compare: PASS (251 pins compared, 0 differences)
    SIGNOFF PASS merbabu_tf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS merbabu_tf_strip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
