@@ -84,8 +84,9 @@ max = 128
 figure = "macro_area_um2"
 min = 1550000
 
-# outline of the base less a north strip of 6% of its height
+# outline of the base less a north strip of 6% of its height,
+# for 1.78 to 1.89 mm2 of routed cells
 [[goal]]
 figure = "die_area_um2"
-min = 4455000
+min = 4290000
 max = 4565000
