@@ -215,13 +215,14 @@ signoff:
 # Hand-off views of a signed-off level
 # FINAL and SIGNED name the final database and the sign-off folder that
 # judged it, CHAINS the scan chain table and HANDOFF the folder of the
-# views, which is emptied first.
+# views, which is emptied first. Each mode of VIEW_MODES gets Liberty views
+# from constraints/MODE.sdc.
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 FINAL := $(BUILD)/final
 SIGNED := build/signoff/$(LEVEL)
 CHAINS := $(BUILD)/place/scan_chains.txt
 HANDOFF := $(BUILD)/handoff
-MODEL_SDC := constraints/func.sdc
+VIEW_MODES := func shift
 
 handoff:
 	@test -n "$(HANDOFF)" || { echo "handoff: HANDOFF names no folder"; exit 1; }
@@ -230,22 +231,30 @@ handoff:
 	done
 	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/reports
-	@for corner in $(CORNERS); do \
-	  echo "handoff: writing the $$corner views"; \
-	  log=$(HANDOFF)/handoff_$$corner.log; \
-	  LEVEL=$(LEVEL) CORNER=$$corner SDC=$(MODEL_SDC) SPEF=$(SIGNED)/parasitics/$$corner.spef \
-	    IN_DB=$(FINAL)/$(LEVEL).odb OUT_DIR=$(HANDOFF) \
-	    $(call place_and_route,$(PNR_THREADS),flow/handoff.tcl,$$log) > /dev/null || { tail -n 20 $$log; exit 1; }; \
-	  grep '^handoff:' $$log; \
+	@for mode in $(VIEW_MODES); do \
+	  for corner in $(CORNERS); do \
+	    echo "handoff: writing the $$mode views of $$corner"; \
+	    log=$(HANDOFF)/handoff_$${mode}_$$corner.log; \
+	    LEVEL=$(LEVEL) MODE=$$mode CORNER=$$corner SDC=constraints/$$mode.sdc SPEF=$(SIGNED)/parasitics/$$corner.spef \
+	      IN_DB=$(FINAL)/$(LEVEL).odb OUT_DIR=$(HANDOFF) \
+	      $(call place_and_route,$(PNR_THREADS),flow/handoff.tcl,$$log) > /dev/null || { tail -n 20 $$log; exit 1; }; \
+	    grep '^handoff:' $$log; \
+	  done; \
 	done
 	@echo "handoff: writing the abstract and the pin table"
 	@log=$(HANDOFF)/abstract.log; LEVEL=$(LEVEL) IN_DB=$(FINAL)/$(LEVEL).odb OUT_DIR=$(HANDOFF) \
 	  $(call place_and_route,$(PNR_THREADS),flow/abstract.tcl,$$log) > /dev/null || { tail -n 20 $$log; exit 1; }; \
 	  grep '^handoff:' $$log
 	python3 flow/handoff_files.py --level $(LEVEL) --final $(FINAL) --signed $(SIGNED) --chains $(CHAINS) \
-	  --out $(HANDOFF) --corners $(CORNERS) --command "make handoff $(MAKEOVERRIDES)"
-	checks/liberty_vs_flat $(LEVEL) $(HANDOFF) $(FINAL)/$(LEVEL).def --sdc $(MODEL_SDC) \
-	  --corners $(CORNERS) --out $(HANDOFF)/reports/liberty_vs_flat.txt
+	  --out $(HANDOFF) --corners $(CORNERS) --view-modes $(VIEW_MODES) --command "make handoff $(MAKEOVERRIDES)"
+	@status=0; \
+	for mode in $(VIEW_MODES); do \
+	  report=$(HANDOFF)/reports/liberty_vs_flat_$$mode.txt; \
+	  test $$mode != func || report=$(HANDOFF)/reports/liberty_vs_flat.txt; \
+	  checks/liberty_vs_flat $(LEVEL) $(HANDOFF) $(FINAL)/$(LEVEL).def --mode $$mode --sdc constraints/$$mode.sdc \
+	    --corners $(CORNERS) --out $$report || status=1; \
+	done; \
+	exit $$status
 	@echo "handoff: views in $(HANDOFF)"
 
 # Continuous integration

@@ -1,7 +1,8 @@
-# Hand-off views of one corner
+# Hand-off views of one mode and corner
 
 source [file join [file dirname [info script]] settings.tcl]
 set level $::env(LEVEL)
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set out_dir $::env(OUT_DIR)
 file mkdir $out_dir $out_dir/reports
@@ -62,8 +63,11 @@ read_sdc $::env(SDC)
 read_spef $::env(SPEF)
 
 # Write the timing view
-set lib $out_dir/${level}_$corner.lib
-write_timing_model -library_name ${level}_$corner $lib
+# The functional views keep the names that the chip already reads, and
+# the views of every other mode add its name.
+set stem [expr {$mode eq "func" ? $level : "${level}_$mode"}]
+set lib $out_dir/${stem}_$corner.lib
+write_timing_model -library_name ${stem}_$corner $lib
 
 # Derate the output arcs
 # Early arcs are the ones with an sdf_cond.
@@ -112,7 +116,11 @@ puts "handoff: wrote $lib, $scaled output tables derated by [dict get $factors e
 # latency, which the chip's tree does not see.
 unset_timing_derate
 set block [ord::get_db_block]
-set clock_report [open $out_dir/reports/clocks_$corner.txt w]
+set clock_file $out_dir/reports/clocks_$corner.txt
+if {$mode ne "func"} {
+    set clock_file $out_dir/reports/clocks_${mode}_$corner.txt
+}
+set clock_report [open $clock_file w]
 puts $clock_report "clock,sinks,kind,min_ns,mean_ns,max_ns,spread_ns"
 foreach clock {clk hclk} {
     set flops {}
@@ -137,4 +145,4 @@ foreach clock {clk hclk} {
     }
 }
 close $clock_report
-puts "handoff: wrote $out_dir/reports/clocks_$corner.txt"
+puts "handoff: wrote $clock_file"

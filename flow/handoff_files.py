@@ -22,6 +22,7 @@ parser.add_argument("--signed", required=True, help="sign-off folder of that dat
 parser.add_argument("--chains", required=True, help="scan chain table of the level")
 parser.add_argument("--out", required=True, help="hand-off folder")
 parser.add_argument("--corners", nargs="+", required=True)
+parser.add_argument("--view-modes", nargs="+", default=["func"], help="modes with Liberty views")
 parser.add_argument("--command", default="", help="command that made the hand-off, for the manifest")
 args = parser.parse_args()
 
@@ -78,6 +79,9 @@ report = json.load(open(need(signed("report.json"))))
 modes = modes_of(os.path.join(ROOT, "signoff", f"{level}.toml"))
 if not modes:
     fail(f"signoff/{level}.toml names no mode")
+unsigned = [mode for mode in args.view_modes if mode not in modes]
+if unsigned:
+    fail(f"Liberty views of {', '.join(unsigned)}, which sign-off does not time")
 
 # Match the sign-off to the database
 # Sign-off records the sums of the DEF and GDS that it judged.
@@ -178,11 +182,21 @@ for net in ("VDD", "VSS"):
     if not pin or "LAYER TopMetal1" not in pin.group(1):
         fail(f"{lef_path} has no {net} pin on TopMetal1")
 
+
+# Name the views of a mode
+# The functional views keep the names that the chip already reads.
+def mode_stem(mode, stem):
+    return stem if mode == "func" else f"{stem}_{mode}"
+
+
 # Check that every view is there
+timing_views = {(mode, corner): f"{mode_stem(mode, level)}_{corner}.lib" for mode in args.view_modes for corner in args.corners}
+clock_reports = [os.path.join("reports", f"{mode_stem(mode, 'clocks')}_{corner}.txt") for mode in args.view_modes for corner in args.corners]
 expected = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}_pins.csv", f"{level}_scan_chains.txt"]
-expected += [f"{level}_{corner}.{kind}" for corner in args.corners for kind in ("lib", "spef")]
+expected += [f"{level}_{corner}.spef" for corner in args.corners]
+expected += list(timing_views.values())
 expected += [f"{level}_{mode}_{corner}.sdc" for mode in modes for corner in args.corners]
-expected += [os.path.join("reports", f"clocks_{corner}.txt") for corner in args.corners]
+expected += clock_reports
 absent = [name for name in expected if not os.path.isfile(os.path.join(args.out, name))]
 if absent:
     fail(f"missing views: {', '.join(absent)}")
@@ -201,6 +215,8 @@ with open(os.path.join(args.out, f"{level}_manifest.txt"), "w") as handle:
     handle.write(f"sign-off: {args.signed}, verdict {verdict}\n")
     handle.write(f"modes: {' '.join(modes)}\n")
     handle.write(f"corners: {' '.join(args.corners)}\n")
+    for (mode, corner), name in timing_views.items():
+        handle.write(f"timing view: {mode} {corner} {name}\n")
     for name in sorted(expected):
         path = os.path.join(args.out, name)
         handle.write(f"file: {name} {os.path.getsize(path)} {sha256(path)}\n")
