@@ -56,20 +56,29 @@ proc clock_role {master pin} {
     return other
 }
 
-# Output net of a one-output cell
-proc output_net {inst} {
+# Output terminal and net of a one-output cell
+proc output_term {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
-            return [$iterm getNet]
+            return $iterm
         }
     }
     return NULL
 }
 
+proc output_net {inst} {
+    set iterm [output_term $inst]
+    if {$iterm eq "NULL"} {
+        return NULL
+    }
+    return [$iterm getNet]
+}
+
 # Walk a clock from its port through buffers and gates
 # Each sink comes back as {branch role pin level inverted}, each gate as
-# {gate parent level inverted}. The branch is the gate instance that drives
-# the sink, or "free" for sinks that no gate reaches.
+# {gate parent level inverted} and each buffer or inverter of the tree as
+# {branch role input output level}. The branch is the gate instance that
+# drives the sink, or "free" for sinks that no gate reaches.
 proc walk_clock {clock} {
     set block [ord::get_db_block]
     set port [$block findBTerm $clock]
@@ -78,6 +87,7 @@ proc walk_clock {clock} {
     }
     set sinks {}
     set gates {}
+    set stages {}
     set queue [list [list [$port getNet] free 0 0]]
     set seen [dict create]
     while {[llength $queue] > 0} {
@@ -92,6 +102,9 @@ proc walk_clock {clock} {
             set role [clock_role [$inst getMaster] [[$iterm getMTerm] getName]]
             switch $role {
                 buffer - inverter {
+                    set output [output_term $inst]
+                    set output_pin [expr {$output eq "NULL" ? "" : "[$inst getName]/[[$output getMTerm] getName]"}]
+                    lappend stages [list $branch $role $pin $output_pin $level]
                     set next [output_net $inst]
                     if {$next ne "NULL"} {
                         lappend queue [list $next $branch [expr {$level + 1}] [expr {$inverted ^ ($role eq "inverter")}]]
@@ -111,7 +124,7 @@ proc walk_clock {clock} {
             }
         }
     }
-    return [list $sinks $gates]
+    return [list $sinks $gates $stages]
 }
 
 # Clock arrival at a pin in ns, on the edge that reaches it as a rise at the port
