@@ -190,12 +190,17 @@ signoff-level: $(BUILD)/final/$(LEVEL).gds $(BUILD)/picture.png
 correlation:
 	checks/timing_correlation $(BUILD)/eco/endpoint_slacks.tsv build/signoff/$(LEVEL)
 
-# Clock arrivals and hold buffers of a signed-off level
+# Clock arrivals, hold buffers and clock-network slews of a signed-off level
+# The slew check comes last, so that the two reports are written when it fails.
+CLOCK_CHECKS := build/checks/$(LEVEL)
+CLOCK_SESSIONS := 2
+
 clock-reports:
-	checks/clock_report $(BUILD)/final/$(LEVEL).def build/signoff/$(LEVEL)/parasitics --out build/checks/$(LEVEL)/clock
+	checks/clock_report $(BUILD)/final/$(LEVEL).def build/signoff/$(LEVEL)/parasitics --out $(CLOCK_CHECKS)/clock
 	checks/hold_buffers $(BUILD)/final/$(LEVEL).def build/signoff/$(LEVEL)/parasitics/fast_1p32V_m40C.spef \
 	  --stage place=$(BUILD)/place/place.def --stage tree=$(BUILD)/cts/cts.def \
-	  --stage route=$(BUILD)/route/route.def --stage eco=$(BUILD)/eco/eco.def --out build/checks/$(LEVEL)/hold
+	  --stage route=$(BUILD)/route/route.def --stage eco=$(BUILD)/eco/eco.def --out $(CLOCK_CHECKS)/hold
+	checks/clock_slew $(BUILD)/final/$(LEVEL).def build/signoff/$(LEVEL)/parasitics --jobs $(CLOCK_SESSIONS) --out $(CLOCK_CHECKS)/clock_slew
 
 # Both levels from a clean checkout to GDS, with sign-off and the own checks
 # Both levels are judged even when the first fails, and the target then fails.
