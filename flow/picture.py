@@ -13,7 +13,9 @@ def_file, png_file = sys.argv[1:3]
 image_width = int(sys.argv[3]) if len(sys.argv) > 3 else 1600
 
 # Colours in drawing order: fill, frame
-# Signal wires are left out, the power grid is drawn.
+# The power grid is drawn, and of the signal wires only those of the clock
+# network, in dark blue over the cells. The tree's buffers and clock gates
+# are black.
 styles = {
     "die": (None, 0x404040),
     "cells": (0xd8d8d8, 0xd8d8d8),
@@ -27,6 +29,8 @@ styles = {
     "macros": (0x808080, 0x303030),
     "Metal5": (0x9f6fc0, 0x9f6fc0),
     "TopMetal1": (0xd04040, 0xd04040),
+    "clock_wires": (0x1c2f80, 0x1c2f80),
+    "clock_cells": (0x000000, 0x000000),
     "pins": (0x000000, 0x000000),
 }
 
@@ -51,6 +55,8 @@ config.inst_property_name = 1
 config.special_routing_suffix = ".GRID"
 config.special_routing_datatype = 100
 config.routing_suffix = ".WIRE"
+config.produce_net_names = True
+config.net_property_name = 2
 print(f"picture: reading {def_file}")
 layout = db.Layout()
 layout.read(def_file, options)
@@ -73,12 +79,71 @@ for layer in layout.layer_indexes():
         for shape in top.shapes(layer).each():
             canvas.shapes(layers["pins"]).insert(shape.bbox().enlarged(int(4 / layout.dbu)))
 sizes = {}
+signal_pins = {}
 for lef in config.lef_files:
     with open(lef) as text:
-        for name, width, height in re.findall(r"MACRO (\S+).*?SIZE ([0-9.]+) BY ([0-9.]+)", text.read(), re.S):
-            sizes[name] = db.DBox(0, 0, float(width), float(height))
+        for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1\s*$", text.read(), re.S | re.M):
+            size = re.search(r"SIZE ([0-9.]+) BY ([0-9.]+)", body)
+            sizes[name] = db.DBox(0, 0, float(size.group(1)), float(size.group(2)))
+            signal_pins[name] = {"INPUT": [], "OUTPUT": []}
+            for pin, pin_body in re.findall(r"^\s*PIN (\S+)(.*?)^\s*END \1\s*$", body, re.S | re.M):
+                direction = re.search(r"DIRECTION (\S+)", pin_body)
+                use = re.search(r"USE (\S+)", pin_body)
+                if direction and direction.group(1) in signal_pins[name] and not (use and use.group(1) in ("POWER", "GROUND")):
+                    signal_pins[name][direction.group(1)].append(pin)
+
+# Find the clock network from the DEF's connectivity
+# A net belongs to it when a clock port, a buffer or inverter on the network,
+# or a clock gate's GCLK drives it. Clock gates are the kit's lgcp cells.
+clock_ports = ("clk", "hclk")
+with open(def_file) as text:
+    design = text.read()
+masters = dict(re.findall(r"^    - (\S+) (\S+)", design[design.index("\nCOMPONENTS "):design.index("\nEND COMPONENTS")], re.M))
+nets_text = design[design.index("\nNETS "):design.index("\nEND NETS")] if "\nNETS " in design else ""
+del design
+net_pins = {}
+pin_net = {}
+for statement in nets_text.split("\n    - ")[1:]:
+    name, _, rest = statement.partition(" ")
+    connections = re.split(r"\s\+\s|;", rest, maxsplit=1)[0]
+    net_pins[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)
+    for inst, pin in net_pins[name]:
+        pin_net[(inst, pin)] = name
+del nets_text
+clock_nets = set()
+clock_cells = set()
+queue = [pin_net[("PIN", port)] for port in clock_ports if ("PIN", port) in pin_net]
+while queue:
+    net = queue.pop()
+    if net in clock_nets:
+        continue
+    clock_nets.add(net)
+    for inst, pin in net_pins[net]:
+        master = masters.get(inst)
+        if master not in signal_pins or pin not in signal_pins[master]["INPUT"]:
+            continue
+        inputs, outputs = signal_pins[master]["INPUT"], signal_pins[master]["OUTPUT"]
+        if "lgcp" in master and pin == "CLK":
+            output = "GCLK"
+        elif len(inputs) == 1 and len(outputs) == 1:
+            output = outputs[0]
+        else:
+            continue
+        clock_cells.add(inst)
+        if (inst, output) in pin_net:
+            queue.append(pin_net[(inst, output)])
+print(f"picture: {len(clock_nets)} clock nets and {len(clock_cells)} tree cells")
+clock_names = {name.replace("\\", "") for name in clock_nets}
+clock_cell_names = {name.replace("\\", "") for name in clock_cells}
+for layer in layout.layer_indexes():
+    if not layout.get_info(layer).name.endswith(".WIRE"):
+        continue
+    for shape in top.shapes(layer).each():
+        if str(shape.property(2)).replace("\\", "") in clock_names:
+            canvas.shapes(layers["clock_wires"]).insert(shape.bbox())
+
 # Colour the cells by the unit that they belong to
-# Fill is left out, and the tree's and repairs' cells stay grey.
+# Fill is left out, and the repairs' cells stay grey.
 regions = [
     ("lanes", r"g_lane\["),
     ("banks", r"u_bank\."),
@@ -94,6 +159,8 @@ for inst in top.each_inst():
     name = str(inst.property(1) or "").replace("\\", "")
     if inst.cell.name.startswith("RM_"):
         kind = "macros"
+    elif name in clock_cell_names:
+        kind = "clock_cells"
     else:
         kind = next((region for region, pattern in regions if re.search(pattern, name)), "cells")
     canvas.shapes(layers[kind]).insert(sizes[inst.cell.name].transformed(inst.dcplx_trans))
