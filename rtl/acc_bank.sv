@@ -151,7 +151,7 @@ module acc_bank (
 
   // Accumulator memory
   sram_tp u_memory (
-    .clk           (gated_clk),
+    .clk           (clk),
     .scan_en       (scan_en),
     .write_enable  (data_update),
     .write_address (data_address),

@@ -3,6 +3,7 @@
 module centroid (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               peak_valid,
   input  logic [11:0]        peak_tag,
@@ -20,6 +21,11 @@ module centroid (
 
   // One quotient bit a stage, from 128 down to 1
   localparam int STEPS = 8;
+
+  logic                   stage_enable;
+  logic                   field_clk;
+  logic                   divider_clk;
+  logic                   output_clk;
 
   logic [STEPS:0]         stage_valid;
   logic [STEPS:0][11:0]   stage_tag;
@@ -50,7 +56,26 @@ module centroid (
     else
       stage_valid <= {stage_valid[STEPS-1:0], peak_valid};
 
-  always_ff @(posedge clk) begin
+  // Clock the stages while a peak is on its way through them.
+  // Two gates with one enable split the stages' flip-flops, the fields on one
+  // and the division on the other, so that neither drives more than about 470.
+  assign stage_enable = peak_valid | (|stage_valid[STEPS-1:0]);
+
+  clock_gate u_field_clock_gate (
+    .clk       (clk),
+    .enable    (stage_enable),
+    .scan_en   (scan_en),
+    .gated_clk (field_clk)
+  );
+
+  clock_gate u_divider_clock_gate (
+    .clk       (clk),
+    .enable    (stage_enable),
+    .scan_en   (scan_en),
+    .gated_clk (divider_clk)
+  );
+
+  always_ff @(posedge field_clk) begin
     stage_tag[0] <= peak_tag;
     stage_column[0] <= peak_column;
     stage_row[0] <= peak_row;
@@ -58,6 +83,9 @@ module centroid (
     stage_sum[0] <= peak_sum;
     negative_x[0] <= peak_moment_x[18];
     negative_y[0] <= peak_moment_y[18];
+  end
+
+  always_ff @(posedge divider_clk) begin
     remainder_x[0] <= {1'b0, magnitude_x};
     remainder_y[0] <= {1'b0, magnitude_y};
     quotient_x[0] <= '0;
@@ -91,7 +119,7 @@ module centroid (
       assign fits_x = ~difference_x[20];
       assign fits_y = ~difference_y[20];
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge divider_clk) begin
         remainder_x[k] <= fits_x ? difference_x[19:0] : trial_x[19:0];
         remainder_y[k] <= fits_y ? difference_y[19:0] : trial_y[19:0];
       end
@@ -100,7 +128,7 @@ module centroid (
       assign fits_y = trial_y >= {1'b0, stage_sum[k-1]};
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge field_clk) begin
       stage_tag[k] <= stage_tag[k-1];
       stage_column[k] <= stage_column[k-1];
       stage_row[k] <= stage_row[k-1];
@@ -108,6 +136,9 @@ module centroid (
       stage_sum[k] <= stage_sum[k-1];
       negative_x[k] <= negative_x[k-1];
       negative_y[k] <= negative_y[k-1];
+    end
+
+    always_ff @(posedge divider_clk) begin
       quotient_x[k] <= {quotient_x[k-1][6:0], fits_x};
       quotient_y[k] <= {quotient_y[k-1][6:0], fits_y};
     end
@@ -120,14 +151,24 @@ module centroid (
 
   // Output register
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+    if (!rst_n)
       cand_valid <= 1'b0;
-      cand_data <= '0;
-    end else begin
+    else
       cand_valid <= stage_valid[STEPS];
-      if (stage_valid[STEPS])
-        cand_data <= {stage_number[STEPS], clamped_sum, offset_y, offset_x, stage_row[STEPS], stage_column[STEPS], stage_tag[STEPS]};
-    end
+
+  // Open the gate during reset too, as in the register file
+  clock_gate u_output_clock_gate (
+    .clk       (clk),
+    .enable    (stage_valid[STEPS] || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n)
+    if (!rst_n)
+      cand_data <= '0;
+    else
+      cand_data <= {stage_number[STEPS], clamped_sum, offset_y, offset_x, stage_row[STEPS], stage_column[STEPS], stage_tag[STEPS]};
 
   assign busy = (|stage_valid) | cand_valid;
 

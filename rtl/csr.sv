@@ -5,6 +5,7 @@ module csr #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   req_valid,
   input  logic                   req_write,
@@ -66,11 +67,19 @@ module csr #(
   logic                  engine_free;
   logic                  request_error;
   logic                  accepted_write;
+  logic                  settings_write;
   logic                  clear_counters;
   logic [31:0]           read_value;
+  logic                  threshold_clk;
+  logic                  table_clk;
 
+  logic                  intercept_accepted;
   logic                  intercept_waiting;
   logic [1:0]            wait_count;
+  logic                  intercept_clk;
+  logic                  intercept_ready;
+  logic                  respond;
+  logic                  response_clk;
 
   logic [4:0]            counter_increment;
   logic [4:0][31:0]      counter;
@@ -99,7 +108,13 @@ module csr #(
                       || (select_intercept && !engine_free);
 
   assign accepted_write = req_valid && req_write && !request_error;
-  assign clear_counters = accepted_write && select_control && req_wdata[1];
+
+  // Spell out the terms of request_error that apply to each selected target.
+  // These feed clock-gate enables, which must stay a short decode of the
+  // request registers.
+  assign settings_write = req_valid && req_write && engine_free;
+  assign clear_counters = req_valid && req_write && select_control && req_wdata[1];
+  assign intercept_accepted = req_valid && select_intercept && engine_free;
 
   // Read data
   assign table_read_index = req_addr[6:2];
@@ -141,45 +156,115 @@ module csr #(
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       run <= 1'b0;
-      threshold <= 16'h0100;
-      window_offset <= '0;
-      window_shift <= {4{4'd11}};
-      weight_scale <= {4{8'd64}};
-      dist_shift <= '0;
       table_write <= 1'b0;
-      table_index <= '0;
-      table_data <= '0;
     end else begin
       table_write <= accepted_write && select_table;
       if (accepted_write && select_control)
         run <= req_wdata[0];
-      if (accepted_write && select_threshold)
-        threshold <= req_wdata[15:0];
-      if (accepted_write && select_window) begin
-        window_offset[layer] <= req_wdata[15:0];
-        window_shift[layer] <= req_wdata[19:16];
-      end
-      if (accepted_write && select_weight) begin
-        weight_scale[layer] <= req_wdata[7:0];
-        dist_shift[layer] <= req_wdata[12:8];
-      end
-      if (accepted_write && select_table) begin
-        table_index <= req_addr[6:2];
-        table_data <= req_wdata[7:0];
-      end
     end
 
-  // Counters
+  // Settings words, one clock gate each.
+  // The gates of reset flip-flops stay open while the reset is asserted. A
+  // reset that is already low at power-up gives the flip-flops no falling
+  // edge, so a two-state simulation resets them only at a clock edge.
+  clock_gate u_threshold_clock_gate (
+    .clk       (clk),
+    .enable    ((req_valid && req_write && select_threshold) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk or negedge rst_n)
+    if (!rst_n)
+      threshold <= 16'h0100;
+    else
+      threshold <= req_wdata[15:0];
+
+  for (genvar l = 0; l < 4; l++) begin : g_layer
+    logic        window_clk;
+    logic        weight_clk;
+    logic [15:0] offset;
+    logic [3:0]  shift;
+    logic [7:0]  scale;
+    logic [4:0]  distance_shift;
+
+    clock_gate u_window_clock_gate (
+      .clk       (clk),
+      .enable    ((settings_write && select_window && layer == 2'(l)) || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (window_clk)
+    );
+
+    always_ff @(posedge window_clk or negedge rst_n)
+      if (!rst_n) begin
+        offset <= '0;
+        shift <= 4'd11;
+      end else begin
+        offset <= req_wdata[15:0];
+        shift <= req_wdata[19:16];
+      end
+
+    clock_gate u_weight_clock_gate (
+      .clk       (clk),
+      .enable    ((settings_write && select_weight && layer == 2'(l)) || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (weight_clk)
+    );
+
+    always_ff @(posedge weight_clk or negedge rst_n)
+      if (!rst_n) begin
+        scale <= 8'd64;
+        distance_shift <= '0;
+      end else begin
+        scale <= req_wdata[7:0];
+        distance_shift <= req_wdata[12:8];
+      end
+
+    assign window_offset[l] = offset;
+    assign window_shift[l] = shift;
+    assign weight_scale[l] = scale;
+    assign dist_shift[l] = distance_shift;
+  end
+
+  clock_gate u_table_clock_gate (
+    .clk       (clk),
+    .enable    ((settings_write && select_table) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (table_clk)
+  );
+
+  always_ff @(posedge table_clk or negedge rst_n)
+    if (!rst_n) begin
+      table_index <= '0;
+      table_data <= '0;
+    end else begin
+      table_index <= req_addr[6:2];
+      table_data <= req_wdata[7:0];
+    end
+
+  // Counters, one clock gate each
   assign counter_increment = {hit_stalled, update_saturated, candidate_sent, event_done, hit_taken};
 
   for (genvar i = 0; i < 5; i++) begin : g_counter
-    always_ff @(posedge clk or negedge rst_n)
+    logic        counter_clk;
+    logic [31:0] count;
+
+    clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (clear_counters || counter_increment[i] || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n)
       if (!rst_n)
-        counter[i] <= '0;
+        count <= '0;
       else if (clear_counters)
-        counter[i] <= '0;
-      else if (counter_increment[i])
-        counter[i] <= counter[i] + 32'd1;
+        count <= '0;
+      else
+        count <= count + 32'd1;
+
+    assign counter[i] = count;
   end
 
   // Intercept access through the lanes
@@ -189,8 +274,8 @@ module csr #(
       intercept_waiting <= 1'b0;
       wait_count <= '0;
     end else begin
-      intercept_valid <= req_valid && select_intercept && !request_error;
-      if (req_valid && select_intercept && !request_error) begin
+      intercept_valid <= intercept_accepted;
+      if (intercept_accepted) begin
         intercept_waiting <= 1'b1;
         wait_count <= INTERCEPT_WAIT;
       end else if (wait_count != '0) begin
@@ -200,30 +285,47 @@ module csr #(
       end
     end
 
-  always_ff @(posedge clk)
-    if (req_valid) begin
-      intercept_lane <= req_addr[13:10];
-      intercept_write <= req_write;
-      intercept_index <= req_addr[9:2];
-      intercept_data <= req_wdata;
-    end
+  clock_gate u_intercept_clock_gate (
+    .clk       (clk),
+    .enable    (req_valid),
+    .scan_en   (scan_en),
+    .gated_clk (intercept_clk)
+  );
+
+  always_ff @(posedge intercept_clk) begin
+    intercept_lane <= req_addr[13:10];
+    intercept_write <= req_write;
+    intercept_index <= req_addr[9:2];
+    intercept_data <= req_wdata;
+  end
 
   // Response, one for every request
+  assign intercept_ready = intercept_waiting && wait_count == '0;
+  assign respond = intercept_ready || (req_valid && !intercept_accepted);
+
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+    if (!rst_n)
       resp_valid <= 1'b0;
+    else
+      resp_valid <= respond;
+
+  clock_gate u_response_clock_gate (
+    .clk       (clk),
+    .enable    (respond || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n)
+    if (!rst_n) begin
       resp_error <= 1'b0;
       resp_rdata <= '0;
-    end else if (intercept_waiting && wait_count == '0) begin
-      resp_valid <= 1'b1;
+    end else if (intercept_ready) begin
       resp_error <= 1'b0;
       resp_rdata <= intercept_write ? 32'd0 : intercept_read_data[intercept_lane];
-    end else if (req_valid && !(select_intercept && !request_error)) begin
-      resp_valid <= 1'b1;
+    end else begin
       resp_error <= request_error;
       resp_rdata <= request_error || req_write ? 32'd0 : read_value;
-    end else begin
-      resp_valid <= 1'b0;
     end
 
 endmodule

@@ -3,6 +3,7 @@
 module hit_intake (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             hit_valid,
   input  logic [46:0]      hit_data,
@@ -61,6 +62,12 @@ module hit_intake (
     DRAIN,
     SCAN
   } state_t;
+
+  logic        offset_clk;
+  logic        window_clk;
+  logic        hit_clk;
+  logic        tag_clk;
+  logic        scan_clk;
 
   logic        input_valid;
   logic [46:0] input_data;
@@ -133,7 +140,14 @@ module hit_intake (
       window_valid <= offset_valid;
     end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_offset_clock_gate (
+    .clk       (clk),
+    .enable    (input_valid),
+    .scan_en   (scan_en),
+    .gated_clk (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk) begin
     offset_data <= input_data;
     offset_difference <= {1'b0, input_data[15:0]} - {1'b0, window_offset[input_layer]};
     offset_shift <= window_shift[input_layer];
@@ -150,7 +164,14 @@ module hit_intake (
     else
       window_base = window_shifted[4:0];
 
-  always_ff @(posedge clk) begin
+  clock_gate u_window_clock_gate (
+    .clk       (clk),
+    .enable    (offset_valid),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     window_hit.u <= offset_data[15:0];
     window_hit.z <= offset_data[31:16];
     window_hit.layer <= offset_data[33:32];
@@ -159,13 +180,26 @@ module hit_intake (
     window_hit.base <= window_base;
   end
 
-  // Hit FIFO (F1)
+  // Hit FIFO (F1), one clock gate an entry
   assign fifo_push = window_valid;
   assign fifo_pop = load_hit;
 
-  always_ff @(posedge clk)
-    if (fifo_push)
-      fifo_entry[write_pointer] <= window_hit;
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo
+    logic entry_clk;
+    hit_t entry;
+
+    clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (fifo_push && write_pointer == 5'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      entry <= window_hit;
+
+    assign fifo_entry[i] = entry;
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -218,9 +252,15 @@ module hit_intake (
         step <= step + 3'd1;
     end
 
-  always_ff @(posedge clk)
-    if (load_hit)
-      current_hit <= fifo_entry[read_pointer];
+  clock_gate u_hit_clock_gate (
+    .clk       (clk),
+    .enable    (load_hit),
+    .scan_en   (scan_en),
+    .gated_clk (hit_clk)
+  );
+
+  always_ff @(posedge hit_clk)
+    current_hit <= fifo_entry[read_pointer];
 
   // Touched array and first-touch flag
   assign issue_column = current_hit.base + {3'd0, step[2:1]};
@@ -235,18 +275,31 @@ module hit_intake (
       touched_next[slot][touch_index] = 1'b1;
   end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      touched <= '0;
-    else
-      touched <= touched_next;
+  // Touched bits, one clock gate a slot.
+  // The gates stay open while the reset is asserted, as in the register file.
+  for (genvar s = 0; s < 4; s++) begin : g_slots
+    logic        slot_clk;
+    logic [63:0] marks;
+
+    clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    ((issuing && slot == 2'(s)) || (scan_done && scanning_slot == 2'(s)) || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n)
+      if (!rst_n)
+        marks <= '0;
+      else
+        marks <= touched_next[s];
+
+    assign touched[s] = marks;
+    assign slots_busy[s] = |marks;
+  end
 
   for (genvar c = 0; c < 32; c++) begin : g_columns
     assign slot_columns[c] = touched[slot][2*c] | touched[slot][2*c+1];
-  end
-
-  for (genvar s = 0; s < 4; s++) begin : g_slots
-    assign slots_busy[s] = |touched[s];
   end
 
   // Broadcast register (T1)
@@ -323,14 +376,27 @@ module hit_intake (
       endcase
     end
 
-  always_ff @(posedge clk) begin
-    if (event_finishing)
-      event_tag <= current_hit.tag;
-    if (start_scan) begin
-      scan_slot <= slot;
-      scan_tag <= event_tag;
-      scan_columns <= slot_columns;
-    end
+  clock_gate u_tag_clock_gate (
+    .clk       (clk),
+    .enable    (event_finishing),
+    .scan_en   (scan_en),
+    .gated_clk (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk)
+    event_tag <= current_hit.tag;
+
+  clock_gate u_scan_clock_gate (
+    .clk       (clk),
+    .enable    (start_scan),
+    .scan_en   (scan_en),
+    .gated_clk (scan_clk)
+  );
+
+  always_ff @(posedge scan_clk) begin
+    scan_slot <= slot;
+    scan_tag <= event_tag;
+    scan_columns <= slot_columns;
   end
 
   assign busy = input_valid | offset_valid | window_valid | (fifo_count != '0) | hit_loaded | (state != ISSUE) | update_valid | (|delay_valid);

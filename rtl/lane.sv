@@ -118,7 +118,7 @@ module lane (
 
   // Intercept memory (L1)
   sram_sp u_memory (
-    .clk        (gated_clk),
+    .clk        (clk),
     .scan_en    (scan_en),
     .enable     (memory_enable),
     .write      (memory_write),

@@ -163,6 +163,7 @@ module merbabu_tf #(
   ) u_csr (
     .clk                 (clk),
     .rst_n               (rst_n_sync),
+    .scan_en             (scan_en),
     .req_valid           (req_valid),
     .req_write           (req_write),
     .req_addr            (req_addr),
@@ -210,6 +211,7 @@ module merbabu_tf #(
   hit_intake u_intake (
     .clk              (clk),
     .rst_n            (rst_n_sync),
+    .scan_en          (scan_en),
     .hit_valid        (hit_valid),
     .hit_data         (hit_data[46:0]),
     .hit_ready        (hit_ready),
@@ -267,6 +269,7 @@ module merbabu_tf #(
     weight_table u_table (
       .clk         (clk),
       .rst_n       (rst_n_sync),
+      .scan_en     (scan_en),
       .write_valid (table_write),
       .write_index (table_index),
       .write_data  (table_data),
@@ -353,6 +356,7 @@ module merbabu_tf #(
   centroid u_centroid (
     .clk           (clk),
     .rst_n         (rst_n_sync),
+    .scan_en       (scan_en),
     .peak_valid    (peak_valid),
     .peak_tag      (peak_tag),
     .peak_column   (peak_column),

@@ -46,6 +46,13 @@ module peak_finder #(
 
   logic                  gated_clk;
   logic                  gate_enable;
+  logic                  start_clk;
+  logic                  left_clk;
+  logic                  centre_clk;
+  logic                  right_clk;
+  logic                  taps_clk;
+  logic                  totals_clk;
+  logic                  peak_clk;
 
   logic                  active;
   logic [1:0]            slot;
@@ -136,9 +143,10 @@ module peak_finder #(
   logic [HALF-1:0]       head_odd;
   logic [4:0]            head_column;
 
-  // Clock gate
+  // Clock gate of the scan control.
+  // It stays open while the reset is asserted, as in the register file.
   assign busy = active | select_valid | taps_valid | totals_valid | peak_valid;
-  assign gate_enable = scan_start | scan_done | busy;
+  assign gate_enable = scan_start | scan_done | busy | ~rst_n;
   assign scan_ready = ~active;
 
   clock_gate u_clock_gate (
@@ -205,14 +213,23 @@ module peak_finder #(
     end
 
   always_ff @(posedge gated_clk) begin
-    if (scan_start) begin
-      slot <= scan_slot;
-      tag <= scan_tag;
-      limit <= threshold;
-    end
     if (issue_even)
       read_column <= next_read_column;
     request_address <= {slot, issue_odd, issue_odd ? read_column : next_read_column};
+  end
+
+  // Event settings, loaded at the start of the scan
+  clock_gate u_start_clock_gate (
+    .clk       (clk),
+    .enable    (scan_start),
+    .scan_en   (scan_en),
+    .gated_clk (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    slot <= scan_slot;
+    tag <= scan_tag;
+    limit <= threshold;
   end
 
   // Track reads until their data sit in the bank read registers
@@ -227,17 +244,42 @@ module peak_finder #(
     return_column <= {return_column[1:0], request_address[4:0]};
   end
 
-  // Column FIFO
+  // Column FIFO, one clock gate for each half of an entry
   assign fill_even = return_valid[2] & ~return_odd[2];
   assign fill_odd = return_valid[2] & return_odd[2];
 
-  always_ff @(posedge gated_clk) begin
-    if (fill_even) begin
-      even_half[fifo_write] <= bank_data;
-      fifo_column[fifo_write] <= return_column[2];
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic            even_clk;
+    logic            odd_clk;
+    logic [HALF-1:0] even;
+    logic [HALF-1:0] odd;
+    logic [4:0]      column;
+
+    clock_gate u_even_clock_gate (
+      .clk       (clk),
+      .enable    (fill_even && fifo_write == 2'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (even_clk)
+    );
+
+    always_ff @(posedge even_clk) begin
+      even <= bank_data;
+      column <= return_column[2];
     end
-    if (fill_odd)
-      odd_half[fifo_write] <= bank_data;
+
+    clock_gate u_odd_clock_gate (
+      .clk       (clk),
+      .enable    (fill_odd && fifo_write == 2'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (odd_clk)
+    );
+
+    always_ff @(posedge odd_clk)
+      odd <= bank_data;
+
+    assign even_half[i] = even;
+    assign odd_half[i] = odd;
+    assign fifo_column[i] = column;
   end
 
   always_ff @(posedge gated_clk or negedge rst_n)
@@ -308,19 +350,48 @@ module peak_finder #(
       end
     end
 
+  // Shift the window, one clock gate a column.
+  // The three gates share one enable. They split about 1,650 flip-flops into
+  // groups that a clock gate of drive 1 can serve.
+  clock_gate u_left_clock_gate (
+    .clk       (clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (left_clk)
+  );
+
+  clock_gate u_centre_clock_gate (
+    .clk       (clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (centre_clk)
+  );
+
+  clock_gate u_right_clock_gate (
+    .clk       (clk),
+    .enable    (advance),
+    .scan_en   (scan_en),
+    .gated_clk (right_clk)
+  );
+
   // Keep the right-column comparisons as the left-column flags of the next centre
-  always_ff @(posedge gated_clk)
-    if (advance) begin
-      left_rows <= centre_rows;
-      centre_rows <= right_rows;
-      right_rows <= head_rows;
-      left_column <= centre_column;
-      centre_column <= right_column;
-      right_column <= head_column;
-      exceeds_left_lower <= {~covers_right_upper[ROWS-2:0], 1'b1};
-      exceeds_left_level <= ~covers_right_level;
-      exceeds_left_upper <= {1'b1, ~covers_right_lower[ROWS-1:1]};
-    end
+  always_ff @(posedge left_clk) begin
+    left_rows <= centre_rows;
+    left_column <= centre_column;
+    exceeds_left_lower <= {~covers_right_upper[ROWS-2:0], 1'b1};
+    exceeds_left_level <= ~covers_right_level;
+    exceeds_left_upper <= {1'b1, ~covers_right_lower[ROWS-1:1]};
+  end
+
+  always_ff @(posedge centre_clk) begin
+    centre_rows <= right_rows;
+    centre_column <= right_column;
+  end
+
+  always_ff @(posedge right_clk) begin
+    right_rows <= head_rows;
+    right_column <= head_column;
+  end
 
   assign left_adjacent = left_valid && {1'b0, left_column} + 6'd1 == {1'b0, centre_column};
   assign right_adjacent = right_valid && {1'b0, centre_column} + 6'd1 == {1'b0, right_column};
@@ -443,7 +514,14 @@ module peak_finder #(
     else
       taps_valid <= select_valid;
 
-  always_ff @(posedge gated_clk) begin
+  clock_gate u_taps_clock_gate (
+    .clk       (clk),
+    .enable    (select_valid),
+    .scan_en   (scan_en),
+    .gated_clk (taps_clk)
+  );
+
+  always_ff @(posedge taps_clk) begin
     taps <= tap_values;
     taps_row <= select_row;
     taps_column <= centre_column;
@@ -461,7 +539,14 @@ module peak_finder #(
       peak_valid <= totals_valid;
     end
 
-  always_ff @(posedge gated_clk) begin
+  clock_gate u_totals_clock_gate (
+    .clk       (clk),
+    .enable    (taps_valid),
+    .scan_en   (scan_en),
+    .gated_clk (totals_clk)
+  );
+
+  always_ff @(posedge totals_clk) begin
     left_total <= {2'd0, taps[LEFT][LOWER]} + {2'd0, taps[LEFT][LEVEL]} + {2'd0, taps[LEFT][UPPER]};
     centre_total <= {2'd0, taps[CENTRE][LOWER]} + {2'd0, taps[CENTRE][LEVEL]} + {2'd0, taps[CENTRE][UPPER]};
     right_total <= {2'd0, taps[RIGHT][LOWER]} + {2'd0, taps[RIGHT][LEVEL]} + {2'd0, taps[RIGHT][UPPER]};
@@ -474,7 +559,14 @@ module peak_finder #(
   end
 
   // Weight sum and first moments
-  always_ff @(posedge gated_clk) begin
+  clock_gate u_peak_clock_gate (
+    .clk       (clk),
+    .enable    (totals_valid),
+    .scan_en   (scan_en),
+    .gated_clk (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk) begin
     peak_sum <= {2'd0, left_total} + {2'd0, centre_total} + {2'd0, right_total};
     peak_moment_x <= $signed({1'b0, right_total}) - $signed({1'b0, left_total});
     peak_moment_y <= $signed({1'b0, upper_total}) - $signed({1'b0, lower_total});

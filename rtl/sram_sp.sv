@@ -10,15 +10,24 @@ module sram_sp (
   output logic [31:0] read_data
 );
 
+  logic memory_clk;
   logic memory_enable;
   logic read;
+
+  // Clock the macro only for an access
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (memory_clk)
+  );
 
   // Disable the macro during scan shift
   assign memory_enable = enable & ~scan_en;
   assign read = ~write;
 
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
-    .A_CLK       (clk),
+    .A_CLK       (memory_clk),
     .A_MEN       (memory_enable),
     .A_WEN       (write),
     .A_REN       (read),

@@ -11,16 +11,33 @@ module sram_tp (
   output logic [31:0] read_data
 );
 
+  logic        write_clk;
+  logic        read_clk;
   logic        write_memory_enable;
   logic        read_memory_enable;
   logic [31:0] unused_port_a_data;
+
+  // Clock each port only for an access
+  clock_gate u_write_clock_gate (
+    .clk       (clk),
+    .enable    (write_enable),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  clock_gate u_read_clock_gate (
+    .clk       (clk),
+    .enable    (read_enable),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
 
   // Disable both ports during scan shift
   assign write_memory_enable = write_enable & ~scan_en;
   assign read_memory_enable = read_enable & ~scan_en;
 
   RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
-    .A_CLK       (clk),
+    .A_CLK       (write_clk),
     .A_MEN       (write_memory_enable),
     .A_WEN       (write_enable),
     .A_REN       (1'b0),
@@ -37,7 +54,7 @@ module sram_tp (
     .A_BIST_ADDR (8'd0),
     .A_BIST_DIN  (32'd0),
     .A_BIST_BM   (32'd0),
-    .B_CLK       (clk),
+    .B_CLK       (read_clk),
     .B_MEN       (read_memory_enable),
     .B_WEN       (1'b0),
     .B_REN       (read_enable),
