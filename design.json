@@ -65,7 +65,7 @@
       "+test=ahb",
       "+test=reset_clk",
       "+test=reset_ahb",
-      "+test=reset_both"
+      "+test=reset_both +case=table_order"
     ]
   },
   "spec": "doc/specification.rst",

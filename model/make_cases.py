@@ -38,6 +38,7 @@ class Case:
         self.weights = [(64, 0)] * model.LAYERS
         self.threshold = 0x100
         self.table = [0] * model.TABLE_SIZE
+        self.table_order = list(range(model.TABLE_SIZE))
         self.intercept = None
         self.stream = []
         self.events = []
@@ -60,8 +61,9 @@ class Case:
         for layer, (scale, dist_shift) in enumerate(self.weights):
             writes.append((model.WEIGHT_CFG + 4 * layer, dist_shift << 8 | scale))
         writes.append((model.THRESHOLD, self.threshold))
-        for k, weight in enumerate(self.table):
-            writes.append((model.TABLE + 4 * k, weight))
+        assert sorted(self.table_order) == list(range(model.TABLE_SIZE))
+        for k in self.table_order:
+            writes.append((model.TABLE + 4 * k, self.table[k]))
         return writes
 
 
@@ -471,8 +473,110 @@ def case_ahb(lanes):
     return case
 
 
+class StaleCopy(model.Config):
+    """Settings whose table copy in one lane pair holds another weight at one entry."""
+
+    def __init__(self, config, pair, index, weight):
+        super().__init__(config.lanes)
+        self.__dict__.update(vars(config))
+        self.pair = pair
+        self.stale_table = list(config.table)
+        self.stale_table[index] = weight
+
+    def vote(self, lane, row_bit, column, hit):
+        if lane // 2 != self.pair:
+            return super().vote(lane, row_bit, column, hit)
+        table, self.table = self.table, self.stale_table
+        try:
+            return super().vote(lane, row_bit, column, hit)
+        finally:
+            self.table = table
+
+
+def case_table_order(lanes):
+    purpose = ("TABLE[31] written first, then the other entries with distinct weights, and votes at index 31 "
+               "around a peak in every lane pair")
+    case = Case("table_order", purpose, lanes)
+    case.windows = [(1000, 5)] + [(0, 11)] * 3
+    case.weights = [(64, 6)] + [(64, 0)] * 3
+    case.threshold = 120
+    case.table = [250 - 6 * k for k in range(model.TABLE_SIZE - 1)] + [12]
+    case.table_order = [31] + list(range(31))
+    assert len(set(case.table)) == model.TABLE_SIZE
+    bases = (0, 14, 28)
+    z_hit = 3000
+
+    def u_hit(base):
+        return 1000 + (base << 5) + 16
+
+    def window_base(column):
+        return max(base for base in bases if base <= column)
+
+    # One peak per lane pair in alternate windows, and one in every window for
+    # lanes 6 and 7. Each peak has one shoulder, and every other cell of the
+    # window is far enough from the hits to vote at index 31.
+    peaks, shoulders = {}, {}
+    for window, base in enumerate(bases):
+        for pair in range(lanes // 2):
+            if (pair + window) % 2 and pair != 3:
+                continue
+            cell = (base + 1 + pair % 2, 4 * pair + 1 + (pair + window) % 2)
+            peaks[cell] = (0, 1, 2, 4)[(pair + window) % 4]
+            dc, dr = model.neighbours()[(3 * pair + window) % 8]
+            shoulders[(cell[0] + dc, cell[1] + dr)] = 8 + 2 * (pair % 4)
+    for cell in peaks:
+        assert all(max(abs(cell[0] - c), abs(cell[1] - r)) >= 3 for c, r in peaks if (c, r) != cell)
+
+    def intercept(lane, layer, row_bit, column):
+        cell = (column, 2 * lane + row_bit)
+        u = u_hit(window_base(column))
+        if cell in peaks:
+            du, dz = level_offset(peaks[cell], 6)
+            return model.intercept_word(u + du, z_hit + dz)
+        if cell in shoulders:
+            du, dz = level_offset(shoulders[cell], 6)
+            return model.intercept_word(u + du, z_hit - dz)
+        return model.intercept_word(u + model.MAGNITUDE_MAX, z_hit)
+    case.intercept = intercept
+
+    def hits(*placements):
+        return [Hit(u=u_hit(base), z=z_hit + dz, layer=0, tag=0) for base, dz in placements]
+
+    events = [
+        hits((0, 0)),
+        hits((14, 0), (14, 8)),
+        hits((28, 0), (28, 8), (28, 16)),
+        hits((0, 16), (14, 0), (28, 8), (0, 0), (14, 16)),
+        hits((14, 16), (14, 16), (14, 0), (14, 8)),
+    ]
+    for number, event in enumerate(events):
+        case.add_event(event, tag=0x900 + number)
+
+    def check(engine):
+        for event, event_hits in zip(engine.events, events):
+            touched = {base for base in bases if any(hit.u == u_hit(base) for hit in event_hits)}
+            expected = sorted(cell for cell in peaks if window_base(cell[0]) in touched)
+            found = sorted((column, row) for column, row, _, _, _ in event.peaks)
+            assert found == expected, f"event 0x{event.tag:03x} peaks at {found}, not at its peak cells"
+
+        # Show that each copy's entry 31 reaches a candidate: a copy that
+        # holds the last weight written instead must change some candidate.
+        last_weight = case.table[case.table_order[-1]]
+        for pair in range(lanes // 2):
+            stale = model.Engine(StaleCopy(engine.config, pair, 31, last_weight))
+            for _, hit in case.stream:
+                stale.accept(hit.encode())
+            changed = sum(a != b for a, b in zip(stale.candidates, engine.candidates))
+            changed += abs(len(stale.candidates) - len(engine.candidates))
+            assert changed, f"a stale TABLE[31] in lanes {2 * pair} and {2 * pair + 1} changes no candidate"
+            print(f"case {case.name}: TABLE[31] of lanes {2 * pair} and {2 * pair + 1} "
+                  f"holding {last_weight} changes {changed} candidates", flush=True)
+    case.check = check
+    return case
+
+
 BUILDERS = [case_workload, case_latency, case_overlap, case_many_peaks,
-            case_saturation, case_edges, case_stalls, case_ahb]
+            case_saturation, case_edges, case_stalls, case_ahb, case_table_order]
 
 
 # File writing and reading
@@ -640,6 +744,14 @@ def readme(summaries):
         "testbench inserts itself, and the ``ahb`` case serves the register tests.",
         "Its last four events have gaps of up to 40 idle cycles between hits, so that",
         "the testbench can read the counters many times while they count.",
+        "",
+        "In ``table_order`` ``TABLE[31]`` is written first and the other entries",
+        "after it, with 32 distinct weights. The other cases write ``TABLE[31]`` last.",
+        "Every lane pair has a peak whose neighbours, apart from one shoulder, vote at",
+        "index 31. A table copy whose entry 31 takes a later write therefore changes",
+        "the sum of some candidate, and the generator checks this for each lane pair",
+        "with the model. The testbench runs this case as",
+        "``+test=reset_both +case=table_order``, after its sweep of both resets.",
         "",
         "Timing estimates",
         "----------------",
