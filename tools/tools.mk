@@ -15,8 +15,10 @@ place_and_route = $(PNR_TOOL) -exit -no_splash -threads $(1) -log $(3) $(2)
 
 # Options that only this router takes, handed to the flow's scripts
 # The tree builder spends skew on timing unless it is bounded, and sign-off
-# holds port registers within 300 ps of the mean clock arrival.
-export TREE_TOOL_OPTIONS := -max_skew 0.25 -max_sink_slew 0.25
+# holds port registers within 300 ps of the mean clock arrival. It aims at
+# 120 ps of slew on the clock network, below the constraints' 150 ps, so that
+# a clock gate, which cannot be sized, gets a buffer under it.
+export TREE_TOOL_OPTIONS := -max_skew 0.25 -max_sink_slew 0.25 -max_slew 0.12
 # Nets under case analysis, such as scan_en, get buffers only when asked.
 export REPAIR_TOOL_OPTIONS := -case_ports
 
