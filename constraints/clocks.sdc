@@ -22,6 +22,7 @@ set_timing_derate -late 1.05 -net_delay
 set_max_transition -clock_path 0.150 [get_clocks {clk hclk}]
 
 # Limit slew on the data paths
-# About a tenth of the clk period, so that no long wire or weak driver
-# spends a large share of a stage on a slow edge.
-set_max_transition -data_path 0.600 [get_clocks {clk hclk}]
+# About 15% of the clk period. An edge of 1 ns costs the next cell about
+# 0.3 ns more at the slow corner than a sharp one, and the SRAM inputs keep
+# their own, tighter Liberty limits.
+set_max_transition -data_path 1.000 [get_clocks {clk hclk}]
