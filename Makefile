@@ -93,7 +93,7 @@ $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.md5 | $(BUILD)/place/place.odb
 route: $(BUILD)/route/route.odb
 
 $(BUILD)/route/inputs.md5: $(BUILD)/cts/inputs.md5 FORCE
-	$(call stamp,flow/route.tcl $(SETTINGS) $(BUILD)/cts/inputs.md5)
+	$(call stamp,flow/route.tcl flow/clock_slews.tcl $(SETTINGS) $(BUILD)/cts/inputs.md5)
 
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.md5 | $(BUILD)/cts/cts.odb
 	$(call layout_stage,$(PNR_PLACE_THREADS),flow/route.tcl,$(BUILD)/cts/cts.odb)
@@ -102,7 +102,7 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.md5 | $(BUILD)/cts/cts.odb
 eco: $(BUILD)/eco/eco.odb
 
 $(BUILD)/eco/inputs.md5: $(BUILD)/route/inputs.md5 FORCE
-	$(call stamp,flow/eco.tcl flow/extract.tcl flow/corner_timing.tcl flow/endpoint_slacks.tcl $(SETTINGS) $(wildcard constraints/*.sdc) $(BUILD)/route/inputs.md5)
+	$(call stamp,flow/eco.tcl flow/clock_slews.tcl flow/extract.tcl flow/corner_timing.tcl flow/endpoint_slacks.tcl $(SETTINGS) $(wildcard constraints/*.sdc) $(BUILD)/route/inputs.md5)
 
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.md5 | $(BUILD)/route/route.odb
 	$(call layout_stage,$(PNR_PLACE_THREADS),flow/eco.tcl,$(BUILD)/route/route.odb)
@@ -190,8 +190,8 @@ signoff-level: $(BUILD)/final/$(LEVEL).gds $(BUILD)/picture.png
 correlation:
 	checks/timing_correlation $(BUILD)/eco/endpoint_slacks.tsv build/signoff/$(LEVEL)
 
-# Clock arrivals, hold buffers and clock-network slews of a signed-off level
-# The slew check comes last, so that the two reports are written when it fails.
+# Clock arrivals, hold buffers, read paths and clock-network slews of a signed-off level
+# The slew check comes last, so that the reports are written when it fails.
 CLOCK_CHECKS := build/checks/$(LEVEL)
 CLOCK_SESSIONS := 2
 
@@ -200,6 +200,7 @@ clock-reports:
 	checks/hold_buffers $(BUILD)/final/$(LEVEL).def build/signoff/$(LEVEL)/parasitics/fast_1p32V_m40C.spef \
 	  --stage place=$(BUILD)/place/place.def --stage tree=$(BUILD)/cts/cts.def \
 	  --stage route=$(BUILD)/route/route.def --stage eco=$(BUILD)/eco/eco.def --out $(CLOCK_CHECKS)/hold
+	checks/read_paths $(BUILD)/final/$(LEVEL).def build/signoff/$(LEVEL)/parasitics --out $(CLOCK_CHECKS)/read_paths
 	checks/clock_slew $(BUILD)/final/$(LEVEL).def build/signoff/$(LEVEL)/parasitics --jobs $(CLOCK_SESSIONS) --out $(CLOCK_CHECKS)/clock_slew
 
 # Both levels from a clean checkout to GDS, with sign-off and the own checks

@@ -135,62 +135,149 @@ estimate_parasitics -placement
 repair_clock_nets
 
 # Tap the memories' clocks ahead of their registers
-# Each memory clock pin moves up its own gated tree to the buffer output
-# that arrives nearest to sram_clock_lead earlier and has room for another
-# load. The clock gate's own output is left alone, because its weak driver
-# would slow the whole branch. The read path gains the lead, and the
-# memories' input hold needs as much less padding.
+# Each memory is clocked through a gate of its own, whose enable is the
+# memory's registered enable. The gate's clock input moves to the tree
+# buffer output nearby that arrives nearest to sram_clock_lead earlier and
+# has room for another load, so the memory pin leads its registers by about
+# that much.
+# The read path gains the lead, and the memories' input hold needs no
+# padding. A memory pin without a gate of its own moves itself.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 estimate_parasitics -placement
+
+proc arrival_at {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc driver_master {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    return [[[$driver getInst] getMaster] getName]
+}
+
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in [list $sram_lane $sram_bank]} {
         lappend srams $inst
     }
 }
+# Tell whether a tree net hangs below a clock gate
+proc gated_net {net} {
+    global clock_buffers gated_nets
+    set name [$net getName]
+    if {[dict exists $gated_nets $name]} {
+        return [dict get $gated_nets $name]
+    }
+    set master [driver_master $net]
+    if {[regexp {lgcp} $master]} {
+        set gated 1
+    } elseif {$master in $clock_buffers} {
+        set gated [gated_net [[[[$net getFirstOutput] getInst] findITerm A] getNet]]
+    } else {
+        set gated 0
+    }
+    dict set gated_nets $name $gated
+    return $gated
+}
+
+# List the free tree's nets with their drivers' places and arrivals
+# A net below another gate would gate the memory's clock with that gate's
+# enable too, so only nets of the free tree can be taps.
+set gated_nets [dict create]
+set tree_taps {}
+foreach net [$block getNets] {
+    if {[driver_master $net] ni $clock_buffers || [gated_net $net]} continue
+    set driver [$net getFirstOutput]
+    lassign [[$driver getInst] getLocation] ux uy
+    set source [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    lappend tree_taps [list [$net getName] $ux $uy $source]
+}
+
+set feeds 0
 foreach inst $srams {
     foreach pin {A_CLK B_CLK} {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        set leaf [$iterm getNet]
-        set arrival [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+
+        # Find the memory's own gate behind the tree's buffers
+        set mover $iterm
+        set net [$iterm getNet]
+        while {[driver_master $net] in $clock_buffers && [llength [$net getITerms]] == 2} {
+            set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+        }
+        if {[regexp {lgcp} [driver_master $net]] && [llength [$net getITerms]] == 2} {
+            set mover [[[$net getFirstOutput] getInst] findITerm CLK]
+        }
+        set arrival [arrival_at $mover]
         set target [expr {$arrival - $sram_clock_lead}]
 
-        # Climb through the tree's buffers
-        set tap $leaf
+        # Look for a tap among all tree nets with room
+        # A near tap takes the gate's clock pin itself. A farther one on the
+        # same side of the bands feeds it through a buffer of its own beside
+        # the tap, whose long wire would otherwise slow the tap's other loads.
+        # Nets below the gate arrive after its clock pin, so none comes
+        # near the target.
+        set leaf [$mover getNet]
+        lassign [[$mover getInst] getLocation] mx my
+        set tap ""
         set best_error $sram_clock_lead
-        set net $leaf
-        while {1} {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $clock_buffers} break
-            set net [[[$driver getInst] findITerm A] getNet]
-            set upstream [$net getFirstOutput]
-            if {$upstream eq "NULL" || [[[$upstream getInst] getMaster] getName] ni $clock_buffers} break
-            if {[llength [$net getITerms]] > $clock_cluster_size} continue
-            set source [get_pins [[$upstream getInst] getName]/[[$upstream getMTerm] getName]]
-            set error [expr {abs([get_property $source arrival_max_rise] - $target)}]
+        foreach candidate $tree_taps {
+            lassign $candidate name ux uy source
+            set net [$block findNet $name]
+            if {$net eq "NULL" || $net eq $leaf || [llength [$net getITerms]] > $clock_cluster_size} continue
+            set distance [expr {abs($ux - $mx) + abs($uy - $my)}]
+            if {$distance <= $sram_tap_reach * $dbu} {
+                set fed 0
+            } elseif {$distance <= $sram_feed_reach * $dbu && ![crosses_band $ux $uy $mx $my]} {
+                set fed 1
+                set source [expr {$source + $sram_feed_delay}]
+            } else {
+                continue
+            }
+            set error [expr {abs($source - $target)}]
             if {$error < $best_error} {
-                set tap $net
+                set tap [list $net $fed $ux $uy]
                 set best_error $error
             }
         }
-        if {$tap eq $leaf} continue
-        $iterm disconnect
-        $iterm connect $tap
+        if {$tap eq ""} continue
+        lassign $tap tap fed ux uy
+        $mover disconnect
+        if {$fed} {
+            set feed [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkfeed_$feeds]
+            $feed setLocation $ux $uy
+            $feed setPlacementStatus PLACED
+            set feed_net [odb::dbNet_create $block clknet_feed_$feeds]
+            $feed_net setSigType CLOCK
+            [$feed findITerm A] connect $tap
+            [$feed findITerm X] connect $feed_net
+            $mover connect $feed_net
+            incr feeds
+        } else {
+            $mover connect $tap
+        }
 
-        # Remove a leaf buffer that drives nothing now
-        if {[llength [$leaf getITerms]] == 1} {
-            set orphan [[$leaf getFirstOutput] getInst]
+        # Remove tree buffers that drive nothing now
+        set net $leaf
+        while {[llength [$net getITerms]] == 1 && [driver_master $net] in $clock_buffers} {
+            set orphan [[$net getFirstOutput] getInst]
+            set above [[$orphan findITerm A] getNet]
             foreach buffer_pin [$orphan getITerms] {
                 $buffer_pin disconnect
             }
             odb::dbInst_destroy $orphan
-            odb::dbNet_destroy $leaf
+            odb::dbNet_destroy $net
+            set net $above
         }
-        puts [format "cts: %s/%s taps %s, %.2f ns ahead" [$inst getName] $pin [$tap getName] \
-            [expr {$arrival - [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]}]]
+        puts [format "cts: %s/%s taps %s%s, %.2f ns ahead" [[$mover getInst] getName] [[$mover getMTerm] getName] \
+            [$tap getName] [expr {$fed ? " through a buffer" : ""}] [expr {$arrival - [arrival_at $mover]}]]
     }
 }
+global_connect
+detailed_placement
 
 # Time the ports against the built tree
 # The constraints count port delays from the mean clock arrival at the

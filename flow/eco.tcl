@@ -108,6 +108,11 @@ proc time_corners {name} {
     puts "eco: fast corner alone, worst hold slack [dict get $rows fast] ns"
 }
 
+# Mend clock nets on the extracted routes
+# Only a net over the constraints' limit is changed here, since the ECO's
+# extraction reads as sign-off's does.
+source [file join [file dirname [info script]] clock_slews.tcl]
+
 # Read the parasitics of the routes
 # A folder of sign-off's SPEF files, one a corner, can stand in for the
 # flow's own extraction in the first round. It must come from this same
@@ -122,8 +127,37 @@ if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
 # Repair in rounds
 # A buffer that a round adds is placed on estimated wires, and its routed
 # load can pass the limit, so another round follows while anything is left,
-# up to three.
-foreach round {1 2 3} {
+# up to eight.
+# Score a round: met timing first, then fewest misses, then the worse slack
+proc round_score {setup hold misses} {
+    return [list [expr {$setup >= 0 && $hold >= 0 ? 1 : 0}] [expr {-$misses}] [expr {min($setup, $hold)}]]
+}
+
+proc better {score best} {
+    foreach a $score b $best {
+        if {$a > $b} {
+            return 1
+        }
+        if {$a < $b} {
+            return 0
+        }
+    }
+    return 0
+}
+
+# Keep the files of a round
+set kept_files {eco.odb eco.def eco.slow.spef eco.fast.spef endpoint_slacks.tsv timing.rpt hold.rpt}
+proc keep_round {round} {
+    global out_dir kept_files
+    foreach name $kept_files {
+        file copy -force $out_dir/$name $out_dir/round$round.$name
+    }
+    set ::kept_slacks($round) $::corner_slacks
+}
+
+set best_round 0
+set best_score {}
+foreach round {1 2 3 4 5 6 7 8 9} {
     set setup_slack [sta::worst_slack -max]
     set hold_slack [sta::worst_slack -min]
     set slew_misses [sta::max_slew_violation_count]
@@ -131,7 +165,24 @@ foreach round {1 2 3} {
     set fanout_misses [sta::max_fanout_violation_count]
     puts [format "eco: round %d starts at setup %.3f ns, hold %.3f ns, %d slew, %d load and %d fanout misses" \
         $round $setup_slack $hold_slack $slew_misses $cap_misses $fanout_misses]
-    if {$round > 1 && $setup_slack >= 0 && $hold_slack >= 0 && $slew_misses + $cap_misses + $fanout_misses == 0} {
+
+    # Keep the best round so far, and stop once two rounds lose ground
+    # A round's repairs can lengthen other wires, so a later round is not
+    # always better, though the one after it may be.
+    if {$round > 1} {
+        set score [round_score $setup_slack $hold_slack [expr {$slew_misses + $cap_misses + $fanout_misses}]]
+        if {$best_round == 0 || [better $score $best_score]} {
+            set best_round [expr {$round - 1}]
+            set best_score $score
+            keep_round $best_round
+        } elseif {$best_round < $round - 2} {
+            break
+        }
+        if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses + $cap_misses + $fanout_misses == 0} {
+            break
+        }
+    }
+    if {$round == 9} {
         break
     }
 
@@ -152,7 +203,8 @@ foreach round {1 2 3} {
     # input of a late path otherwise take back what setup repair gained.
     remove_fillers
     global_route -start_incremental
-    repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$repair_tool_options
+    repair_clock_slews $clock_slew_aim $clock_slew_limit
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin {*}$repair_tool_options
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
     detailed_placement
@@ -198,17 +250,33 @@ foreach round {1 2 3} {
     write_db $out_dir/eco.odb
     write_def $out_dir/eco.def
     time_routes eco
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/timing.rpt
+    report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/hold.rpt
+    set last_round $round
+}
+
+# Go back to the best round
+# Its database, routes, parasitics, endpoint slacks and reports replace the
+# last round's, and the session's own reports follow only when the last
+# round is the one kept.
+if {$best_round > 0} {
+    foreach name $kept_files {
+        file rename -force $out_dir/round$best_round.$name $out_dir/$name
+    }
+    file delete {*}[glob -nocomplain $out_dir/round*.*]
+    set ::corner_slacks $::kept_slacks($best_round)
+    puts "eco: the result is round $best_round of $last_round"
 }
 
 # Report both corners on extracted wires
-report_design_area
-report_clock_skew
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/timing.rpt
-report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/hold.rpt
+if {$best_round == $last_round} {
+    report_design_area
+    report_clock_skew
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
 
 # Give each corner's own reading as the stage's result
 if {[info exists ::corner_slacks]} {

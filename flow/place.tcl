@@ -20,6 +20,35 @@ repair_tie_fanout $tie_low_cell/L_LO
 # Spread the cells
 global_placement -timing_driven -density $place_density
 
+# Put each memory's read registers at its data pins
+# Read data leave the macro 5.3 ns after its clock at the slow corner, so a
+# register across the band from the pins, reached round it, costs the read
+# path most of its slack. Each register that a data output drives moves just
+# outside the pin, on the side that the pins face, and legalizing finds it a
+# site nearby.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        if {![regexp {^[AB]_DOUT} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set gap [expr {round($read_register_gap * $dbu)}]
+        set y [expr {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax] ? [$box yMin] - $gap : [$box yMax] + $gap}]
+        foreach load [[$iterm getNet] getITerms] {
+            if {$load eq $iterm} continue
+            set register [$load getInst]
+            if {![[$register getMaster] isSequential]} continue
+            $register setLocation $x $y
+            incr moved
+        }
+    }
+}
+puts "place: $moved read registers moved to their memories' pins"
+
 # Stitch the scan chains
 set ::scan_chains_file $out_dir/scan_chains.txt
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -30,6 +30,10 @@ global_route -congestion_report_file $out_dir/congestion.rpt
 # Repair on the global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] clock_slews.tcl]
+repair_clock_slews $clock_slew_aim $clock_slew_limit
+global_connect
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$repair_tool_options
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin

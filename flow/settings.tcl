@@ -43,11 +43,11 @@ set decap_cells {sg13g2_decap_4 sg13g2_decap_8}
 
 # Floorplan
 # The outline is given in rows, derived in the specification from the
-# routed cell area of the frozen netlist: 468 rows put the base near 60%
+# routed cell area of the frozen netlist: 460 rows put the base near 60%
 # and the revision, 6% lower, near 66%. The cell area below is the routed
 # figure that the derivation uses, and only the floorplan's report reads it.
-set core_rows 468
-set std_cell_area_um2 1.888e6
+set core_rows 460
+set std_cell_area_um2 1.799e6
 set site_name CoreSite
 set die_aspect 1.5
 set strip_share 0.06
@@ -93,28 +93,48 @@ set repair_tool_options [expr {[info exists ::env(REPAIR_TOOL_OPTIONS)] ? $::env
 
 # Placement
 set place_density 0.70
+# Read registers stand this far outside their memory's data pins, beyond
+# the halo on the pin side.
+set read_register_gap 14.0
 # Repairs keep some of each slew and load limit in hand for the wires that
 # detailed routing lengthens and for sign-off's worst-case extraction.
 set slew_margin 20
 set cap_margin 30
 
 # Clock tree
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The tree is built of the two largest buffers, whose delay changes least
+# with load. The smaller ones are slower by their own delay, and a tree
+# with inverters missed the slew limit at the clock gates' outputs.
+set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 # Liberty allows a fanout of 8, clock nets included.
 set clock_cluster_size 8
-# A leaf cluster that spans a band of macros gets a wire that detours round
-# the band, with a slow edge at its far registers. Clusters no wider than
-# this stay within one channel.
-set clock_cluster_diameter 60.0
+# Leaf clusters are bounded in span so that none reaches across a band of
+# macros, which are at least 119 um tall. Clusters of 100 um need about 600
+# fewer buffers above the leaves than clusters of 60 um.
+set clock_cluster_diameter 100.0
 # A tree buffer that reaches its net across a band moves to another net of
 # its level no further than this away.
 set clock_move_reach 400.0
-# The memories have 5.3 ns from clock to output and about 1 ns of input
-# hold at the slow corner, so their clocks are tapped up to this much ahead
-# of the registers. The gated trees are three buffers deep, which gives
-# 0.15 to 0.35 ns.
-set sram_clock_lead 0.5
+# Clock nets are mended on the global routes where their edges pass the
+# aim, which leaves room below the constraints' clock-path limit for
+# detailed routes and extraction, and in the ECO where they pass the limit.
+set clock_slew_aim 0.130
+set clock_slew_limit 0.150
+# Each memory's clock leads its registers by this much at the slow corner.
+# The lead shrinks to about 0.42 of that at the fast corner, where it must
+# cover the macros' input hold (up to 0.45 ns) less the fastest path into
+# them (about 0.14 ns), which asks for at least 0.75 ns here. The read path
+# gains the lead, and the paths into the memories lose it (see the
+# specification's clock section).
+set sram_clock_lead 1.0
+# A memory's gate takes its clock straight from a tree buffer this near.
+# From a buffer up to sram_feed_reach away on its side of the bands it takes
+# it through a buffer of its own, about sram_feed_delay long, since the long
+# wire would slow the tap's other loads past the slew limit.
+set sram_tap_reach 300.0
+set sram_feed_reach 1200.0
+set sram_feed_delay 0.15
 # Repairs aim past zero slack, because detailed routes and extraction
 # took 0.2 to 0.4 ns from the slack of the global routes.
 set setup_margin 0.3
@@ -134,3 +154,9 @@ set antenna_cell sg13g2_antennanp
 # each corner (base level of run 5), so a small setup margin is kept.
 set corner_cap_scale {slow 1.12 fast 0.88}
 set eco_setup_margin 0.05
+# The ECO repairs slew and load with small margins only, for the same
+# reason. With the stages' margins it buffered some 250 routed nets a round
+# that met the data-path slew limit, and the new buffers cost long paths
+# more than the round could win back.
+set eco_slew_margin 5
+set eco_cap_margin 10
