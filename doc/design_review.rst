@@ -126,3 +126,129 @@ testbench.
        without the early resume
      - ``test=many_peaks`` (16 peaks in one column and in alternate columns,
        with events behind it); the port B assertion in ``acc_bank``
+
+Release 1.1
+-----------
+
+The clock gating, the clock tree and the outline of release 1.1 changed the
+plan, so they were reviewed in the same way: cases 14 to 16 were worked
+through the plan before it was built, and cases 17 to 25 by one reviewer who
+had no part in it, given the requirements and the new clock section. The
+reviewer's figures come from single-path timing of the kit's Liberty views,
+not from a layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 14
+     - Gating removes most of the 4,400 enable multiplexers, and fewer tree
+       and hold buffers remove more cells, so at the released outline the
+       base falls to about 57.5% and the revision to about 63.4%, outside one
+       point of their targets
+     - serious
+     - the outline is derived again in rows from the gated netlist's routed
+       area, with the core kept at least 2,610 um wide for the bands
+     - the utilization check at one point and the die-area goals, both levels,
+       in the release run
+   * - 15
+     - A memory tapped below its lane's gate leads by about 0.4 ns less than
+       the gate, and bank gates lead their registers by only 0.76 to 0.86 ns,
+       while input hold needs about 0.8 ns at the slow corner once the lead
+       shrinks to 0.42 of it at the fast one
+     - serious
+     - each SRAM port has a gate of its own in its wrapper, fed from an upper
+       tree net about 1.0 ns ahead, inside a window derived at both corners
+     - the hold-buffer classes and the read-path slacks in the release run's
+       records
+   * - 16
+     - A shorter tree moves the mean clock arrival, from which every port
+       budget counts, by about 0.5 ns at the slow corner and 0.2 ns at the
+       fast one, so a chip that keeps release 1.0's figures misses hold at the
+       hit and candidate ports by up to 0.16 ns
+     - moderate
+     - release 1.1 is a new integration view: the integration notes give the
+       insertion delay at each corner against release 1.0, and the Liberty
+       views carry it
+     - the Liberty-against-flat check and the integration notes of the
+       release
+   * - 17
+     - The clock pin placed on the west edge breaks the requirements' pin
+       rule (clock, reset and scan on the south edge) and moves a pin of the
+       released view
+     - serious
+     - the pin stays at the foot of the spine on the south edge
+     - the floorplan check's pin sides, and the pin comparison between levels
+   * - 18
+     - ``sg13g2_slgcp_1`` reaches 157 ps of slew on 8 flip-flops with no wire
+       at the slow corner, so the 256 weight-table gates cannot drive their
+       entries directly
+     - moderate
+     - the tree builder aims at 120 ps and hangs a buffer under such a gate;
+       a gate still over 130 ps on the global routes gets smaller buffers
+       under it
+     - the clock-network slew check at every gate output, all corners and
+       modes
+   * - 19
+     - The finder's and the lanes' registers spread over two or three
+       channels, so a gate's subtree crosses a band through the corridor, a
+       net of at least 600 um that needs a repeater and a fourth level
+     - moderate
+     - crossing tree nets are moved to their own side after the tree is built,
+       and the global-route mending splits the rest; bounding each gate's
+       registers to one channel is left open
+     - the clock report's branch table (depth and arrival below each gate)
+   * - 20
+     - The farthest gated register is about 14 cells from the pin, 2.57 ns at
+       the slow corner on the clock wires' resistance, so a balanced tree has
+       a mean near 2.5 ns
+     - minor
+     - none in this release; the mean insertion delay stays open with its
+       figure
+     - the clock report's mean at each corner, both levels
+   * - 21
+     - Upsizing a ``sg13g2_buf_8`` to ``sg13g2_buf_16`` on a 700 um detoured
+       net takes its slew only from 374 to 330 ps, so a larger driver cannot
+       mend a net that routing takes round a band
+     - moderate
+     - such a net is split, its farther loads moved to a new buffer among
+       them, on the global routes that show the detour
+     - the clock-network slew check on the routed layout
+   * - 22
+     - The plan stated two memory leads (0.5 ns with delay cells and 1.0 ns
+       with none) and a setup of -0.9 ns on every macro input, while the enable
+       pins have +0.39 to +0.96 ns and the data inputs -0.36 ns at a 595 ps
+       slew; a 0.5 ns lead fails hold by 0.26 ns
+     - minor
+     - one lead of 1.0 ns with a window of 0.77 to 1.84 ns, and each pin's
+       setup and hold, stated once in the specification
+     - the hold-buffer classes at the memories' inputs, and sign-off's slack
+   * - 23
+     - About 340 places where a scan chain passes between gated branches; with
+       the capturing branch 0.126 ns later the shift hold is -0.057 ns at the
+       fast corner
+     - minor
+     - hold is repaired on the shift paths, which the layout times with the
+       scan data pins' checks in place
+     - sign-off's hold in the shift mode, and the scan shift simulation
+       through every chain
+   * - 24
+     - The 600 ps data-slew limit is not a tenth of the period (667 ps), and the
+       SRAM inputs have tighter limits of their own (595, 476 and 380 ps)
+     - minor
+     - the limit is derived in the specification as 1.0 ns, about 15% of the
+       period, after 0.6 ns cost more in the routed ECO than it won; the SRAM
+       pins keep their own limits, which sign-off applies
+     - sign-off's electrical check on both levels
+   * - 25
+     - The outline was sized from release 1.0's 1.888 mm2 of routed cells,
+       which the gated netlist undercuts by about 0.13 mm2 (55.6% and 61.3%)
+     - moderate
+     - as case 14
+     - as case 14
+

@@ -48,11 +48,17 @@ The first synthesis at 16 lanes gave 81,089 cells (75,750 without buffers and
 ties, 17,018 flip-flops) and 1.44 mm2 of cells, below the planned 110,000, so
 ``LANES`` stays 16 and the planned size is corrected to about 81,000
 synthesized cells. After the scan swap, the clock tree and repair, the routed
-base holds about 104,000 cells in 1.85 mm2. Nothing was added to reach a size.
+base of release 1.0 held about 104,000 cells in 1.89 mm2. The clock gates of
+release 1.1 removed the enable multiplexers: synthesis now gives 63,988 cells
+and 1.30 mm2, and the routed base holds about 86,000 cells in 1.80 mm2.
+Nothing was added to reach a size.
 
-The RTL is frozen at commit ``d715135``, after the first full pass of both
-levels through sign-off. A later change of the RTL needs a reason from a
-report, a review or a failing test.
+The RTL is frozen at commit ``3e712fb``, which added the clock gates of
+release 1.1 because sign-off's power report put almost all of release 1.0's
+power in the registers and the clock network. Release 1.0 was frozen at
+``d715135``, after the first full pass of both levels through sign-off. A
+later change of the RTL needs a reason from a report, a review or a failing
+test.
 
 Both levels are one flat netlist. At this size the design fits one sign-off
 run on this kit, and partitions would add budgets and abstract views to the
@@ -272,12 +278,14 @@ Memories
      - 8
      - ``{sum of lane 2k+1, sum of lane 2k}`` at ``{slot, row bit, column}``
 
-Both macros have a clock-to-output of 5.3 ns at the slow corner, a setup of
-about -0.9 ns and a hold of about 1.0 ns (0.4 ns at the fast corner) on every
-input. Read data are registered at the macro's pins with no logic in between.
-The SRAM clock pins are tapped about 0.5 ns ahead of the registers, which adds
-that much to the read path and removes most of the input hold; delay cells
-beside the pins fix the rest.
+Both macros have a clock-to-output of 5.3 ns at the slow corner. Their data
+inputs have a setup of -0.9 ns with sharp edges (-0.36 ns on the two-port
+macro at the 595 ps slew that its view allows) and a hold of about 1.0 ns
+(0.4 ns at the fast corner). Their enable and write-enable inputs have a
+positive setup of 0.39 to 0.96 ns. Read data are registered at the macro's pins with no logic in between.
+Each SRAM port is clocked through a gate of its own about 1.0 ns ahead of the
+registers (see the clock tree below), which adds that much to the read path
+and covers the macros' input hold.
 
 Every delay-setting pin (``A_DLY``, and ``B_DLY`` of the two-port macros, 32
 pins) is tied high as the macro's datasheet requires, and the BIST inputs low.
@@ -303,22 +311,167 @@ of one domain never changes a word that the other is still sampling; only the
 handshake flags are reset. The minimum reset lengths in the interface document
 let the old handshake clear before a new word loads.
 
-The ``clk`` tree is built from the south pin with at most 8 sinks for each
-buffer, the Liberty limit, and leaf clusters at most 60 um across, so that no
-leaf spans a band of macros. Once it is built, each tree buffer whose net
-reaches it across a band moves to a net of the same level and branch on its
-own side, within 400 um, and long tree nets get buffers. The router takes a
-net that joins both sides of a band round through the spine or the corridor,
-and the branch behind it then arrives late, which the tree builder cannot
-see. Each memory's clock pin then moves up its gated branch to an earlier
-tap, ahead of the registers. A trunk up the west spine to a root at the
-centre of channel 2 was tried and met timing, but it added 0.7 ns of latency
-and 6% of cell area in hold and clock buffers, so the tree stays rooted at
-the pin; the runs give the figures. The ``hclk`` tree serves the register
-interface alone.
+Clock gating
+~~~~~~~~~~~~
 
-Lanes, banks and the peak finder are clock-gated by ``clock_gate``, which
-instantiates ``sg13g2_slgcp_1`` with its test enable on ``scan_en``. Every
+Registers that hold their value most of the time load through a clock gate of
+their own, so that they take no clock edge while they hold and need no enable
+multiplexer. Every gate is a ``clock_gate``, which instantiates
+``sg13g2_slgcp_1`` with its test enable on ``scan_en``. Its enable is a
+register or a short decode of registers, so that the enable path stays short
+although the gate is clocked ahead of its registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Gates
+     - Flip-flops each
+     - Enable
+   * - Lanes, banks
+     - 16, 8
+     - 352, 159
+     - a hit or host access in flight, as in release 1.0
+   * - Weight-table entries
+     - 256
+     - 8
+     - the table write strobe and its index
+   * - Hit FIFO entries
+     - 32
+     - 52
+     - the write valid and the write pointer
+   * - Intake slots, stages and scan words
+     - 9
+     - 12 to 68
+     - the stage's input valid or the slot in issue
+   * - Register-interface words and counters
+     - 17
+     - 13 to 45
+     - the decoded write, or the counter's increment
+   * - Peak finder
+     - 14
+     - 30 to 613
+     - the window advance, the FIFO half's write, each stage's valid
+   * - Centroid
+     - 3
+     - 64 to 468
+     - a peak or division stage in flight
+   * - SRAM ports
+     - 32
+     - the macro's clock pin
+     - the port's registered enable
+
+The bridge's held words (82 flip-flops) and the trunk stages, which load every
+cycle, stay on the free ``clk``, 724 flip-flops in all. A gate in front of
+flip-flops with an asynchronous reset is also open while ``rst_n`` is low, so
+that those flip-flops see clock edges in reset from any start state of a
+two-state simulation. The three window gates of the finder and the two
+centroid gates share an enable, which splits 1,647 and 860 flip-flops between
+gates so that no gate's subtree is deeper than three levels of buffers.
+
+A macro clocked with its enable low keeps its array and its read data, so
+each SRAM port is clocked only when its registered enable is high. The wrapper
+holds the port's gate, and the lane or bank passes the free ``clk`` to it.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` pin sits on the south edge at the foot of the west spine, with the
+other clock, reset and scan pins, as the requirements ask. The tree is built
+from there by the layout tool with ``sg13g2_buf_8`` and ``sg13g2_buf_16``, at
+most 8 sinks for each buffer (the Liberty limit) and leaf clusters at most
+100 um across, so that no leaf spans a band of macros (the bands are at least
+119 um tall). The tool balances each gated branch against the free registers.
+Once the tree is built, each tree buffer whose net reaches it across a band
+moves to a net of the same level and branch on its own side, within 400 um,
+and long tree nets get buffers, because the router takes such a net round the
+band through the spine or the corridor and the branch behind it arrives late.
+
+Every pin of the clock network is held to 150 ps of slew (``set_max_transition
+-clock_path`` on each clock). A clock gate (``sg13g2_slgcp_1``, drive 1) meets
+that with at most about 20 fF of load, two ``sg13g2_buf_8`` inputs or four
+flip-flops close by, so the tree builder aims at 120 ps and hangs a buffer
+under each gate that drives more. The global routes show the detours round
+the bands that the tree builder cannot see. On them, a tree net over 130 ps
+gets the next size of its buffer, and a gate over 130 ps gets smaller buffers
+under it. A net still over 150 ps, whose driver is already the largest, has
+its farther half of loads (or its one load) moved to a new buffer halfway to
+them. The routed ECO does the same on the extracted routes. A split puts a
+buffer's delay on half a branch, so only a net over the limit is split.
+
+Data nets are held to 1.0 ns (``set_max_transition -data_path``), about 15%
+of the ``clk`` period. An edge of 1 ns costs the next cell about 0.3 ns more
+than a sharp one at the slow corner, and the worst setup path of release 1.0
+carried 1.04 to 1.14 ns. A limit of 0.6 ns was tried first: the ECO then had
+to buffer some 250 routed nets a round, and their new buffers cost long
+paths more than the round won back (runs 21 to 23). The SRAM inputs keep
+their own, tighter Liberty limits (595, 476 and 380 ps at the slow, typical
+and fast corners).
+
+Each SRAM port's gate takes its clock from an upper tree net, chosen by query
+as the buffer output that arrives nearest 1.0 ns ahead of the gate's place in
+the balanced tree. A tap within 300 um takes the gate's clock pin itself. A
+tap up to 1,200 um away on the same side of the bands feeds it through a
+``sg13g2_buf_16`` of its own placed beside the tap, so that the long wire
+slows no other load. The lead has a window, from single-path timing of the
+Liberty views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bound
+     - Path
+     - Lead at the slow corner
+   * - Lower
+     - input hold, data launched by a register straight into the macro: the
+       two-port macro's data input holds 1.04 ns at the slow corner and the
+       lead shrinks to about 0.42 of its slow value at the fast one, so both
+       corners bind alike
+     - 0.77 ns
+   * - Upper
+     - setup at the macros' data inputs at the 595 ps data slew that their
+       Liberty views allow (-0.36 ns on the two-port macro, -0.24 ns on the
+       single-port one), with the accumulate and bus write data
+     - 1.84 ns
+   * - Gain
+     - the read path from the macro's pins to the read register, 5.3 ns of
+       clock to output in a 6.666 ns period
+     - the whole lead
+
+A lead of 1.0 ns lies inside that window. It gives the two-port data inputs
++0.26 ns of hold at the slow corner and +0.11 ns at the fast one, and the read
+path 1.5 ns of setup. The enable and write-enable pins have positive setup
+(0.39 to 0.96 ns), which their registered drivers meet with several
+nanoseconds to spare. A gate's own enable changes inside the high phase of
+its clock, while its latch is closed, and has 4.5 ns of setup. A tap under a
+lane's gate could not give the lead, because the lane's gate leads its
+registers by only about 0.8 ns.
+
+Other structures were tried and measured on the placement estimate (mean
+register insertion delay at the slow corner). On release 1.0's netlist, a
+tree of inverters came to 1.75 to 1.88 ns but left the gates' outputs at 0.3
+to 0.4 ns of slew, because an inverter has more input load than a buffer of
+the same strength. Taps for regions of each channel, with the tool building
+each region's tree, came to 3.0 ns, because the tool then pads the free
+registers of each region up to its gates. A pin on the west edge at the
+mouth of channel 2 took 0.25 ns off the stock tree, but the requirements
+keep the clock pin on the south edge. On the gated netlist, a tree built by
+levels (every register the same number of buffers from the pin, each gate
+joining as many levels higher as its own subtree is deep) needed 19 levels
+and 5,070 buffers, because the placement spreads a gate's registers over up
+to three channels (a lane's over two, the finder's over all three), so each
+subtree crosses bands and grows tall. Moving each gate beside the one buffer
+that it drives raised the mean to 2.84 ns, because the gates' clock inputs
+then reached far and were split again, and clock nets kept to Metal4 and
+Metal5 left 138 clock and data pins over their limits after routing against
+47 on all layers. The runs give the figures.
+
+The ``hclk`` tree serves the register interface alone.
+
+Scan
+~~~~
+
+Every
 flip-flop is a scan flip-flop. There are 16 chains, 15 on ``clk`` and one on
 ``hclk``, stitched by location after the first global placement. Each clock
 gate's flip-flops stay together in the chains, because a shift between two
@@ -415,9 +568,10 @@ width.
      - intercept SRAMs of lanes 12 to 15, bank 5
 
 The outline is given in rows of 3.78 um and sized from the routed
-standard-cell area of the frozen netlist, 1.888 mm2 in the base (run 5), beside
-1.562 mm2 of macros. The revision's north edge comes down by 6% of the base die
-height rounded up to whole rows, which is 29 rows at every size considered
+standard-cell area of the frozen netlist, 1.799 mm2 in the base (run 32, a
+full layout of the clock-gated netlist at 463 rows), beside 1.562 mm2 of
+macros. The revision's north edge comes down by 6% of the base die height
+rounded up to whole rows, which is 28 or 29 rows at the sizes considered
 here, so the two utilization targets fix one row count between them:
 
 .. list-table::
@@ -428,30 +582,35 @@ here, so the two utilization targets fix one row count between them:
      - Base utilization
      - Revision die (um)
      - Revision utilization
-   * - 467
-     - 2,681.76 x 1,787.94
-     - 60.2%
-     - 2,681.76 x 1,678.32
-     - 66.4%
-   * - 468
-     - 2,687.52 x 1,791.72
-     - 59.8%
-     - 2,687.52 x 1,682.10
+   * - 459
+     - 2,636.64 x 1,757.70
+     - 60.4%
+     - 2,636.64 x 1,651.86
+     - 66.6%
+   * - 460
+     - 2,642.40 x 1,761.48
+     - 60.0%
+     - 2,642.40 x 1,655.64
+     - 66.2%
+   * - 461
+     - 2,647.68 x 1,765.26
+     - 59.6%
+     - 2,647.68 x 1,655.64
      - 65.9%
-   * - 469
-     - 2,693.28 x 1,795.50
-     - 59.4%
-     - 2,693.28 x 1,685.88
-     - 65.5%
 
-The core is 468 rows (1,769.04 um) high, which puts both levels nearest their
+The core is 460 rows (1,738.80 um) high, which puts both levels nearest their
 targets at equal cell area. The die is 1.5 times as wide as it is tall, with a
 margin of 10.08 um on the sides and 11.34 um at top and bottom that keeps the
-core on the site grid: 2,687.52 x 1,791.72 um (4.815 mm2) for the base and
-2,687.52 x 1,682.10 um (4.521 mm2) for the revision, whose core is 439 rows.
-Both levels must route within one point of their targets. A row moves either
-level by about 0.4 points, so the revision can carry only about 1% more cell
-area than the base. Its repairs must therefore cost no more than the base's.
+core on the site grid: 2,642.40 x 1,761.48 um (4.655 mm2) for the base and
+2,642.40 x 1,655.64 um (4.375 mm2) for the revision, whose core is 432 rows.
+The core is 2,622.24 um wide, just more than the 2,610 um that the bands
+need, so the bands are not repacked. Both levels must route within one point
+of their targets. A row moves either level by about 0.4 points, so the
+revision can carry only about 1% more cell area than the base. Its repairs
+must therefore cost no more than the base's. Release 1.0's outline was 468
+rows (2,687.52 x 1,791.72 um) for 1.888 mm2 of routed cells, before the clock
+gating removed the enable multiplexers and the memories' own gates removed
+most hold buffers.
 
 The three channels share the height left by the bands in proportion to the
 cells that each holds: 26%, 50% and 24%. Channel 2 carries the peak finder
