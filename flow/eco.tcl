@@ -237,12 +237,27 @@ foreach round {1 2 3 4 5 6 7 8 9} {
     check_placement
 
     # Route in detail
-    detailed_route -output_drc $out_dir/drc.rpt
-    if {[file exists $out_dir/drc.rpt] && [file size $out_dir/drc.rpt] > 0} {
-        error "eco: the router left violations in $out_dir/drc.rpt"
+    # A round whose routes are not clean ends the repairs, and the best
+    # clean round before it stands. Without one the stage fails.
+    detailed_route -output_drc $out_dir/round.drc.rpt
+    set unclean ""
+    if {[file exists $out_dir/round.drc.rpt] && [file size $out_dir/round.drc.rpt] > 0} {
+        set unclean "the router left violations in $out_dir/round.drc.rpt"
+    } elseif {[check_antennas] > 0} {
+        set unclean "antenna violations are left"
     }
-    if {[check_antennas] > 0} {
-        error "eco: antenna violations are left"
+    if {$unclean ne ""} {
+        if {$best_round == 0} {
+            error "eco: $unclean"
+        }
+        puts "eco: round $round ends unclean, $unclean"
+        set last_round $round
+        break
+    }
+    if {[file exists $out_dir/round.drc.rpt]} {
+        file rename -force $out_dir/round.drc.rpt $out_dir/drc.rpt
+    } else {
+        close [open $out_dir/drc.rpt w]
     }
     global_connect
 
