@@ -209,14 +209,19 @@ signoff:
 	$(MAKE) model bridge checks-faults
 	checks/reset_sim --out build/checks/rtl/reset
 	$(MAKE) synth
-	$(MAKE) final pictures own-checks equivalence LEVEL=merbabu_tf
-	$(MAKE) final pictures own-checks equivalence LEVEL=merbabu_tf_strip
+	$(MAKE) -j 2 $(addprefix build-,$(LEVELS))
 	checks/pin_compare build/merbabu_tf/final/merbabu_tf.def build/merbabu_tf_strip/final/merbabu_tf_strip.def
-	status=0; \
-	for level in $(LEVELS); do \
-	  $(MAKE) signoff-level correlation clock-reports LEVEL=$$level || status=1; \
-	done; \
-	exit $$status
+	$(MAKE) -j 2 -k $(addprefix judge-,$(LEVELS))
+
+# Build and judge the levels side by side
+# Each level's layout runs on its own threads, and a failing level leaves
+# the other's verdict standing, so the target fails after both are judged.
+.PHONY: $(addprefix build-,$(LEVELS)) $(addprefix judge-,$(LEVELS))
+$(addprefix build-,$(LEVELS)): build-%:
+	$(MAKE) final pictures own-checks equivalence LEVEL=$*
+
+$(addprefix judge-,$(LEVELS)): judge-%:
+	$(MAKE) signoff-level correlation clock-reports LEVEL=$*
 
 # Hand-off views of a signed-off level
 # FINAL and SIGNED name the final database and the sign-off folder that
