@@ -164,32 +164,35 @@ foreach inst [$block getInsts] {
         lappend srams $inst
     }
 }
-# Tell whether a tree net hangs below a clock gate
-proc gated_net {net} {
-    global clock_buffers gated_nets
+# Tell the root of a tree net: the clock port, or a gate that it hangs below
+proc tree_root {net} {
+    global clock_buffers tree_roots
     set name [$net getName]
-    if {[dict exists $gated_nets $name]} {
-        return [dict get $gated_nets $name]
+    if {[dict exists $tree_roots $name]} {
+        return [dict get $tree_roots $name]
     }
     set master [driver_master $net]
     if {[regexp {lgcp} $master]} {
-        set gated 1
+        set root gate
     } elseif {$master in $clock_buffers} {
-        set gated [gated_net [[[[$net getFirstOutput] getInst] findITerm A] getNet]]
+        set root [tree_root [[[[$net getFirstOutput] getInst] findITerm A] getNet]]
+    } elseif {[llength [$net getBTerms]]} {
+        set root [[lindex [$net getBTerms] 0] getName]
     } else {
-        set gated 0
+        set root other
     }
-    dict set gated_nets $name $gated
-    return $gated
+    dict set tree_roots $name $root
+    return $root
 }
 
-# List the free tree's nets with their drivers' places and arrivals
+# List the free clk tree's nets with their drivers' places and arrivals
 # A net below another gate would gate the memory's clock with that gate's
-# enable too, so only nets of the free tree can be taps.
-set gated_nets [dict create]
+# enable too, and the hclk tree is another clock, so only nets that reach
+# the clk pin through buffers alone can be taps.
+set tree_roots [dict create]
 set tree_taps {}
 foreach net [$block getNets] {
-    if {[driver_master $net] ni $clock_buffers || [gated_net $net]} continue
+    if {[driver_master $net] ni $clock_buffers || [tree_root $net] ne "clk"} continue
     set driver [$net getFirstOutput]
     lassign [[$driver getInst] getLocation] ux uy
     set source [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
