@@ -269,11 +269,18 @@ handoff:
 	@echo "handoff: views in $(HANDOFF)"
 
 # Continuous integration
+# The levels are built side by side, and the ECO takes at most three rounds,
+# which keeps CI within about half an hour. The release build takes eight.
+CI_ECO_ROUNDS := 3
+
 ci:
 	$(MAKE) model function bridge checks-faults
-	$(MAKE) final early check-floorplan route-result equivalence LEVEL=merbabu_tf
-	$(MAKE) final early check-floorplan route-result equivalence LEVEL=merbabu_tf_strip
+	$(MAKE) -j 2 $(addprefix ci-,$(LEVELS))
 	checks/pin_compare build/merbabu_tf/final/merbabu_tf.def build/merbabu_tf_strip/final/merbabu_tf_strip.def
+
+.PHONY: $(addprefix ci-,$(LEVELS))
+$(addprefix ci-,$(LEVELS)): ci-%:
+	ECO_ROUNDS=$(CI_ECO_ROUNDS) $(MAKE) final early check-floorplan route-result equivalence LEVEL=$*
 
 clean:
 	rm -rf $(BUILD)

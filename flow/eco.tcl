@@ -127,7 +127,7 @@ if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
 # Repair in rounds
 # A buffer that a round adds is placed on estimated wires, and its routed
 # load can pass the limit, so another round follows while anything is left,
-# up to eight.
+# up to eco_rounds.
 # Score a round: met timing first, then fewest misses, then the worse slack
 proc round_score {setup hold misses} {
     return [list [expr {$setup >= 0 && $hold >= 0 ? 1 : 0}] [expr {-$misses}] [expr {min($setup, $hold)}]]
@@ -157,7 +157,11 @@ proc keep_round {round} {
 
 set best_round 0
 set best_score {}
-foreach round {1 2 3 4 5 6 7 8 9} {
+# CI takes fewer rounds, to keep within its time.
+if {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne ""} {
+    set eco_rounds $::env(ECO_ROUNDS)
+}
+for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     set setup_slack [sta::worst_slack -max]
     set hold_slack [sta::worst_slack -min]
     set slew_misses [sta::max_slew_violation_count]
@@ -182,7 +186,7 @@ foreach round {1 2 3 4 5 6 7 8 9} {
             break
         }
     }
-    if {$round == 9} {
+    if {$round == $eco_rounds + 1} {
         break
     }
 

@@ -154,6 +154,9 @@ set antenna_cell sg13g2_antennanp
 # each corner (base level of run 5), so a small setup margin is kept.
 set corner_cap_scale {slow 1.12 fast 0.88}
 set eco_setup_margin 0.05
+# Rounds of the ECO at most; clock splits and their routes settle in six to
+# eight.
+set eco_rounds 8
 # The ECO repairs slew and load with small margins only, for the same
 # reason. With the stages' margins it buffered some 250 routed nets a round
 # that met the data-path slew limit, and the new buffers cost long paths
