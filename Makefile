@@ -22,11 +22,12 @@ RTL := $(shell sed -n 's/^ *"\(rtl\/[^"]*\)".*/\1/p' design.json)
 # The stamp holds the sums of its inputs' content and is rewritten only when
 # they change, so a checkout laid anew with new dates redoes nothing. The
 # level is left out, because the layout stamps lie in each level's own folder
-# and synthesis serves both levels.
+# and synthesis serves both levels. Each shell writes its own temporary file,
+# since both levels stamp synthesis at once.
 define stamp
-	@mkdir -p $(@D)
-	@{ echo "$(TOOL_VERSIONS)"; md5sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@D) has new inputs"; fi
+	@mkdir -p $(@D); new=$@.$$$$.new; \
+	{ echo "$(TOOL_VERSIONS)"; md5sum $(1); } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: $(@D) has new inputs"; fi
 endef
 
 # Run a stage of the layout: threads, script, input checkpoint
