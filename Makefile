@@ -217,12 +217,14 @@ signoff:
 # Build and judge the levels side by side
 # Each level's layout runs on its own threads, and a failing level leaves
 # the other's verdict standing, so the target fails after both are judged.
+# Within a level the steps run in turn, since the reports read sign-off's
+# folder and no prerequisite says so.
 .PHONY: $(addprefix build-,$(LEVELS)) $(addprefix judge-,$(LEVELS))
 $(addprefix build-,$(LEVELS)): build-%:
-	$(MAKE) final pictures own-checks equivalence LEVEL=$*
+	$(MAKE) -j 1 final pictures own-checks equivalence LEVEL=$*
 
 $(addprefix judge-,$(LEVELS)): judge-%:
-	$(MAKE) signoff-level correlation clock-reports LEVEL=$*
+	$(MAKE) -j 1 signoff-level correlation clock-reports LEVEL=$*
 
 # Hand-off views of a signed-off level
 # FINAL and SIGNED name the final database and the sign-off folder that
@@ -281,7 +283,7 @@ ci:
 
 .PHONY: $(addprefix ci-,$(LEVELS))
 $(addprefix ci-,$(LEVELS)): ci-%:
-	ECO_ROUNDS=$(CI_ECO_ROUNDS) $(MAKE) final early check-floorplan route-result equivalence LEVEL=$*
+	ECO_ROUNDS=$(CI_ECO_ROUNDS) $(MAKE) -j 1 final early check-floorplan route-result equivalence LEVEL=$*
 
 clean:
 	rm -rf $(BUILD)
