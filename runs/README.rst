@@ -300,4 +300,85 @@ paths or report lines, the diagnosis and the fix that followed.
      - 1.867
      - ``run16_release_signoff.rst``
 
+   * - 18
+     - ``merbabu_tf``
+     - clock tree only, ten structures on run 17's placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``run18_tree_structures.rst``
+   * - 20
+     - both
+     - ECO, stopped (clock-gated netlist, first layout)
+     - -1.12
+     - -
+     - -
+     - 0
+     - 0
+     - -
+     - ``run20_gated_layouts.rst``
+   * - 24
+     - ``merbabu_tf``
+     - GDS, slack, electrical, clocks, power
+     - +0.231
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 1.826
+     - ``run20_gated_layouts.rst``
+   * - 24
+     - ``merbabu_tf_strip``
+     - GDS, slack, electrical, clocks, power
+     - +0.353
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - -
+     - ``run20_gated_layouts.rst``
+   * - 33
+     - ``merbabu_tf``
+     - ECO, stopped on one routing violation in round 8
+     - -
+     - -
+     - -
+     - 0
+     - 1
+     - 1.819
+     - ``run20_gated_layouts.rst``
+   * - 33
+     - ``merbabu_tf_strip``
+     - GDS, full sign-off: crossings and equivalence failed (memory taps)
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 1.830
+     - ``run20_gated_layouts.rst``
+   * - 34
+     - ``merbabu_tf``
+     - build of 1.1: ``make signoff`` from a clean checkout of ``91e99ed``: SIGNOFF FAIL (clocks, port skew)
+     - +0.120
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 1.817
+     - ``run34_release_build.rst``
+   * - 34
+     - ``merbabu_tf_strip``
+     - as base: SIGNOFF PASS
+     - +0.273
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 1.826
+     - ``run34_release_build.rst``
+
 The testbench's mutant runs are recorded in ``bench_mutants.rst``.
