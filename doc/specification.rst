@@ -397,7 +397,12 @@ gets the next size of its buffer, and a gate over 130 ps gets smaller buffers
 under it. A net still over 150 ps, whose driver is already the largest, has
 its farther half of loads (or its one load) moved to a new buffer halfway to
 them. The routed ECO does the same on the extracted routes. A split puts a
-buffer's delay on half a branch, so only a net over the limit is split.
+buffer's delay on half a branch, so only a net over the limit is split. A
+split does not help a net that the router takes round a band: its halfway
+point lies in the band and is legalized beside one end. In run 34 the ECO
+split such nets above and below lane 0's gate in every round, 13 buffers in
+all, and the base failed the skew of its port registers; a band-crossing net
+must be split once at most, on the side of its loads, and this is open.
 
 Data nets are held to 1.0 ns (``set_max_transition -data_path``), about 15%
 of the ``clk`` period. An edge of 1 ns costs the next cell about 0.3 ns more
