@@ -1,7 +1,7 @@
-Hand-off of ``merbabu_tf_strip`` from run 16
+Hand-off of ``merbabu_tf_strip`` from run 34
 --------------------------------------------
 
-Made by ``make handoff LEVEL=merbabu_tf_strip`` at commit ``bedba6d`` with uncommitted changes, from the sign-off in ``build/signoff/merbabu_tf_strip`` (verdict PASS). These excerpts were collected by ``python3 flow/handoff_excerpts.py merbabu_tf_strip /work/release/build/merbabu_tf_strip/handoff --run 'run 16' --out runs/handoff_merbabu_tf_strip.rst``.
+Made by ``make handoff LEVEL=merbabu_tf_strip`` at commit ``91e99ed`` with uncommitted changes, from the sign-off in ``build/signoff/merbabu_tf_strip`` (verdict PASS). These excerpts were collected by ``python3 flow/handoff_excerpts.py merbabu_tf_strip /var/cache/merbabu_tf/release11_build/merbabu_tf_strip/handoff --run 'run 34' --out runs/handoff_merbabu_tf_strip.rst``.
 
 .. list-table:: Worst slack in ns, with its path group
    :header-rows: 1
@@ -12,28 +12,28 @@ Made by ``make handoff LEVEL=merbabu_tf_strip`` at commit ``bedba6d`` with uncom
      - Hold
    * - func
      - slow_1p08V_125C
-     - +0.122 (clk)
-     - +0.126 (clk)
+     - +0.273 (clk)
+     - +0.239 (clk)
    * - func
      - typ_1p20V_25C
-     - +1.757 (clk)
-     - +0.080 (clk)
+     - +2.271 (clk)
+     - +0.138 (clk)
    * - func
      - fast_1p32V_m40C
-     - +2.265 (clk)
-     - +0.046 (clk)
+     - +2.635 (clk)
+     - +0.079 (clk)
    * - shift
      - slow_1p08V_125C
-     - +14.677 (path delay)
-     - +0.278 (clk)
+     - +13.291 (path delay)
+     - +0.276 (clk)
    * - shift
      - typ_1p20V_25C
-     - +16.737 (path delay)
-     - +0.169 (clk)
+     - +15.879 (path delay)
+     - +0.153 (clk)
    * - shift
      - fast_1p32V_m40C
-     - +17.911 (path delay)
-     - +0.103 (clk)
+     - +17.376 (path delay)
+     - +0.080 (clk)
 
 .. list-table:: Liberty views against flat timing, largest difference in ps (verdict PASS)
    :header-rows: 1
@@ -42,14 +42,14 @@ Made by ``make handoff LEVEL=merbabu_tf_strip`` at commit ``bedba6d`` with uncom
      - Difference
      - Where
    * - slow_1p08V_125C
-     - +9.7
-     - AHB setup at ahb_haddr[0] rise
+     - +10.8
+     - AHB setup at ahb_hsize[0] rise
    * - typ_1p20V_25C
-     - +8.0
-     - AHB setup at ahb_haddr[0] rise
+     - +8.2
+     - AHB setup at ahb_hsize[0] rise
    * - fast_1p32V_m40C
-     - +4.9
-     - AHB setup at ahb_haddr[0] fall
+     - +5.0
+     - AHB setup at ahb_hsize[0] rise
 
 .. list-table:: Static drop at the workload
    :header-rows: 1
@@ -60,17 +60,17 @@ Made by ``make handoff LEVEL=merbabu_tf_strip`` at commit ``bedba6d`` with uncom
      - Average (mV)
      - Where
    * - VDD
-     - 2.15
-     - 0.18
-     - 0.29
-     - u_intake.fifo_entry[1004]$_DFFE_PP_ (20.212, 649.668)
+     - 1.44
+     - 0.12
+     - 0.12
+     - _084914_ (32.641, 1595.58)
    * - VSS
-     - 2.06
-     - 0.17
+     - 3.13
      - 0.26
-     - _111650_ (193.55, 373.972)
+     - 0.12
+     - clkbuf_leaf_0_clk (201.84, 464.55)
 
-Sign-off notes the feed as static, with ideal supplies: VDD over its 41 pin shapes on TopMetal1; VSS over its 42 pin shapes on TopMetal1.
+Sign-off notes the feed as static, with ideal supplies: VDD over its 41 pin shapes on TopMetal1; VSS over its 41 pin shapes on TopMetal1.
 
 .. list-table:: Clock insertion delay without derates in ns
    :header-rows: 1
@@ -87,74 +87,74 @@ Sign-off notes the feed as static, with ideal supplies: VDD over its 41 pin shap
      - clk
      - flops
      - 16920
-     - 2.2313
-     - 2.3800
-     - 2.7013
-     - 0.4700
+     - 2.5535
+     - 2.8373
+     - 4.3258
+     - 1.7724
    * - slow_1p08V_125C
      - clk
      - macros
      - 32
-     - 1.6991
-     - 1.9272
-     - 2.2094
-     - 0.5103
+     - 1.2947
+     - 1.8602
+     - 2.2273
+     - 0.9326
    * - slow_1p08V_125C
      - hclk
      - flops
      - 90
-     - 0.6900
-     - 0.6943
-     - 0.6989
-     - 0.0088
+     - 0.7115
+     - 0.7146
+     - 0.7184
+     - 0.0068
    * - typ_1p20V_25C
      - clk
      - flops
      - 16920
-     - 1.4624
-     - 1.5611
-     - 1.8349
-     - 0.3724
+     - 1.6612
+     - 1.8528
+     - 2.8690
+     - 1.2077
    * - typ_1p20V_25C
      - clk
      - macros
      - 32
-     - 1.1312
-     - 1.2776
-     - 1.4444
-     - 0.3132
+     - 0.8699
+     - 1.2356
+     - 1.4825
+     - 0.6126
    * - typ_1p20V_25C
      - hclk
      - flops
      - 90
-     - 0.4553
-     - 0.4589
-     - 0.4625
-     - 0.0072
+     - 0.4710
+     - 0.4735
+     - 0.4760
+     - 0.0050
    * - fast_1p32V_m40C
      - clk
      - flops
      - 16920
-     - 1.0192
-     - 1.0893
-     - 1.3151
-     - 0.2960
+     - 1.1502
+     - 1.2884
+     - 2.0394
+     - 0.8892
    * - fast_1p32V_m40C
      - clk
      - macros
      - 32
-     - 0.7984
-     - 0.8988
-     - 1.0057
-     - 0.2073
+     - 0.6222
+     - 0.8753
+     - 1.0560
+     - 0.4338
    * - fast_1p32V_m40C
      - hclk
      - flops
      - 90
-     - 0.3249
-     - 0.3280
-     - 0.3309
-     - 0.0060
+     - 0.3367
+     - 0.3388
+     - 0.3409
+     - 0.0042
 
 .. list-table:: Pins by edge, with the supply pins over the block as area
    :header-rows: 1
@@ -165,12 +165,12 @@ Sign-off notes the feed as static, with ideal supplies: VDD over its 41 pin shap
      - Span along the edge (um)
    * - area
      - TopMetal1
-     - 2 (83 shapes)
-     - 60.24 to 2668.56
+     - 2 (82 shapes)
+     - 60.24 to 2639.60
    * - east
      - Metal3
      - 65
-     - 760.62 to 921.90
+     - 749.28 to 910.56
    * - north
      - Metal2
      - 98
@@ -182,13 +182,4 @@ Sign-off notes the feed as static, with ideal supplies: VDD over its 41 pin shap
    * - west
      - Metal3
      - 50
-     - 779.52 to 903.00
-
-The one uncommitted change in the release checkout was ``runs/signoff.csv``,
-which sign-off rewrote with its figures (``--record``) earlier in the same
-build, so the views are those of commit ``bedba6d`` as committed. Sign-off
-of this level closed with:
-
-.. code-block:: text
-
-   SIGNOFF PASS merbabu_tf_strip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+     - 768.18 to 891.66
