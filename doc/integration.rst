@@ -9,9 +9,12 @@ yours. It comes in two floorplans with the same function and ports. The base
 which case you place the revision ``merbabu_tf_strip``. Both sets of views name
 the cell ``merbabu_tf``, so a chip reads the views of one level only.
 
-Every figure in this guide comes from run 16, the release build made from
-commit ``bedba6d``, with its final layouts, its sign-off and the hand-off views
-made from them, unless the text names another run.
+This guide describes release 1.1. Every figure in it comes from run 34, the
+release build made with ``make signoff`` from a clean checkout of commit
+``91e99ed``, with its final layouts, its sign-off and the hand-off views made
+from them, unless the text names another run. Figures of release 1.0 come from
+run 16, the release build made from commit ``bedba6d``. In run 34 the revision
+passed sign-off and the base failed one clock check (see Clocks).
 
 Hand-off views
 --------------
@@ -22,7 +25,8 @@ the sign-off folder that judged it, and writes into ``build/LEVEL/handoff/``.
 ``FINAL``, ``SIGNED`` and ``HANDOFF`` name other folders for the database, the
 sign-off and the views. The build stops if the sign-off was not made on that
 database, if a view is missing, or if the Liberty views do not match flat
-timing (see below).
+timing (see below). The manifest records the verdict of the sign-off that the
+views were made from.
 
 .. list-table::
    :header-rows: 1
@@ -36,6 +40,9 @@ timing (see below).
    * - Timing, functional mode, one file for each corner
      - ``LEVEL_slow_1p08V_125C.lib``, ``LEVEL_typ_1p20V_25C.lib``,
        ``LEVEL_fast_1p32V_m40C.lib``
+   * - Timing, scan shift mode, one file for each corner
+     - ``LEVEL_shift_slow_1p08V_125C.lib``, ``LEVEL_shift_typ_1p20V_25C.lib``,
+       ``LEVEL_shift_fast_1p32V_m40C.lib``
    * - Netlist
      - ``LEVEL.v``
    * - Parasitics, one file for each corner
@@ -47,9 +54,10 @@ timing (see below).
    * - Scan chains
      - ``LEVEL_scan_chains.txt``
    * - Timing reports of each mode and corner, drop of each rail, clock
-       insertion delay, Liberty check, sign-off summary
+       insertion delay of each mode and corner, Liberty checks, sign-off
+       summary
      - ``reports/``
-   * - Files, sums, command and commit
+   * - Files, sums, timing views by mode and corner, command and commit
      - ``LEVEL_manifest.txt``
 
 The abstract blocks Metal1 to Metal5 over the whole outline. TopMetal1 holds
@@ -57,44 +65,212 @@ the ``VDD`` and ``VSS`` pins and is otherwise open. The block was signed off
 with no other metal over it, so keep TopMetal1 between the straps free or time
 the block again with your wires' coupling.
 
-Each Liberty view was written in a session with only its own corner loaded,
-from the functional constraints without their port driving cells, so that the
-fast view keeps the fast clock-to-output and no assumed driver is counted into
-an input arc. The model is written without derates on its output arcs, so the
-hand-off scales them by the same 5% that holds for the rest of the block. The
-views thus carry the block's own derates, and the block's cell needs none at
-the chip. ``checks/liberty_vs_flat`` then times the layout flat with the same
-parasitics and constraints, one corner at a time, and compares setup and hold
-of every input and the delay of every output of the hit link, the candidate
-port and the AHB port with the view. It fails on any difference over 20 ps.
+Each Liberty view was written in a session with only its own mode and corner
+loaded, from that mode's constraints without their port driving cells, so that
+the fast view keeps the fast clock-to-output and no assumed driver is counted
+into an input arc. The model is written without derates on its output arcs, so
+the hand-off scales them by the same 5% that holds for the rest of the block.
+The views thus carry the block's own derates, and the block's cell needs none
+at the chip.
 
-.. list-table:: Largest difference between the Liberty views and flat timing, run 16
+For scan shift you time the block with its shift views. They were written in
+the same way from the shift constraints, with ``scan_en`` and ``test_mode``
+held at 1 and both clocks at 40 ns. The views of both modes name the cell
+``merbabu_tf``, so you read the views of one mode in each of your timing modes.
+The library names (``merbabu_tf_CORNER`` and ``merbabu_tf_shift_CORNER``) and
+the manifest tell the modes apart. The functional views keep the file names of
+release 1.0, so a script that reads them needs no change. The shift views have
+the same arcs as the functional ones, and only the arc of ``rst_n`` differs. In
+test mode ``rst_n`` reaches every ``clk`` register through the synchronizer's
+bypass, so its shift view gives a setup to ``clk`` of up to 3.67 ns (base) and
+3.93 ns (revision) at the slow corner, against -1.17 ns and -1.16 ns in the
+functional views. Every other table of the shift views lies within 0.4 ps of
+the functional one.
+
+``checks/liberty_vs_flat`` then times the layout flat with the same parasitics
+and constraints, one mode and one corner at a time, and compares setup and
+hold of every input and the delay of every output of the hit link, the
+candidate port, the AHB port and the scan ports with the view. It fails on a
+missing view, on an arc of a kind that it does not read, on a view arc without
+a flat path or a flat path without a view arc, and on any difference over
+20 ps.
+
+.. list-table:: Largest difference between the Liberty views and flat timing, run 34
    :header-rows: 1
 
    * - Corner
-     - ``merbabu_tf``
-     - ``merbabu_tf_strip``
+     - ``merbabu_tf``, both modes
+     - ``merbabu_tf_strip``, both modes
    * - ``slow_1p08V_125C``
-     - +12.5 ps, AHB setup at ``ahb_haddr[0]``
-     - +9.7 ps, AHB setup at ``ahb_haddr[0]``
+     - +11.9 ps, AHB setup at ``ahb_hsize[0]``
+     - +10.8 ps, AHB setup at ``ahb_hsize[0]``
    * - ``typ_1p20V_25C``
-     - +9.9 ps, AHB setup at ``ahb_haddr[0]``
-     - +8.0 ps, AHB setup at ``ahb_haddr[0]``
+     - +9.7 ps, AHB setup at ``ahb_hsize[0]``
+     - +8.2 ps, AHB setup at ``ahb_hsize[0]``
    * - ``fast_1p32V_m40C``
-     - +6.1 ps, AHB setup at ``ahb_haddr[0]``
-     - +4.9 ps, AHB setup at ``ahb_haddr[0]``
+     - +6.1 ps, AHB setup at ``ahb_hsize[0]``
+     - +5.0 ps, AHB setup at ``ahb_hsize[0]``
 
 A positive difference means a larger check or a later output in the view. The
-check passed at every corner on both levels. The largest difference in the hit
-link was 1.6 ps and in the candidate port 6.3 ps. On run 5's base, views
-written without the derating of the output arcs failed the same check at the
-slow corner, with outputs up to 192 ps early for setup and 195 ps late for
-hold.
+check passed in both modes at every corner on both levels, and the shift views
+gave the same largest difference as the functional ones. The largest difference
+in the hit link was 2.2 ps, in the candidate port 5.0 ps and at the scan ports
+6.6 ps. On run 5's base, views written without the derating of the output arcs
+failed the same check at the slow corner, with outputs up to 192 ps early for
+setup and 195 ps late for hold.
+
+Changes from release 1.0
+------------------------
+
+The ports, their function, the port budgets, the modes and the number and
+length of the scan chains are those of release 1.0. Inside, most registers are
+now clocked through clock gates (387 in the RTL, frozen at commit ``3e712fb``),
+and each SRAM port has a gate of its own whose clock switches ahead of the
+registers that it serves (see Clocks). The gated netlist is smaller, so the
+outline was derived again from its routed area, and the placement, the clock
+tree and the routing of both levels were made anew. What changes for you:
+
+.. list-table:: Outline and pins, from the final DEFs of runs 16 and 34
+   :header-rows: 1
+
+   * - Figure
+     - Level
+     - Release 1.0
+     - Release 1.1
+   * - Die (um), area, core rows
+     - ``merbabu_tf``
+     - 2,687.52 x 1,791.72, 4.815 mm2, 468
+     - 2,653.44 x 1,769.04, 4.694 mm2, 462
+   * - Die (um), area, core rows
+     - ``merbabu_tf_strip``
+     - 2,687.52 x 1,682.10, 4.521 mm2, 439
+     - 2,653.44 x 1,659.42, 4.403 mm2, 433
+   * - West pins, y of ``hit_valid`` to ``hit_ready`` (um)
+     - both
+     - 903.00 to 779.52
+     - 891.66 to 768.18, 11.34 lower
+   * - East pins, x, and y of ``cand_valid`` to ``cand_data[63]`` (um)
+     - both
+     - 2,687.16, 921.90 to 760.62
+     - 2,653.08, 910.56 to 749.28, 34.08 west and 11.34 lower
+   * - North pins, y (um)
+     - ``merbabu_tf``
+     - 1,791.36
+     - 1,768.68, 22.68 lower, x unchanged
+   * - North pins, y (um)
+     - ``merbabu_tf_strip``
+     - 1,681.74
+     - 1,659.06, 22.68 lower, x unchanged
+   * - South pins, x of ``clk`` to ``scan_out[15]`` (um)
+     - both
+     - 12.00 to 83.04
+     - unchanged
+   * - Full-height TopMetal1 straps
+     - ``merbabu_tf``
+     - 14 ``VSS``, 13 ``VDD``, pitch 196.08 um
+     - unchanged
+   * - Full-height TopMetal1 straps
+     - ``merbabu_tf_strip``
+     - 14 ``VSS``, 13 ``VDD``, pitch 200.64 um
+     - 13 ``VSS`` (x = 2,668.56 um lies outside the narrower die), 13 ``VDD``,
+       same pitch and positions
+
+.. list-table:: Clocks, power, views and verdicts, runs 16 and 34
+   :header-rows: 1
+
+   * - Figure
+     - Level
+     - Release 1.0
+     - Release 1.1
+   * - Mean ``clk`` register insertion, slow / typical / fast (ns)
+     - ``merbabu_tf``
+     - 2.476 / 1.603 / 1.106
+     - 2.583 / 1.672 / 1.151
+   * - Mean ``clk`` register insertion, slow / typical / fast (ns)
+     - ``merbabu_tf_strip``
+     - 2.380 / 1.561 / 1.089
+     - 2.837 / 1.853 / 1.288
+   * - Mean ``hclk`` register insertion, slow / typical / fast (ns)
+     - ``merbabu_tf``
+     - 0.711 / 0.475 / 0.341
+     - 0.788 / 0.534 / 0.385
+   * - Mean ``hclk`` register insertion, slow / typical / fast (ns)
+     - ``merbabu_tf_strip``
+     - 0.694 / 0.459 / 0.328
+     - 0.715 / 0.473 / 0.339
+   * - ``clk`` register skew, slow (ns)
+     - base, revision
+     - 0.38, 0.47
+     - 1.57, 1.77
+   * - Port registers' largest distance from the mean, slow (ns)
+     - base, revision
+     - 0.16, 0.12
+     - 1.32, 0.27
+   * - SRAM clock pins ahead of the mean register arrival, slow (ns)
+     - base, revision
+     - 0.09 to 0.68, 0.17 to 0.68
+     - 0.37 to 1.31, 0.61 to 1.54
+   * - Worst SRAM clock-pin slew, slow (ps)
+     - base, revision
+     - 318.5, 255.5
+     - 94.1, 90.1
+   * - Power, typical corner, workload (mW)
+     - base, revision
+     - 67.9, 67.8
+     - 28.4, 28.8
+   * - of which registers, clock network (mW)
+     - base, revision
+     - 45.6 and 20.3, 45.6 and 20.3
+     - 10.7 and 15.9, 10.7 and 16.3
+   * - Worst static drop ``VDD`` / ``VSS`` (mV)
+     - base, revision
+     - 3.14 / 1.85, 2.15 / 2.06
+     - 1.48 / 2.95, 1.44 / 3.13
+   * - Liberty views
+     - both
+     - functional mode
+     - functional and scan shift modes
+   * - Liberty check against flat timing
+     - both
+     - hit link, candidate port, AHB port
+     - the same and the scan ports, in both modes
+   * - Sign-off verdict
+     - base, revision
+     - PASS, PASS
+     - FAIL (clocks), PASS
+
+Every signal pin keeps its name, edge, layer, size and order, and the pins of
+each edge keep their spacing. The moves follow from how the pins are placed.
+The hit and candidate pins are centred at half the revision's height, which is
+22.68 um (six rows) lower than in release 1.0, so the west and east pins move
+down by 11.34 um on both levels. The east edge lies 34.08 um further west,
+because the die is narrower, and the east pins move with it. The north pins
+stay at the same x positions and move down with the north edge, by 22.68 um on
+both levels. The south pins start from the core's south-west corner, which has
+not moved, so they keep their positions exactly. Between the two levels of
+release 1.1, the west, east and south pins are identical, and the north pins
+have the same order and x positions.
+
+The port budgets count from the mean clock arrival at the block's registers,
+and that arrival is later in release 1.1 at every corner, by 0.11 ns (base)
+and 0.46 ns (revision) at the slow corner. Your tree must bring the
+neighbours' registers to release 1.1's arrival (see Clocks). A tree still
+balanced for release 1.0 would clock them early by those amounts. The
+block's outputs would then reach the neighbours that much later than the
+output budgets allow, and an input launched by a neighbour could change that
+much before the block takes it, where the input budgets allow no change
+before the mean arrival.
+
+The insertion delays, the register skew and the memories' lead come from the
+hand-offs, the port registers' distance from the mean, the power, the drop
+and the verdicts from sign-off, and the memories' clock-pin slews from
+``checks/clock_report`` on the final layouts and sign-off parasitics, each of
+its own run.
 
 Outline
 -------
 
-.. list-table:: Outlines, from the final DEFs of run 16
+.. list-table:: Outlines, from the final DEFs of run 34
    :header-rows: 1
 
    * - Level
@@ -102,21 +278,25 @@ Outline
      - Height (um)
      - Area (mm2)
      - Width to height
+     - Core rows
    * - ``merbabu_tf``
-     - 2,687.52
-     - 1,791.72
-     - 4.815
+     - 2,653.44
+     - 1,769.04
+     - 4.694
      - 1.50
+     - 462
    * - ``merbabu_tf_strip``
-     - 2,687.52
-     - 1,682.10
-     - 4.521
+     - 2,653.44
+     - 1,659.42
+     - 4.403
      - 1.60
+     - 433
 
-The origin is the south-west corner in both levels. The revision cedes a strip
-of 109.62 um along the north edge, 6% of the base height rounded up to whole
-rows, to the readout-link formatter. Its south, west and east edges lie where
-the base's do, and its north edge lies 109.62 um lower.
+The origin is the south-west corner in both levels. The core rows are 3.78 um
+high. The revision cedes a strip of 109.62 um (29 rows) along the north edge,
+6% of the base height rounded up to whole rows, to the readout-link formatter.
+Its south, west and east edges lie where the base's do, and its north edge lies
+109.62 um lower.
 
 What the revision changes for you:
 
@@ -141,7 +321,7 @@ east or south pins of the levels differ or the north pins move in x.
 
 .. pin table begins
 
-.. list-table:: Signal pins of both levels, from the pin tables of run 16
+.. list-table:: Signal pins of both levels, from the pin tables of run 34
    :header-rows: 1
 
    * - Edge
@@ -155,31 +335,31 @@ east or south pins of the levels differ or the north pins move in x.
      - output
      - Metal3
      - 0.72 x 0.20
-     - 779.52
+     - 768.18
    * - west
      - ``hit_data[47:0]``
      - input
      - Metal3
      - 0.72 x 0.20
-     - 900.48 (bit 0) to 782.04 (bit 47), step -2.52
+     - 889.14 (bit 0) to 770.70 (bit 47), step -2.52
    * - west
      - ``hit_valid``
      - input
      - Metal3
      - 0.72 x 0.20
-     - 903.00
+     - 891.66
    * - east
      - ``cand_data[63:0]``
      - output
      - Metal3
      - 0.72 x 0.20
-     - 919.38 (bit 0) to 760.62 (bit 63), step -2.52
+     - 908.04 (bit 0) to 749.28 (bit 63), step -2.52
    * - east
      - ``cand_valid``
      - output
      - Metal3
      - 0.72 x 0.20
-     - 921.90
+     - 910.56
    * - north
      - ``ahb_hsel``
      - input
@@ -308,7 +488,7 @@ east or south pins of the levels differ or the north pins move in x.
      - 54.24 (bit 0) to 83.04 (bit 15), step +1.92
 
 Positions along the west and east edges are y, along the north and south edges
-x. The north pins' centres lie at y = 1791.36 um in the base and 1681.74 um in
+x. The north pins' centres lie at y = 1768.68 um in the base and 1659.06 um in
 the revision. Every other coordinate is the same in both levels.
 
 .. pin table ends
@@ -321,61 +501,88 @@ each enters the block's tree at its own pin on the south edge. The port
 budgets below count from the mean clock arrival at the block's flip-flops, so
 your tree must bring the sorter's, the formatter's and the AHB fabric's
 registers to the same arrival as that mean. The table gives the insertion
-delay from the pin without derates. Most SRAM clock pins are tapped ahead of
-the flip-flops that they serve, to give the memories their read time (see the
-specification, section Clocks, resets and test). The Liberty views carry the
-least and the largest insertion as ``min_clock_tree_path`` and
-``max_clock_tree_path`` of each clock pin, for a tree builder that reads them.
+delay from the pin without derates.
 
-.. list-table:: Clock insertion delay in ns, from the hand-off of run 16
+Most ``clk`` registers are clocked through one of the block's clock gates,
+which pass no edge while their registers hold (see the specification, section
+Clock gating). The tree builder balances the gated branches against the free
+registers. Every gate is open while ``scan_en`` is high, and a gate in front of
+registers with an asynchronous reset is also open while ``rst_n`` is low. Each
+SRAM port is clocked through a gate of its own that takes its clock from a net
+of the free tree ahead of the registers, so that the memory's read data arrive
+earlier in the cycle and its inputs hold (see the specification, section Clock
+tree). The memories' clock pins therefore switch well before the mean register
+arrival, by 0.37 to 1.31 ns in the base and 0.61 to 1.54 ns in the revision at
+the slow corner.
+
+The Liberty views carry the least and the largest insertion of each clock pin
+as ``min_clock_tree_path`` and ``max_clock_tree_path``. For ``clk`` the least
+is that of an SRAM clock pin and the largest that of the latest gated branch,
+and neither is near the mean, so balance your tree on the mean in the table
+rather than on those attributes.
+
+.. list-table:: Clock insertion delay in ns, from the hand-off of run 34
    :header-rows: 1
 
    * - Level
      - Corner
-     - ``clk`` flip-flops, mean
-     - ``clk`` flip-flops, least to largest (skew)
+     - ``clk`` registers, mean
+     - ``clk`` registers, least to largest (skew)
      - ``clk`` SRAM pins, least to largest
-     - ``hclk`` flip-flops, mean (skew)
+     - ``hclk`` registers, mean (skew)
    * - ``merbabu_tf``
      - slow
-     - 2.476
-     - 2.326 to 2.702 (0.376)
-     - 1.795 to 2.383
-     - 0.711 (0.005)
+     - 2.583
+     - 2.334 to 3.902 (1.568)
+     - 1.270 to 2.215
+     - 0.788 (0.004)
    * - ``merbabu_tf``
      - typical
-     - 1.603
-     - 1.487 to 1.793 (0.305)
-     - 1.176 to 1.566
-     - 0.475 (0.004)
+     - 1.672
+     - 1.504 to 2.557 (1.053)
+     - 0.833 to 1.455
+     - 0.534 (0.006)
    * - ``merbabu_tf``
      - fast
-     - 1.106
-     - 1.011 to 1.263 (0.252)
-     - 0.819 to 1.093
-     - 0.341 (0.003)
+     - 1.151
+     - 1.035 to 1.803 (0.768)
+     - 0.582 to 1.025
+     - 0.385 (0.006)
    * - ``merbabu_tf_strip``
      - slow
-     - 2.380
-     - 2.231 to 2.701 (0.470)
-     - 1.699 to 2.209
-     - 0.694 (0.009)
+     - 2.837
+     - 2.554 to 4.326 (1.772)
+     - 1.295 to 2.227
+     - 0.715 (0.007)
    * - ``merbabu_tf_strip``
      - typical
-     - 1.561
-     - 1.462 to 1.835 (0.372)
-     - 1.131 to 1.444
-     - 0.459 (0.007)
+     - 1.853
+     - 1.661 to 2.869 (1.208)
+     - 0.870 to 1.482
+     - 0.473 (0.005)
    * - ``merbabu_tf_strip``
      - fast
-     - 1.089
-     - 1.019 to 1.315 (0.296)
-     - 0.798 to 1.006
-     - 0.328 (0.006)
+     - 1.288
+     - 1.150 to 2.039 (0.889)
+     - 0.622 to 1.056
+     - 0.339 (0.004)
 
-The registers on port paths lie closer to the mean than the whole tree does.
-Sign-off held them within 0.16 ns of the mean in the base and 0.12 ns in the
-revision, at the slow corner, against a limit of 0.5 ns.
+The hand-off times the clock pins from an ideal edge. Sign-off, whose mean
+arrival is the reference of the port budgets, drives them through the
+``sg13g2_buf_4`` that the constraints assume and finds the ``clk`` mean
+0.02 to 0.09 ns later (2.660 ns in the base and 2.928 ns in the revision at
+the slow corner). The shift mode's clock reports of the hand-off are
+identical to the functional ones.
+
+The registers on the functional ports lie closer to the mean than the whole
+tree does, within 0.14 ns in the base and 0.21 ns in the revision at the slow
+corner. Sign-off also counts the registers at the ends of the scan chains as
+port registers and holds all of them within 0.5 ns of the mean. The revision
+passed with 0.27 ns. The base failed, because the gated branch of lane
+``g_pair[0].g_lane[0]`` (352 registers) arrives at 3.97 to 3.98 ns against the
+mean of 2.660 ns, and two of its registers end scan chains 4 and 5
+(``scan_out[4]``, ``scan_in[5]``). The paths of those two ports still met their
+budgets in sign-off's timing of both modes.
 
 For scan shift you drive both clocks at 25 MHz (40 ns) through the same pins
 and the same trees. Chains 0 to 14 shift on ``clk`` and chain 15 on ``hclk``.
@@ -407,6 +614,11 @@ The chip must drive the two resets as the constraints assume:
      - Released in step with ``hclk`` by the fabric, and timed as an AHB
        input with a budget of 7.3 ns.
 
+The Liberty views turn the bound on ``rst_n`` into a setup arc to ``clk``, so
+your own constraint on ``rst_n`` decides what is checked at the chip. In the
+shift views that arc covers the bypass to every ``clk`` register (see Hand-off
+views).
+
 Port budgets
 ------------
 
@@ -416,7 +628,7 @@ specification. A budget is the part of the period that the neighbour's side of
 the path may take, counted from the mean clock arrival at the block's
 flip-flops. Every minimum is 0 ns, so an input must not change before the mean
 clock arrival, and a neighbour that takes an output must need no hold time
-beyond it.
+beyond it. The budgets are those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -494,12 +706,14 @@ Power
 
 The supply pins are the block's TopMetal1 straps, 5.0 um wide, which run from
 the south edge to the north edge. ``VDD`` and ``VSS`` alternate, each at the
-pitch below, so a strap of the other net lies half a pitch away. Near the east
-edge, short pieces of 145 to 148 um (two of each net in the base, two of
-``VDD`` in the revision) are joined to the grid inside the block and need no
-TopMetal2 of yours.
+pitch below, so a strap of the other net lies half a pitch away. Some shorter
+pieces of the same pins are joined to the grid inside the block and need no
+TopMetal2 of yours. Near the east edge, each level has two pieces of each net,
+2.5 um wide and 148.27 um long, at the north and south ends (``VDD`` at x =
+2,635.04 um, ``VSS`` at x = 2,639.60 um). The base also has two ``VSS`` pieces
+5.0 um wide and 137.34 um long at x = 1,716.20 um.
 
-.. list-table:: Full-height TopMetal1 supply straps, from the pin tables of run 16
+.. list-table:: Full-height TopMetal1 supply straps, from the pin tables of run 34
    :header-rows: 1
 
    * - Level
@@ -519,8 +733,8 @@ TopMetal2 of yours.
      - 196.08
    * - ``merbabu_tf_strip``
      - ``VSS``
-     - 14
-     - 60.24 to 2,668.56
+     - 13
+     - 60.24 to 2,467.92
      - 200.64
    * - ``merbabu_tf_strip``
      - ``VDD``
@@ -539,7 +753,7 @@ line where the two run side by side for more than 50 um (rule TM2.bR, SG13G2
 Layout Rules, section 5.25 TopMetal2), so plan the TopMetal2 grid over the
 block with that spacing between wide straps.
 
-.. list-table:: Supply current and static drop at the workload, sign-off of run 16
+.. list-table:: Supply current and static drop at the workload, sign-off of run 34
    :header-rows: 1
 
    * - Level
@@ -548,22 +762,25 @@ block with that spacing between wide straps.
      - Worst drop ``VDD``
      - Worst drop ``VSS``
    * - ``merbabu_tf``
-     - 67.9 mW
-     - 56.5 mA
-     - 3.14 mV (0.26%)
-     - 1.85 mV (0.15%)
+     - 28.4 mW
+     - 23.7 mA
+     - 1.48 mV (0.12%)
+     - 2.95 mV (0.25%)
    * - ``merbabu_tf_strip``
-     - 67.8 mW
-     - 56.5 mA
-     - 2.15 mV (0.18%)
-     - 2.06 mV (0.17%)
+     - 28.8 mW
+     - 24.0 mA
+     - 1.44 mV (0.12%)
+     - 3.13 mV (0.26%)
 
 The power is that of the workload test of the testbench, in functional mode at
-the typical corner, with activity from a run without cell delays. The drop
-takes ideal supplies over the whole length of every TopMetal1 pin, which
-stands for a dense TopMetal2 grid. With the feed at the north and south edges
-only, the derivation gives about 35 mV (3%) at an assumed 300 mW, more than four
-times the measured power. The chip's own drop comes on top of the block's.
+the typical corner, with activity from a run without cell delays. The registers
+take 10.7 mW and the clock network 15.9 mW (base) and 16.3 mW (revision),
+against 45.6 mW and 20.3 mW in release 1.0, because a gated register takes no
+clock edge while it holds. The drop takes ideal supplies over the whole length
+of every TopMetal1 pin, which stands for a dense TopMetal2 grid. With the feed
+at the north and south edges only, the derivation gives about 35 mV (3%) at an
+assumed 300 mW, more than ten times the measured power. The chip's own drop
+comes on top of the block's.
 
 Test
 ----
@@ -573,8 +790,9 @@ Every flip-flop of the block is in one of 16 scan chains, which run from
 chains by clock and length, but each level orders its flip-flops by its own
 placement, so test patterns must be made from the level that you place. Its
 ``LEVEL_scan_chains.txt`` lists every chain with its first and last flip-flop.
+The flip-flops of each clock gate lie together in the chains.
 
-.. list-table:: Scan chains of both levels, from the hand-off of run 16
+.. list-table:: Scan chains of both levels, from the hand-off of run 34
    :header-rows: 1
 
    * - Chains
@@ -612,53 +830,71 @@ placement, so test patterns must be made from the level that you place. Its
 
 Hold ``test_mode`` at 1 through the whole test, so that ``rst_n`` acts
 directly. While ``scan_en`` is high the SRAMs are disabled and every clock gate
-is open. The SRAMs have no BIST connection and are not in any chain. What the
-pins do in each mode is given in the section Test of the Merbabu-TF interface
-document.
+is open. In capture each gate passes a clock edge only where its functional
+enable is high. The SRAMs have no BIST connection and are not in any chain.
+What the pins do in each mode is given in the section Test of the Merbabu-TF
+interface document.
 
 Estimates and open checks
 -------------------------
 
-Both levels were signed off in run 16. The sign-off report of each level
-(``reports/signoff.json`` in its hand-off) gives the verdict PASS, with 29
-checks passed and none failed. The other five checks (frozen, rebuilt, levels,
-faults and record) do not apply to this block. The project's own checks passed
-on both final layouts as well: utilization 59.53% (base) and 65.19% (revision),
-nothing on TopMetal2, 16 of 16 chains shift, and each final netlist was proved
-equal to the RTL.
+Both levels went through sign-off in run 34. The revision was signed off: its
+verdict is PASS, with 28 checks passed and none failed. The base was not: 27
+checks passed and the clock check failed on the distance of the scan-chain
+end registers from the mean arrival (see Clocks). The other six checks (lock,
+frozen, rebuilt, levels, faults and record) do not apply to this block. The
+project's own checks passed on both final layouts: utilization 59.83% (base)
+and 66.44% (revision), the accumulate path within one cycle, the SRAM delay
+pins tied high, nothing on TopMetal2, 16 of 16 chains shift, the reset
+simulation of each final netlist, and each final netlist was proved equal to
+the RTL. The pins of the two levels compared equal (251 pins, no difference).
+
+``make signoff`` started the comparison of the layout's last slacks with
+sign-off's and the project's clock, hold-buffer, read-path and clock-slew
+reports before sign-off had written the parasitics and timing that they
+read, so they failed in the build and were run again on the same final
+layouts and sign-off folders afterwards. The slacks agreed with sign-off's
+on both levels, and the read paths of the memories kept at least 1.19 ns of
+setup slack at the slow corner. The clock-slew check failed on both levels
+(see below).
 
 These figures rest on an estimate or on a single corner:
 
 - The strap pitch and its 35 mV for a feed at the block's edges come from the
   estimate of the grid script at an assumed 300 mW, not from an analysis.
 - The drop figures assume ideal supplies over the whole TopMetal1 pins.
-- Power and the clock-pin slew of the registers are judged at the typical
-  corner only, and the power leaves out glitches.
+- Power is judged at the typical corner only, and it leaves out glitches.
 - The SRAMs are timed by the kit's Liberty views of the macros.
 - The Liberty views are abstracts. They were checked against flat timing only
-  at the ports of the hit link, the candidate port and the AHB port, at zero
-  input slew and at the loads above, and they leave out path exceptions that
-  name a ``-through`` or ``-to`` point.
+  at the ports of the hit link, the candidate port, the AHB port and the scan
+  chains, at zero input slew and at the loads above, and they leave out path
+  exceptions that name a ``-through`` or ``-to`` point.
 
-Note these two limits of the views and of sign-off:
+Note these limits of the views and of sign-off:
 
-- The memories' clock pins are slower than the registers'. In run 15's
-  revision they reach 256 ps (slow), 192 ps (typical) and 154 ps (fast), above
-  the 150 ps that sign-off holds the registers' clock pins to at the typical
-  corner. The clock report of run 16, without derates, gives the same figures
-  for the revision and 319, 247 and 200 ps for the base. Sign-off's
-  clock-slew check covers register clock pins only, and the memories' pins
-  pass the limits of the macros' Liberty views, which sign-off's electrical
-  check holds at every corner.
-- The Liberty views are of the func mode only. There is no view of the shift
-  mode.
+- The ``clk`` tree is far less even than in release 1.0. The register skew is
+  1.57 ns (base) and 1.77 ns (revision) at the slow corner, and one lane's
+  branch in the base lies 1.32 ns after the mean. The budgets count from the
+  mean, and sign-off timed every port path from the real arrival of its
+  register, so the ports meet their budgets, but the clock check of the base
+  fails on the scan ports of that lane.
+- The constraints limit the slew at every pin of the clock network to 150 ps.
+  Sign-off's slew check found no pin over its limit, but the project's check
+  of every pin of the clock network found some over it at every corner. At
+  the slow corner they are two tree buffer inputs up to 262 ps and one gate's
+  clock input at 197 ps in the base, and three tree buffer inputs up to
+  327 ps in the revision. The SRAM
+  clock pins reach 94.1 ps (base) and 90.1 ps (revision), against 319 ps and
+  256 ps in release 1.0.
 
 These were not checked:
 
 - Scan capture (``test_mode`` 1, ``scan_en`` 0) has no timing mode in
   sign-off.
-- The resets and scan ports are not in the Liberty check.
+- The arcs of the resets (``rst_n``, ``hresetn``) are not in the Liberty
+  check in either mode.
 - The drop and electromigration with your TopMetal2 grid and bumps, and
   crosstalk from wires over the block, were not analysed.
-- The block carries no metal fill. Its TopMetal1 covers about 5% of its area,
-  against the kit's global minimum of 25%, and density is left to the chip.
+- The block carries no metal fill. Its TopMetal1 covers about 5% of its
+  area, against the kit's global minimum of 25%, and density is left to the
+  chip.
