@@ -25,6 +25,10 @@ judged both levels side by side. It took 2,950 s and ended with exit 2.
    SIGNOFF PASS merbabu_tf_strip: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
    SIGNOFF FAIL merbabu_tf (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
 
+``signoff run --release`` on the revision of that build then gave SIGNOFF
+PASS (29 passed; not applicable: lock, frozen, rebuilt, levels, faults) in
+about 1,150 s. The base was not put through it.
+
 The revision is signed off; the base fails the skew of its port registers.
 Lane 0's clock gate was placed in channel 1, while its parent tree net and
 half of its 352 registers lie in channel 2, so the nets into and out of the
