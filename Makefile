@@ -202,6 +202,8 @@ clock-reports:
 	  --stage place=$(BUILD)/place/place.def --stage tree=$(BUILD)/cts/cts.def \
 	  --stage route=$(BUILD)/route/route.def --stage eco=$(BUILD)/eco/eco.def --out $(CLOCK_CHECKS)/hold
 	checks/read_paths $(BUILD)/final/$(LEVEL).def build/signoff/$(LEVEL)/parasitics --out $(CLOCK_CHECKS)/read_paths
+	mkdir -p $(CLOCK_CHECKS); checks/power_groups build/signoff/$(LEVEL)/power/instances.tsv > $(CLOCK_CHECKS)/power_groups.txt; \
+	  status=$$?; cat $(CLOCK_CHECKS)/power_groups.txt; exit $$status
 	checks/clock_slew $(BUILD)/final/$(LEVEL).def build/signoff/$(LEVEL)/parasitics --jobs $(CLOCK_SESSIONS) --out $(CLOCK_CHECKS)/clock_slew
 
 # Both levels from a clean checkout to GDS, with sign-off and the own checks
