@@ -85,7 +85,7 @@ $(BUILD)/place/place.odb: $(BUILD)/place/inputs.md5 | $(BUILD)/pdn/pdn.odb
 cts: $(BUILD)/cts/cts.odb
 
 $(BUILD)/cts/inputs.md5: $(BUILD)/place/inputs.md5 FORCE
-	$(call stamp,flow/cts.tcl $(SETTINGS) $(BUILD)/place/inputs.md5)
+	$(call stamp,flow/cts.tcl flow/bands.tcl $(SETTINGS) $(BUILD)/place/inputs.md5)
 
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.md5 | $(BUILD)/place/place.odb
 	$(call layout_stage,$(PNR_PLACE_THREADS),flow/cts.tcl,$(BUILD)/place/place.odb)
@@ -94,7 +94,7 @@ $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.md5 | $(BUILD)/place/place.odb
 route: $(BUILD)/route/route.odb
 
 $(BUILD)/route/inputs.md5: $(BUILD)/cts/inputs.md5 FORCE
-	$(call stamp,flow/route.tcl flow/clock_slews.tcl $(SETTINGS) $(BUILD)/cts/inputs.md5)
+	$(call stamp,flow/route.tcl flow/clock_slews.tcl flow/bands.tcl $(SETTINGS) $(BUILD)/cts/inputs.md5)
 
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.md5 | $(BUILD)/cts/cts.odb
 	$(call layout_stage,$(PNR_PLACE_THREADS),flow/route.tcl,$(BUILD)/cts/cts.odb)
@@ -103,7 +103,7 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.md5 | $(BUILD)/cts/cts.odb
 eco: $(BUILD)/eco/eco.odb
 
 $(BUILD)/eco/inputs.md5: $(BUILD)/route/inputs.md5 FORCE
-	$(call stamp,flow/eco.tcl flow/clock_slews.tcl flow/extract.tcl flow/corner_timing.tcl flow/endpoint_slacks.tcl $(SETTINGS) $(wildcard constraints/*.sdc) $(BUILD)/route/inputs.md5)
+	$(call stamp,flow/eco.tcl flow/clock_slews.tcl flow/bands.tcl flow/extract.tcl flow/corner_timing.tcl flow/endpoint_slacks.tcl $(SETTINGS) $(wildcard constraints/*.sdc) $(BUILD)/route/inputs.md5)
 
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.md5 | $(BUILD)/route/route.odb
 	$(call layout_stage,$(PNR_PLACE_THREADS),flow/eco.tcl,$(BUILD)/route/route.odb)

@@ -394,15 +394,25 @@ flip-flops close by, so the tree builder aims at 120 ps and hangs a buffer
 under each gate that drives more. The global routes show the detours round
 the bands that the tree builder cannot see. On them, a tree net over 130 ps
 gets the next size of its buffer, and a gate over 130 ps gets smaller buffers
-under it. A net still over 150 ps, whose driver is already the largest, has
-its farther half of loads (or its one load) moved to a new buffer halfway to
-them. The routed ECO does the same on the extracted routes. A split puts a
-buffer's delay on half a branch, so only a net over the limit is split. A
-split does not help a net that the router takes round a band: its halfway
-point lies in the band and is legalized beside one end. In run 34 the ECO
-split such nets above and below lane 0's gate in every round, 13 buffers in
-all, and the base failed the skew of its port registers; a band-crossing net
-must be split once at most, on the side of its loads, and this is open.
+under it. A net still over 150 ps, whose driver is already the largest, is
+split, and the routed ECO does the same on the extracted routes. A split puts
+a buffer's delay on the loads that move, so only a net over the limit is
+split, and how depends on the bands:
+
+- Loads that the net reaches across a band move, those on one side
+  together, to a new buffer in the free way that the route takes round the
+  band, the west spine or the corridor (whichever is nearer to both ends),
+  level with their middle. The detour is then cut in two, and neither part
+  crosses a band. A net whose driver or crossing load came from a split is
+  left as it is, so each crossing is split once at most. In run 34 the
+  mending split such nets halfway instead, in every ECO round: the halfway
+  point lay in the band and was legalized beside one end, so each split
+  added a stage without shortening the detour. Lane 0 came to sit behind 13
+  such buffers, and the base failed the skew of its port registers.
+- Any other net has its farther half of loads (or its one load) moved to a
+  new buffer halfway to them, which halves the wire that each drives. Where
+  a part would cross a band from the halfway point, the buffer moves
+  sideways into the free way between the ends.
 
 Data nets are held to 1.0 ns (``set_max_transition -data_path``), about 15%
 of the ``clk`` period. An edge of 1 ns costs the next cell about 0.3 ns more

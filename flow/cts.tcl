@@ -31,37 +31,7 @@ report_clock_skew
 # within clock_move_reach, and long nets get buffers afterwards.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set macro_boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-}
-
-# Tell whether every vertical way between two points meets a macro
-proc crosses_band {x0 y0 x1 y1} {
-    global macro_boxes
-    set low [expr {min($y0, $y1)}]
-    set high [expr {max($y0, $y1)}]
-    set left [expr {min($x0, $x1)}]
-    set right [expr {max($x0, $x1)}]
-    set spans {}
-    foreach box $macro_boxes {
-        lassign $box bx0 by0 bx1 by1
-        if {$by1 <= $low || $by0 >= $high || $bx1 <= $left || $bx0 >= $right + 1} continue
-        lappend spans [list $bx0 $bx1]
-    }
-    set reach $left
-    foreach span [lsort -integer -index 0 $spans] {
-        lassign $span bx0 bx1
-        if {$bx0 > $reach} {
-            return 0
-        }
-        set reach [expr {max($reach, $bx1)}]
-    }
-    return [expr {$reach >= $right}]
-}
+source [file join [file dirname [info script]] bands.tcl]
 
 # Group the tree's nets by level and branch
 set tree_nets [dict create]
