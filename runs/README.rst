@@ -380,5 +380,65 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - 1.826
      - ``run34_release_build.rst``
+   * - 35
+     - ``merbabu_tf``
+     - GDS; sign-off's slack, electrical, clocks, power: passed but for the stale port-skew row
+     - +0.070
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - -
+     - ``run35_band_splits.rst``
+   * - 35
+     - ``merbabu_tf_strip``
+     - as base: passed
+     - +0.466
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - -
+     - ``run35_band_splits.rst``
+   * - 36
+     - ``merbabu_tf``
+     - as 35
+     - +0.110
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - -
+     - ``run35_band_splits.rst``
+   * - 36
+     - ``merbabu_tf_strip``
+     - as 35
+     - +0.167
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - -
+     - ``run35_band_splits.rst``
+   * - 37
+     - ``merbabu_tf``
+     - as 35; clock-network slew under 150 ps
+     - +0.180
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - -
+     - ``run35_band_splits.rst``
+   * - 37
+     - ``merbabu_tf_strip``
+     - as 35; clock-network slew under 150 ps
+     - +0.165
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - -
+     - ``run35_band_splits.rst``
 
 The testbench's mutant runs are recorded in ``bench_mutants.rst``.
