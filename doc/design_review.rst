@@ -201,7 +201,9 @@ not from a layout.
      - moderate
      - crossing tree nets are moved to their own side after the tree is built,
        and the global-route mending splits the rest; bounding each gate's
-       registers to one channel is left open
+       registers to one channel is left open, and a buffer under each gate
+       for each side of the bands (run 39) took buffers off but made the skew
+       worse
      - the clock report's branch table (depth and arrival below each gate)
    * - 20
      - The farthest gated register is about 14 cells from the pin, 2.57 ns at
@@ -216,9 +218,12 @@ not from a layout.
        net takes its slew only from 374 to 330 ps, so a larger driver cannot
        mend a net that routing takes round a band
      - moderate
-     - such a net is split, its farther loads moved to a new buffer among
-       them, on the global routes that show the detour
-     - the clock-network slew check on the routed layout
+     - such a net is split on the global routes that show the detour, and
+       again in the routed ECO: its loads across a band move to one buffer in
+       the spine or the corridor, so each crossing is split once (runs 35 to
+       37; splitting halfway, as in run 34, stacked 13 buffers before lane 0)
+     - the clock-network slew check on the routed layout (run 38: every pin
+       under 150 ps on both levels) and sign-off's port-register skew
    * - 22
      - The plan stated two memory leads (0.5 ns with delay cells and 1.0 ns
        with none) and a setup of -0.9 ns on every macro input, while the enable

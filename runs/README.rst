@@ -440,5 +440,35 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - -
      - ``run35_band_splits.rst``
+   * - 38
+     - ``merbabu_tf``
+     - build of 1.1: ``make signoff`` from a clean checkout of ``0b4ee93``: SIGNOFF PASS
+     - +0.180
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 1.810
+     - ``run38_release_build.rst``
+   * - 38
+     - ``merbabu_tf_strip``
+     - as base: SIGNOFF PASS
+     - +0.165
+     - 0
+     - +0.078
+     - 0
+     - 0
+     - 1.818
+     - ``run38_release_build.rst``
+   * - 39
+     - ``merbabu_tf``
+     - detailed route with a buffer under each gate for each side of the bands, flow's extraction; not adopted
+     - +0.53
+     - 0
+     - +0.04
+     - 0
+     - 0
+     - -
+     - ``run35_band_splits.rst``
 
 The testbench's mutant runs are recorded in ``bench_mutants.rst``.

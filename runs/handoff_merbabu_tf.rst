@@ -1,7 +1,7 @@
-Hand-off of ``merbabu_tf`` from run 34
+Hand-off of ``merbabu_tf`` from run 38
 --------------------------------------
 
-Made by ``make handoff LEVEL=merbabu_tf`` at commit ``91e99ed`` with uncommitted changes, from the sign-off in ``build/signoff/merbabu_tf`` (verdict FAIL). These excerpts were collected by ``python3 flow/handoff_excerpts.py merbabu_tf /var/cache/merbabu_tf/release11_build/merbabu_tf/handoff --run 'run 34' --out runs/handoff_merbabu_tf.rst``.
+Made by ``make handoff LEVEL=merbabu_tf`` at commit ``0b4ee93`` with uncommitted changes, from the sign-off in ``build/signoff/merbabu_tf`` (verdict PASS). These excerpts were collected by ``python3 flow/handoff_excerpts.py merbabu_tf /var/cache/merbabu_tf/release12_build/merbabu_tf/handoff --run 'run 38' --out runs/handoff_merbabu_tf.rst``.
 
 .. list-table:: Worst slack in ns, with its path group
    :header-rows: 1
@@ -12,28 +12,28 @@ Made by ``make handoff LEVEL=merbabu_tf`` at commit ``91e99ed`` with uncommitted
      - Hold
    * - func
      - slow_1p08V_125C
-     - +0.120 (clk)
-     - +0.215 (clk)
+     - +0.180 (clk)
+     - +0.214 (clk)
    * - func
      - typ_1p20V_25C
-     - +2.300 (clk)
-     - +0.135 (clk)
+     - +2.333 (clk)
+     - +0.137 (clk)
    * - func
      - fast_1p32V_m40C
-     - +2.669 (clk)
-     - +0.077 (clk)
+     - +2.699 (clk)
+     - +0.079 (clk)
    * - shift
      - slow_1p08V_125C
-     - +14.214 (path delay)
-     - +0.268 (clk)
+     - +14.442 (path delay)
+     - +0.274 (clk)
    * - shift
      - typ_1p20V_25C
-     - +16.478 (path delay)
-     - +0.148 (clk)
+     - +16.598 (path delay)
+     - +0.151 (clk)
    * - shift
      - fast_1p32V_m40C
-     - +17.748 (path delay)
-     - +0.077 (clk)
+     - +17.805 (path delay)
+     - +0.079 (clk)
 
 .. list-table:: Liberty views against flat timing, largest difference in ps (verdict PASS)
    :header-rows: 1
@@ -45,7 +45,7 @@ Made by ``make handoff LEVEL=merbabu_tf`` at commit ``91e99ed`` with uncommitted
      - +11.9
      - AHB setup at ahb_hsize[0] rise
    * - typ_1p20V_25C
-     - +9.7
+     - +9.6
      - AHB setup at ahb_hsize[0] rise
    * - fast_1p32V_m40C
      - +6.1
@@ -60,15 +60,15 @@ Made by ``make handoff LEVEL=merbabu_tf`` at commit ``91e99ed`` with uncommitted
      - Average (mV)
      - Where
    * - VDD
-     - 1.48
+     - 1.42
      - 0.12
-     - 0.11
-     - _052545_ (1845.23, 687.628)
+     - 0.10
+     - clkfeed_23 (203.76, 522.147)
    * - VSS
-     - 2.95
+     - 2.99
      - 0.25
-     - 0.11
-     - clkfeed_24 (203.76, 517.47)
+     - 0.10
+     - clkbuf_leaf_8_clk (1120.08, 517.47)
 
 Sign-off notes the feed as static, with ideal supplies: VDD over its 41 pin shapes on TopMetal1; VSS over its 46 pin shapes on TopMetal1.
 
@@ -87,74 +87,74 @@ Sign-off notes the feed as static, with ideal supplies: VDD over its 41 pin shap
      - clk
      - flops
      - 16920
-     - 2.3343
-     - 2.5833
-     - 3.9020
-     - 1.5677
+     - 2.3598
+     - 2.5916
+     - 3.1647
+     - 0.8049
    * - slow_1p08V_125C
      - clk
      - macros
      - 32
-     - 1.2704
-     - 1.5787
-     - 2.2146
-     - 0.9442
+     - 1.2866
+     - 1.5627
+     - 1.8922
+     - 0.6057
    * - slow_1p08V_125C
      - hclk
      - flops
      - 90
-     - 0.7854
-     - 0.7877
-     - 0.7893
-     - 0.0040
+     - 0.7904
+     - 0.7927
+     - 0.7948
+     - 0.0043
    * - typ_1p20V_25C
      - clk
      - flops
      - 16920
-     - 1.5044
-     - 1.6718
-     - 2.5570
-     - 1.0527
+     - 1.5169
+     - 1.6747
+     - 2.0714
+     - 0.5545
    * - typ_1p20V_25C
      - clk
      - macros
      - 32
-     - 0.8332
-     - 1.0374
-     - 1.4549
-     - 0.6217
+     - 0.8411
+     - 1.0239
+     - 1.2394
+     - 0.3982
    * - typ_1p20V_25C
      - hclk
      - flops
      - 90
-     - 0.5313
-     - 0.5342
-     - 0.5370
-     - 0.0057
+     - 0.5375
+     - 0.5404
+     - 0.5433
+     - 0.0058
    * - fast_1p32V_m40C
      - clk
      - flops
      - 16920
-     - 1.0350
-     - 1.1514
-     - 1.8032
-     - 0.7682
+     - 1.0453
+     - 1.1529
+     - 1.4497
+     - 0.4044
    * - fast_1p32V_m40C
      - clk
      - macros
      - 32
-     - 0.5816
-     - 0.7260
-     - 1.0246
-     - 0.4430
+     - 0.5878
+     - 0.7163
+     - 0.8663
+     - 0.2785
    * - fast_1p32V_m40C
      - hclk
      - flops
      - 90
-     - 0.3818
-     - 0.3846
-     - 0.3880
-     - 0.0061
+     - 0.3876
+     - 0.3903
+     - 0.3937
+     - 0.0062
 
 .. list-table:: Pins by edge, with the supply pins over the block as area
    :header-rows: 1

@@ -1,7 +1,7 @@
-Hand-off of ``merbabu_tf_strip`` from run 34
+Hand-off of ``merbabu_tf_strip`` from run 38
 --------------------------------------------
 
-Made by ``make handoff LEVEL=merbabu_tf_strip`` at commit ``91e99ed`` with uncommitted changes, from the sign-off in ``build/signoff/merbabu_tf_strip`` (verdict PASS). These excerpts were collected by ``python3 flow/handoff_excerpts.py merbabu_tf_strip /var/cache/merbabu_tf/release11_build/merbabu_tf_strip/handoff --run 'run 34' --out runs/handoff_merbabu_tf_strip.rst``.
+Made by ``make handoff LEVEL=merbabu_tf_strip`` at commit ``0b4ee93`` with uncommitted changes, from the sign-off in ``build/signoff/merbabu_tf_strip`` (verdict PASS). These excerpts were collected by ``python3 flow/handoff_excerpts.py merbabu_tf_strip /var/cache/merbabu_tf/release12_build/merbabu_tf_strip/handoff --run 'run 38' --out runs/handoff_merbabu_tf_strip.rst``.
 
 .. list-table:: Worst slack in ns, with its path group
    :header-rows: 1
@@ -12,28 +12,28 @@ Made by ``make handoff LEVEL=merbabu_tf_strip`` at commit ``91e99ed`` with uncom
      - Hold
    * - func
      - slow_1p08V_125C
-     - +0.273 (clk)
-     - +0.239 (clk)
+     - +0.165 (clk)
+     - +0.234 (clk)
    * - func
      - typ_1p20V_25C
-     - +2.271 (clk)
-     - +0.138 (clk)
+     - +2.268 (clk)
+     - +0.140 (clk)
    * - func
      - fast_1p32V_m40C
-     - +2.635 (clk)
-     - +0.079 (clk)
+     - +2.627 (clk)
+     - +0.078 (clk)
    * - shift
      - slow_1p08V_125C
-     - +13.291 (path delay)
-     - +0.276 (clk)
+     - +12.751 (path delay)
+     - +0.273 (clk)
    * - shift
      - typ_1p20V_25C
-     - +15.879 (path delay)
-     - +0.153 (clk)
+     - +15.516 (path delay)
+     - +0.151 (clk)
    * - shift
      - fast_1p32V_m40C
-     - +17.376 (path delay)
-     - +0.080 (clk)
+     - +17.092 (path delay)
+     - +0.078 (clk)
 
 .. list-table:: Liberty views against flat timing, largest difference in ps (verdict PASS)
    :header-rows: 1
@@ -42,7 +42,7 @@ Made by ``make handoff LEVEL=merbabu_tf_strip`` at commit ``91e99ed`` with uncom
      - Difference
      - Where
    * - slow_1p08V_125C
-     - +10.8
+     - +10.9
      - AHB setup at ahb_hsize[0] rise
    * - typ_1p20V_25C
      - +8.2
@@ -63,12 +63,12 @@ Made by ``make handoff LEVEL=merbabu_tf_strip`` at commit ``91e99ed`` with uncom
      - 1.44
      - 0.12
      - 0.12
-     - _084914_ (32.641, 1595.58)
+     - u_bridge.req_addr[0]$_DFFE_PP_ (18.292, 1595.65)
    * - VSS
-     - 3.13
-     - 0.26
+     - 3.23
+     - 0.27
      - 0.12
-     - clkbuf_leaf_0_clk (201.84, 464.55)
+     - _085192_ (938.173, 1129.91)
 
 Sign-off notes the feed as static, with ideal supplies: VDD over its 41 pin shapes on TopMetal1; VSS over its 41 pin shapes on TopMetal1.
 
@@ -87,74 +87,74 @@ Sign-off notes the feed as static, with ideal supplies: VDD over its 41 pin shap
      - clk
      - flops
      - 16920
-     - 2.5535
-     - 2.8373
-     - 4.3258
-     - 1.7724
+     - 2.4722
+     - 2.7266
+     - 3.9154
+     - 1.4432
    * - slow_1p08V_125C
      - clk
      - macros
      - 32
-     - 1.2947
-     - 1.8602
-     - 2.2273
-     - 0.9326
+     - 1.1939
+     - 1.7399
+     - 2.0385
+     - 0.8446
    * - slow_1p08V_125C
      - hclk
      - flops
      - 90
-     - 0.7115
+     - 0.7083
+     - 0.7113
      - 0.7146
-     - 0.7184
-     - 0.0068
+     - 0.0062
    * - typ_1p20V_25C
      - clk
      - flops
      - 16920
-     - 1.6612
-     - 1.8528
-     - 2.8690
-     - 1.2077
+     - 1.5933
+     - 1.7703
+     - 2.6071
+     - 1.0138
    * - typ_1p20V_25C
      - clk
      - macros
      - 32
-     - 0.8699
-     - 1.2356
-     - 1.4825
-     - 0.6126
+     - 0.7954
+     - 1.1499
+     - 1.3550
+     - 0.5596
    * - typ_1p20V_25C
      - hclk
      - flops
      - 90
-     - 0.4710
-     - 0.4735
-     - 0.4760
-     - 0.0050
+     - 0.4662
+     - 0.4685
+     - 0.4708
+     - 0.0047
    * - fast_1p32V_m40C
      - clk
      - flops
      - 16920
-     - 1.1502
-     - 1.2884
-     - 2.0394
-     - 0.8892
+     - 1.0965
+     - 1.2225
+     - 1.8461
+     - 0.7496
    * - fast_1p32V_m40C
      - clk
      - macros
      - 32
-     - 0.6222
-     - 0.8753
-     - 1.0560
-     - 0.4338
+     - 0.5638
+     - 0.8088
+     - 0.9579
+     - 0.3941
    * - fast_1p32V_m40C
      - hclk
      - flops
      - 90
-     - 0.3367
-     - 0.3388
-     - 0.3409
-     - 0.0042
+     - 0.3317
+     - 0.3338
+     - 0.3357
+     - 0.0040
 
 .. list-table:: Pins by edge, with the supply pins over the block as area
    :header-rows: 1

@@ -121,3 +121,41 @@ puts buffers of one subtree on both sides of bands B and C, and the path to
 of its own. A split of each crossing once cures the slew and the repeated
 splits, but not a subtree that crosses several times; that needs each gate's
 subtree kept to one side of a band, or a gate for each side, and it is open.
+
+Run 39: a buffer under each gate for each side of the bands
+-----------------------------------------------------------
+
+To keep a gated subtree from crossing a band more than once, a trial gave
+each clock gate whose sinks lie on both sides of a band one ``sg13g2_buf_8``
+for each side, at the middle of that side's sinks, before the tree was built
+(the sinks grouped by the tree stage's band test), so that the tool builds a
+subtree under each buffer on one side. 141 buffers went under 59 gates,
+among them 11 of the 16 lane gates, four bank gates, 16 weight-table
+entries and eleven gates of the peak finder. The tree and routing stages of the base were run on run 34's
+placement, with run 37's mending, beside the same stages without the buffers,
+and the register arrivals on ``clk`` were read at the slow corner with the
+flow's estimate after the tree and with the routing stage's extraction (the
+ECO was not run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Base, slow corner
+     - Run 37's flow
+     - With side buffers
+   * - After the tree: mean, least to largest (ns)
+     - 2.62, 2.45 to 2.77 (0.33)
+     - 2.60, 2.39 to 2.74 (0.36)
+   * - After routing: mean, least to largest (ns)
+     - 2.59, 2.38 to 2.97 (0.59)
+     - 2.50, 2.26 to 2.99 (0.73)
+   * - Clock buffers after routing
+     - 4,335
+     - 3,883
+
+The side buffers took 452 buffers and 0.09 ns of mean arrival off the tree,
+but the latest registers (bank 1's, 2.99 ns; bank 0's, 2.97 ns, without the
+buffers) came no earlier and the earliest came 0.12 ns earlier, so the
+register skew grew by 0.13 ns. Both banks' registers lie in channel 1, the
+channel farthest from the south pin. The trial was not adopted; its figures
+stay with the tree-buffer and skew targets in ``signoff/pending``.
