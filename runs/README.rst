@@ -470,5 +470,15 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - -
      - ``run35_band_splits.rst``
+   * - 40
+     - ``merbabu_tf``
+     - the router's evening of run 38's routed tree, both judgements; every round undone, not adopted
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``run35_band_splits.rst``
 
 The testbench's mutant runs are recorded in ``bench_mutants.rst``.

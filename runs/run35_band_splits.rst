@@ -159,3 +159,16 @@ buffers) came no earlier and the earliest came 0.12 ns earlier, so the
 register skew grew by 0.13 ns. Both banks' registers lie in channel 1, the
 channel farthest from the south pin. The trial was not adopted; its figures
 stay with the tree-buffer and skew targets in ``signoff/pending``.
+
+Run 40: the router's own evening of the routed tree
+---------------------------------------------------
+
+The router has a command that evens out a standing clock tree and, on a
+routed design, reroutes and extracts it in rounds, keeping a round only where
+the clock gains. It was run on run 38's routed base (the ECO stage's
+database), with the skew limit of 0.25 ns and three rounds, once judged by
+the worst slack and once by skew alone with the data paths left out. In both,
+the first round changed 216 and 227 clock cells and connections, raised the
+clock's skew by the command's own measure (1,736 ps, which counts the gates'
+clock pins, to 1,811 and 1,741 ps) and was undone; no later round changed
+``clk``. The routed tree was left as it was, and nothing was adopted.
