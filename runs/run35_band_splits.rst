@@ -172,3 +172,9 @@ the first round changed 216 and 227 clock cells and connections, raised the
 clock's skew by the command's own measure (1,736 ps, which counts the gates'
 clock pins, to 1,811 and 1,741 ps) and was undone; no later round changed
 ``clk``. The routed tree was left as it was, and nothing was adopted.
+
+The tree builder's option to copy clock gates was tried on the same
+placement as well: the tree and the routed arrivals came out identical to
+run 38's (mean 2.59 ns, skew 0.59 ns after routing): no gate was copied.
+Each gate drives one or two buffers, which is the likely reason; the tool
+gave none.
