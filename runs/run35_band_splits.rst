@@ -1,5 +1,5 @@
-Runs 35 to 37: splitting clock nets round the bands once
-=======================================================
+Runs 35 to 40: clock nets round the bands, and the tree's skew
+==============================================================
 
 Run 34, the build of release 1.1, failed sign-off on the base: the skew of
 its port registers was 1.317 ns against 0.5 at the slow corner. Lane 0's
