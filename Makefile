@@ -103,7 +103,7 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.md5 | $(BUILD)/cts/cts.odb
 eco: $(BUILD)/eco/eco.odb
 
 $(BUILD)/eco/inputs.md5: $(BUILD)/route/inputs.md5 FORCE
-	$(call stamp,flow/eco.tcl flow/clock_slews.tcl flow/bands.tcl flow/extract.tcl flow/corner_timing.tcl flow/endpoint_slacks.tcl $(SETTINGS) $(wildcard constraints/*.sdc) $(BUILD)/route/inputs.md5)
+	$(call stamp,flow/eco.tcl flow/clock_slews.tcl flow/hold_trim.tcl flow/bands.tcl flow/extract.tcl flow/corner_timing.tcl flow/endpoint_slacks.tcl $(SETTINGS) $(wildcard constraints/*.sdc) $(BUILD)/route/inputs.md5)
 
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.md5 | $(BUILD)/route/route.odb
 	$(call layout_stage,$(PNR_PLACE_THREADS),flow/eco.tcl,$(BUILD)/route/route.odb)

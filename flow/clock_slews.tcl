@@ -168,4 +168,5 @@ proc repair_clock_slews {aim split_limit} {
         puts [format "clock: net %s reaches %.3f ns, %d of its loads move to a new buffer" [$net getName] $worst [llength $far]]
     }
     puts "clock: $upsized drivers upsized, $downsized gate loads made smaller, $split nets split for slew and $left_across loads across a band left"
+    return [expr {$upsized + $downsized + $split}]
 }

@@ -112,6 +112,7 @@ proc time_corners {name} {
 # Only a net over the constraints' limit is changed here, since the ECO's
 # extraction reads as sign-off's does.
 source [file join [file dirname [info script]] clock_slews.tcl]
+source [file join [file dirname [info script]] hold_trim.tcl]
 
 # Read the parasitics of the routes
 # A folder of sign-off's SPEF files, one a corner, can stand in for the
@@ -205,12 +206,25 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     # Take out the fill and repair
     # Hold repair keeps the setup margin, because delay cells on a shared
     # input of a late path otherwise take back what setup repair gained.
+    # A round whose clock mending changed the tree, and that starts with hold
+    # met, leaves hold to the next round, but for the last: the changed clock
+    # nets have no extracted wires until they are routed, so their branches
+    # read early, and hold repair would pad paths that the next extraction
+    # shows were met. Where the extraction shows hold missed, the round
+    # repairs it, and what it pads too much the next round takes out: the
+    # hold buffers that the extracted routes show to be needless go first,
+    # before anything moves.
     remove_fillers
     global_route -start_incremental
-    repair_clock_slews $clock_slew_aim $clock_slew_limit
+    trim_hold_buffers $hold_trim_spare
+    set clock_changes [repair_clock_slews $clock_slew_aim $clock_slew_limit]
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin {*}$repair_tool_options
     repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+    if {$clock_changes == 0 || $hold_slack < 0 || $round == $eco_rounds} {
+        repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+    } else {
+        puts "eco: round $round changed $clock_changes clock cells or nets and met hold, so hold waits for the next round"
+    }
     detailed_placement
     check_placement
 

@@ -34,6 +34,15 @@ set block [ord::get_db_block]
 source [file join [file dirname [info script]] clock_slews.tcl]
 repair_clock_slews $clock_slew_aim $clock_slew_limit
 global_connect
+
+# Route the mended clock nets before the repairs time them
+# A clock net changed by the mending has no wires until it is routed again,
+# so its branch would read early and the hold repair would pad paths that
+# the routes then show were met.
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$repair_tool_options
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin

@@ -154,6 +154,11 @@ set antenna_cell sg13g2_antennanp
 # each corner (base level of run 5), so a small setup margin is kept.
 set corner_cap_scale {slow 1.12 fast 0.88}
 set eco_setup_margin 0.05
+# The ECO's first round takes out a hold buffer whose path keeps this much
+# hold slack without it, at both corners on the extracted routes: the
+# repairs of the earlier stages, on estimated wires and a tree not yet
+# mended, leave most of them with more slack than their own delay.
+set hold_trim_spare 0.10
 # Rounds of the ECO at most; clock splits and their routes settle in six to
 # eight.
 set eco_rounds 8
