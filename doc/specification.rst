@@ -423,6 +423,21 @@ paths more than the round won back (runs 21 to 23). The SRAM inputs keep
 their own, tighter Liberty limits (595, 476 and 380 ps at the slow, typical
 and fast corners).
 
+Hold is repaired at the fast and slow corners with a margin of 0.03 ns, and
+the routed layout decides which hold buffers stay. A clock net that the slew
+mending has just changed has no wires until it is routed again, so its
+branch reads early and a hold repair in the same step pads paths that are
+met; the routing stage therefore routes the mended clock nets globally and
+estimates them again before it repairs, and an ECO round that changed the
+tree and starts with hold met leaves hold repair to the next round. The
+delay cells step by about 0.24 ns at the fast corner and 0.64 ns at the slow
+one, so a repair overshoots, and later changes to the tree leave more slack
+still. Each ECO round therefore first takes out every hold buffer whose
+worst hold path keeps more than 0.10 ns at both corners without the
+buffer's own delay, reading the slack again after each removal, so that a
+chain loses no more than its slack allows. On run 38's routed base that
+test passed 1,336 of its 1,741 hold buffers.
+
 Each SRAM port's gate takes its clock from an upper tree net, chosen by query
 as the buffer output that arrives nearest 1.0 ns ahead of the gate's place in
 the balanced tree. A tap within 300 um takes the gate's clock pin itself. A
