@@ -223,7 +223,9 @@ not from a layout.
        the spine or the corridor, so each crossing is split once (runs 35 to
        37; splitting halfway, as in run 34, stacked 13 buffers before lane 0)
      - the clock-network slew check on the routed layout (run 38: every pin
-       under 150 ps on both levels) and sign-off's port-register skew
+       under 150 ps on both levels; run 44: the base, and all pins of the
+       revision but one at 153.9 ps, whose spine buffer was legalized out of
+       the spine) and sign-off's port-register skew
    * - 22
      - The plan stated two memory leads (0.5 ns with delay cells and 1.0 ns
        with none) and a setup of -0.9 ns on every macro input, while the enable

@@ -9,11 +9,11 @@ yours. It comes in two floorplans with the same function and ports. The base
 which case you place the revision ``merbabu_tf_strip``. Both sets of views name
 the cell ``merbabu_tf``, so a chip reads the views of one level only.
 
-This guide describes release 1.1. Every figure in it comes from run 38, the
+This guide describes release 1.1. Every figure in it comes from run 44, the
 release build made with ``make signoff`` from a clean checkout of commit
-``0b4ee93``, with its final layouts, its sign-off and the hand-off views made
+``a984f6e``, with its final layouts, its sign-off and the hand-off views made
 from them, unless the text names another run. Figures of release 1.0 come from
-run 16, the release build made from commit ``bedba6d``. In run 38 both levels
+run 16, the release build made from commit ``bedba6d``. In run 44 both levels
 passed sign-off.
 
 Hand-off views
@@ -95,7 +95,7 @@ missing view, on an arc of a kind that it does not read, on a view arc without
 a flat path or a flat path without a view arc, and on any difference over
 20 ps.
 
-.. list-table:: Largest difference between the Liberty views and flat timing, run 38
+.. list-table:: Largest difference between the Liberty views and flat timing, run 44
    :header-rows: 1
 
    * - Corner
@@ -103,10 +103,10 @@ a flat path or a flat path without a view arc, and on any difference over
      - ``merbabu_tf_strip``, both modes
    * - ``slow_1p08V_125C``
      - +11.9 ps, AHB setup at ``ahb_hsize[0]``
-     - +10.9 ps, AHB setup at ``ahb_hsize[0]``
+     - +10.8 ps, AHB setup at ``ahb_hsize[0]``
    * - ``typ_1p20V_25C``
      - +9.6 ps, AHB setup at ``ahb_hsize[0]``
-     - +8.2 ps, AHB setup at ``ahb_hsize[0]``
+     - +8.1 ps, AHB setup at ``ahb_hsize[0]``
    * - ``fast_1p32V_m40C``
      - +6.1 ps, AHB setup at ``ahb_hsize[0]``
      - +5.0 ps, AHB setup at ``ahb_hsize[0]``
@@ -114,8 +114,8 @@ a flat path or a flat path without a view arc, and on any difference over
 A positive difference means a larger check or a later output in the view. The
 check passed in both modes at every corner on both levels, and the shift views
 gave the same largest difference as the functional ones. The largest difference
-in the hit link was 2.5 ps, in the candidate port 4.4 ps and at the scan ports
-3.8 ps. On run 5's base, views written without the derating of the output arcs
+in the hit link was 2.8 ps, in the candidate port 5.0 ps and at the scan ports
+4.2 ps. On run 5's base, views written without the derating of the output arcs
 failed the same check at the slow corner, with outputs up to 192 ps early for
 setup and 195 ps late for hold.
 
@@ -130,7 +130,7 @@ registers that it serves (see Clocks). The gated netlist is smaller, so the
 outline was derived again from its routed area, and the placement, the clock
 tree and the routing of both levels were made anew. What changes for you:
 
-.. list-table:: Outline and pins, from the final DEFs of runs 16 and 38
+.. list-table:: Outline and pins, from the final DEFs of runs 16 and 44
    :header-rows: 1
 
    * - Figure
@@ -175,7 +175,7 @@ tree and the routing of both levels were made anew. What changes for you:
      - 13 ``VSS`` (x = 2,668.56 um lies outside the narrower die), 13 ``VDD``,
        same pitch and positions
 
-.. list-table:: Clocks, power, views and verdicts, runs 16 and 38
+.. list-table:: Clocks, power, views and verdicts, runs 16 and 44
    :header-rows: 1
 
    * - Figure
@@ -185,47 +185,47 @@ tree and the routing of both levels were made anew. What changes for you:
    * - Mean ``clk`` register insertion, slow / typical / fast (ns)
      - ``merbabu_tf``
      - 2.476 / 1.603 / 1.106
-     - 2.592 / 1.675 / 1.153
+     - 2.557 / 1.648 / 1.133
    * - Mean ``clk`` register insertion, slow / typical / fast (ns)
      - ``merbabu_tf_strip``
      - 2.380 / 1.561 / 1.089
-     - 2.727 / 1.770 / 1.223
+     - 2.728 / 1.777 / 1.228
    * - Mean ``hclk`` register insertion, slow / typical / fast (ns)
      - ``merbabu_tf``
      - 0.711 / 0.475 / 0.341
-     - 0.793 / 0.540 / 0.390
+     - 0.790 / 0.538 / 0.388
    * - Mean ``hclk`` register insertion, slow / typical / fast (ns)
      - ``merbabu_tf_strip``
      - 0.694 / 0.459 / 0.328
-     - 0.711 / 0.469 / 0.334
+     - 0.716 / 0.475 / 0.340
    * - ``clk`` register skew, slow (ns)
      - base, revision
      - 0.38, 0.47
-     - 0.80, 1.44
+     - 0.89, 1.63
    * - Port registers' largest distance from the mean, slow (ns)
      - base, revision
      - 0.16, 0.12
-     - 0.41, 0.20
+     - 0.40, 0.19
    * - SRAM clock pins ahead of the mean register arrival, slow (ns)
      - base, revision
      - 0.09 to 0.68, 0.17 to 0.68
-     - 0.70 to 1.31, 0.69 to 1.53
+     - 0.70 to 1.29, 0.68 to 1.52
    * - Worst SRAM clock-pin slew, slow (ps)
      - base, revision
      - 318.5, 255.5
-     - 94.8, 98.4
+     - 96.2, 96.2
    * - Power, typical corner, workload (mW)
      - base, revision
      - 67.9, 67.8
-     - 27.7, 28.2
+     - 27.7, 28.3
    * - of which registers, clock network (mW)
      - base, revision
      - 45.6 and 20.3, 45.6 and 20.2
-     - 10.7 and 15.2, 10.7 and 15.7
+     - 10.7 and 15.1, 10.7 and 15.7
    * - Worst static drop ``VDD`` / ``VSS`` (mV)
      - base, revision
      - 3.14 / 1.85, 2.15 / 2.06
-     - 1.42 / 2.99, 1.44 / 3.23
+     - 1.55 / 3.00, 1.44 / 4.79
    * - Liberty views
      - both
      - functional mode
@@ -252,7 +252,7 @@ release 1.1, the west, east and south pins are identical, and the north pins
 have the same order and x positions.
 
 The port budgets count from the mean clock arrival at the block's registers,
-and that arrival is later in release 1.1 at every corner, by 0.12 ns (base)
+and that arrival is later in release 1.1 at every corner, by 0.08 ns (base)
 and 0.35 ns (revision) at the slow corner. Your tree must bring the
 neighbours' registers to release 1.1's arrival (see Clocks). A tree still
 balanced for release 1.0 would clock them early by those amounts. The
@@ -270,7 +270,7 @@ its own run.
 Outline
 -------
 
-.. list-table:: Outlines, from the final DEFs of run 38
+.. list-table:: Outlines, from the final DEFs of run 44
    :header-rows: 1
 
    * - Level
@@ -321,7 +321,7 @@ east or south pins of the levels differ or the north pins move in x.
 
 .. pin table begins
 
-.. list-table:: Signal pins of both levels, from the pin tables of run 38
+.. list-table:: Signal pins of both levels, from the pin tables of run 44
    :header-rows: 1
 
    * - Edge
@@ -512,7 +512,7 @@ SRAM port is clocked through a gate of its own that takes its clock from a net
 of the free tree ahead of the registers, so that the memory's read data arrive
 earlier in the cycle and its inputs hold (see the specification, section Clock
 tree). The memories' clock pins therefore switch well before the mean register
-arrival, by 0.70 to 1.31 ns in the base and 0.69 to 1.53 ns in the revision at
+arrival, by 0.70 to 1.29 ns in the base and 0.68 to 1.52 ns in the revision at
 the slow corner.
 
 The Liberty views carry the least and the largest insertion of each clock pin
@@ -521,7 +521,7 @@ is that of an SRAM clock pin and the largest that of the latest gated branch,
 and neither is near the mean, so balance your tree on the mean in the table
 rather than on those attributes.
 
-.. list-table:: Clock insertion delay in ns, from the hand-off of run 38
+.. list-table:: Clock insertion delay in ns, from the hand-off of run 44
    :header-rows: 1
 
    * - Level
@@ -532,55 +532,55 @@ rather than on those attributes.
      - ``hclk`` registers, mean (skew)
    * - ``merbabu_tf``
      - slow
-     - 2.592
-     - 2.360 to 3.165 (0.805)
-     - 1.287 to 1.892
-     - 0.793 (0.004)
+     - 2.557
+     - 2.336 to 3.228 (0.892)
+     - 1.265 to 1.858
+     - 0.790 (0.005)
    * - ``merbabu_tf``
      - typical
-     - 1.675
-     - 1.517 to 2.071 (0.555)
-     - 0.841 to 1.239
-     - 0.540 (0.006)
+     - 1.648
+     - 1.497 to 2.088 (0.591)
+     - 0.823 to 1.213
+     - 0.538 (0.006)
    * - ``merbabu_tf``
      - fast
-     - 1.153
-     - 1.045 to 1.450 (0.404)
-     - 0.588 to 0.866
-     - 0.390 (0.006)
+     - 1.133
+     - 1.029 to 1.445 (0.416)
+     - 0.573 to 0.847
+     - 0.388 (0.006)
    * - ``merbabu_tf_strip``
      - slow
-     - 2.727
-     - 2.472 to 3.915 (1.443)
-     - 1.194 to 2.039
-     - 0.711 (0.006)
+     - 2.728
+     - 2.455 to 4.082 (1.626)
+     - 1.209 to 2.051
+     - 0.716 (0.007)
    * - ``merbabu_tf_strip``
      - typical
-     - 1.770
-     - 1.593 to 2.607 (1.014)
-     - 0.795 to 1.355
-     - 0.469 (0.005)
+     - 1.777
+     - 1.595 to 2.711 (1.116)
+     - 0.810 to 1.369
+     - 0.475 (0.006)
    * - ``merbabu_tf_strip``
      - fast
-     - 1.223
-     - 1.097 to 1.846 (0.750)
-     - 0.564 to 0.958
-     - 0.334 (0.004)
+     - 1.228
+     - 1.097 to 1.919 (0.821)
+     - 0.575 to 0.969
+     - 0.340 (0.005)
 
 The hand-off times the clock pins from an ideal edge. Sign-off, whose mean
 arrival is the reference of the port budgets, drives them through the
 ``sg13g2_buf_4`` that the constraints assume and finds the ``clk`` mean
-0.02 to 0.09 ns later (2.668 ns in the base and 2.817 ns in the revision at
+0.02 to 0.09 ns later (2.634 ns in the base and 2.819 ns in the revision at
 the slow corner). The shift mode's clock reports of the hand-off are
 identical to the functional ones.
 
 The registers on the functional ports lie closer to the mean than the whole
-tree does, within 0.14 ns in the base and 0.20 ns in the revision at the slow
+tree does, within 0.15 ns in the base and 0.19 ns in the revision at the slow
 corner. Sign-off also counts the registers at the ends of the scan chains as
 port registers and holds all of them within 0.5 ns of the mean. Both levels
-passed: the revision with 0.20 ns, the base with 0.41 ns, at
-``g_pair[0].g_lane[0].u_lane.weight[4]``, a register of lane 0's gated branch
-(352 registers, 2.76 to 3.15 ns in the project's clock report) that ends a
+passed: the revision with 0.19 ns, the base with 0.40 ns, at
+``g_pair[0].g_lane[0].u_lane.weight[5]``, a register of lane 0's gated branch
+(352 registers, 2.74 to 3.12 ns in the project's clock report) that ends a
 scan chain. In the first build of release 1.1 (run 34) that branch sat behind
 13 buffers of the slew mending and the base failed this check with 1.32 ns;
 the mending now splits a net that crosses a band once (see the
@@ -715,7 +715,7 @@ TopMetal2 of yours. Near the east edge, each level has two pieces of each net,
 2,635.04 um, ``VSS`` at x = 2,639.60 um). The base also has two ``VSS`` pieces
 5.0 um wide and 137.34 um long at x = 1,716.20 um.
 
-.. list-table:: Full-height TopMetal1 supply straps, from the pin tables of run 38
+.. list-table:: Full-height TopMetal1 supply straps, from the pin tables of run 44
    :header-rows: 1
 
    * - Level
@@ -755,7 +755,7 @@ line where the two run side by side for more than 50 um (rule TM2.bR, SG13G2
 Layout Rules, section 5.25 TopMetal2), so plan the TopMetal2 grid over the
 block with that spacing between wide straps.
 
-.. list-table:: Supply current and static drop at the workload, sign-off of run 38
+.. list-table:: Supply current and static drop at the workload, sign-off of run 44
    :header-rows: 1
 
    * - Level
@@ -766,17 +766,17 @@ block with that spacing between wide straps.
    * - ``merbabu_tf``
      - 27.7 mW
      - 23.1 mA
-     - 1.42 mV (0.12%)
-     - 2.99 mV (0.25%)
+     - 1.55 mV (0.13%)
+     - 3.00 mV (0.25%)
    * - ``merbabu_tf_strip``
-     - 28.2 mW
+     - 28.3 mW
      - 23.5 mA
      - 1.44 mV (0.12%)
-     - 3.23 mV (0.27%)
+     - 4.79 mV (0.40%)
 
 The power is that of the workload test of the testbench, in functional mode at
 the typical corner, with activity from a run without cell delays. The registers
-take 10.7 mW and the clock network 15.2 mW (base) and 15.7 mW (revision),
+take 10.7 mW and the clock network 15.1 mW (base) and 15.7 mW (revision),
 against 45.6 mW and 20.3 mW in release 1.0, because a gated register takes no
 clock edge while it holds. The drop takes ideal supplies over the whole length
 of every TopMetal1 pin, which stands for a dense TopMetal2 grid. With the feed
@@ -794,7 +794,7 @@ placement, so test patterns must be made from the level that you place. Its
 ``LEVEL_scan_chains.txt`` lists every chain with its first and last flip-flop.
 The flip-flops of each clock gate lie together in the chains.
 
-.. list-table:: Scan chains of both levels, from the hand-off of run 38
+.. list-table:: Scan chains of both levels, from the hand-off of run 44
    :header-rows: 1
 
    * - Chains
@@ -840,19 +840,20 @@ interface document.
 Estimates and open checks
 -------------------------
 
-Both levels went through sign-off in run 38 and were signed off: each verdict
+Both levels went through sign-off in run 44 and were signed off: each verdict
 is PASS, with 29 checks passed and none failed, the lock of limits compared
 among them. The other five checks (frozen, rebuilt, levels, faults and
 record) do not apply to this block; ``signoff run --release`` on each level
-of that build gave PASS with 30 checks passed. The project's own checks
-passed on both final layouts: utilization 59.60% (base) and 66.14%
-(revision), the accumulate path within one cycle, the SRAM delay pins tied
-high, nothing on TopMetal2, 16 of 16 chains shift, the reset simulation of
-each final netlist, and each final netlist was proved equal to the RTL. The
-pins of the two levels compared equal (251 pins, no difference). The layout's
-last slacks agreed with sign-off's on both levels, the read paths of the
-memories kept at least 1.20 ns of setup slack at the slow corner, and every
-pin of the clock network stayed under 150 ps at every corner and mode.
+of that build gave PASS with 30 checks passed. The project's own checks passed on both
+final layouts but one: utilization 59.55% (base) and 65.79% (revision), the
+accumulate path within one cycle, the SRAM delay pins tied high, nothing on
+TopMetal2, 16 of 16 chains shift, the reset simulation of each final
+netlist, and each final netlist was proved equal to the RTL. The pins of the
+two levels compared equal (251 pins, no difference). The layout's last
+slacks agreed with sign-off's on both levels, and the read paths of the
+memories kept at least 1.19 ns of setup slack at the slow corner. The check
+of every pin of the clock network passed on the base and failed on the
+revision at one pin (see below).
 
 These figures rest on an estimate or on a single corner:
 
@@ -869,16 +870,17 @@ These figures rest on an estimate or on a single corner:
 Note these limits of the views and of sign-off:
 
 - The ``clk`` tree is less even than in release 1.0. The register skew is
-  0.80 ns (base) and 1.44 ns (revision) at the slow corner, against 0.38 and
+  0.89 ns (base) and 1.63 ns (revision) at the slow corner, against 0.38 and
   0.47 ns. The budgets count from the mean, and sign-off timed every port
   path from the real arrival of its register, so the ports meet their
   budgets.
-- The constraints limit the slew at every pin of the clock network to 150 ps,
-  and the project's check of every such pin found none over it at any corner
-  or mode. The worst at the slow corner are 145.8 ps (base, a tree buffer
-  input) and 149.6 ps (revision), close to the limit. The SRAM clock pins
-  reach 94.8 ps (base) and 98.4 ps (revision), against 319 ps and 256 ps in
-  release 1.0.
+- The constraints limit the slew at every pin of the clock network to 150 ps.
+  Sign-off's slew check found no pin over its limit. The project's check of
+  every pin of the clock network found none over it in the base, whose worst
+  is 147.5 ps at the slow corner, and one in the revision: the input of the
+  tree buffer ``clkslew_45`` at 153.9 ps at the slow corner, in both modes;
+  the typical and fast corners pass. The SRAM clock pins reach 96.2 ps on
+  both levels, against 319 ps and 256 ps in release 1.0.
 
 These were not checked:
 

@@ -480,5 +480,65 @@ paths or report lines, the diagnosis and the fix that followed.
      - -
      - -
      - ``run35_band_splits.rst``
+   * - 41
+     - both
+     - ECO with a hold-buffer trim in the first round; stopped in round 3
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``run41_hold_trim.rst``
+   * - 42
+     - both
+     - ECO trimming every round, hold repair deferred after clock changes; stopped in round 3 (base hold -0.105 ns)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``run41_hold_trim.rst``
+   * - 43
+     - ``merbabu_tf``
+     - GDS; sign-off's slack, electrical, clocks, power: passed; 1,087 hold buffers
+     - +0.152
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - -
+     - ``run41_hold_trim.rst``
+   * - 43
+     - ``merbabu_tf_strip``
+     - as base; 1,032 hold buffers; one clock pin at 153.9 ps
+     - +0.336
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - -
+     - ``run41_hold_trim.rst``
+   * - 44
+     - ``merbabu_tf``
+     - build of 1.1: ``make signoff`` from a clean checkout of ``a984f6e``: SIGNOFF PASS
+     - +0.152
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 1.808
+     - ``run44_release_build.rst``
+   * - 44
+     - ``merbabu_tf_strip``
+     - as base: SIGNOFF PASS
+     - +0.336
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 1.808
+     - ``run44_release_build.rst``
 
 The testbench's mutant runs are recorded in ``bench_mutants.rst``.

@@ -1,7 +1,7 @@
-Hand-off of ``merbabu_tf`` from run 38
+Hand-off of ``merbabu_tf`` from run 44
 --------------------------------------
 
-Made by ``make handoff LEVEL=merbabu_tf`` at commit ``0b4ee93`` with uncommitted changes, from the sign-off in ``build/signoff/merbabu_tf`` (verdict PASS). These excerpts were collected by ``python3 flow/handoff_excerpts.py merbabu_tf /var/cache/merbabu_tf/release12_build/merbabu_tf/handoff --run 'run 38' --out runs/handoff_merbabu_tf.rst``.
+Made by ``make handoff LEVEL=merbabu_tf`` at commit ``a984f6e`` with uncommitted changes, from the sign-off in ``build/signoff/merbabu_tf`` (verdict PASS). These excerpts were collected by ``python3 flow/handoff_excerpts.py merbabu_tf /var/cache/merbabu_tf/release13_build/merbabu_tf/handoff --run 'run 44' --out runs/handoff_merbabu_tf.rst``.
 
 .. list-table:: Worst slack in ns, with its path group
    :header-rows: 1
@@ -12,28 +12,28 @@ Made by ``make handoff LEVEL=merbabu_tf`` at commit ``0b4ee93`` with uncommitted
      - Hold
    * - func
      - slow_1p08V_125C
-     - +0.180 (clk)
-     - +0.214 (clk)
+     - +0.152 (clk)
+     - +0.193 (clk)
    * - func
      - typ_1p20V_25C
-     - +2.333 (clk)
-     - +0.137 (clk)
+     - +2.398 (clk)
+     - +0.132 (clk)
    * - func
      - fast_1p32V_m40C
-     - +2.699 (clk)
-     - +0.079 (clk)
+     - +2.667 (clk)
+     - +0.080 (clk)
    * - shift
      - slow_1p08V_125C
-     - +14.442 (path delay)
-     - +0.274 (clk)
+     - +13.346 (path delay)
+     - +0.287 (clk)
    * - shift
      - typ_1p20V_25C
-     - +16.598 (path delay)
-     - +0.151 (clk)
+     - +15.930 (path delay)
+     - +0.160 (clk)
    * - shift
      - fast_1p32V_m40C
-     - +17.805 (path delay)
-     - +0.079 (clk)
+     - +17.362 (path delay)
+     - +0.081 (clk)
 
 .. list-table:: Liberty views against flat timing, largest difference in ps (verdict PASS)
    :header-rows: 1
@@ -60,15 +60,15 @@ Made by ``make handoff LEVEL=merbabu_tf`` at commit ``0b4ee93`` with uncommitted
      - Average (mV)
      - Where
    * - VDD
-     - 1.42
-     - 0.12
+     - 1.55
+     - 0.13
      - 0.10
-     - clkfeed_23 (203.76, 522.147)
+     - _069877_ (1800.14, 1013.4)
    * - VSS
-     - 2.99
+     - 3.00
      - 0.25
      - 0.10
-     - clkbuf_leaf_8_clk (1120.08, 517.47)
+     - clkbuf_leaf_8_clk (1117.68, 517.47)
 
 Sign-off notes the feed as static, with ideal supplies: VDD over its 41 pin shapes on TopMetal1; VSS over its 46 pin shapes on TopMetal1.
 
@@ -87,73 +87,73 @@ Sign-off notes the feed as static, with ideal supplies: VDD over its 41 pin shap
      - clk
      - flops
      - 16920
-     - 2.3598
-     - 2.5916
-     - 3.1647
-     - 0.8049
+     - 2.3361
+     - 2.5573
+     - 3.2279
+     - 0.8919
    * - slow_1p08V_125C
      - clk
      - macros
      - 32
-     - 1.2866
-     - 1.5627
-     - 1.8922
-     - 0.6057
+     - 1.2650
+     - 1.5316
+     - 1.8577
+     - 0.5928
    * - slow_1p08V_125C
      - hclk
      - flops
      - 90
-     - 0.7904
-     - 0.7927
-     - 0.7948
-     - 0.0043
+     - 0.7877
+     - 0.7903
+     - 0.7924
+     - 0.0047
    * - typ_1p20V_25C
      - clk
      - flops
      - 16920
-     - 1.5169
-     - 1.6747
-     - 2.0714
-     - 0.5545
+     - 1.4971
+     - 1.6479
+     - 2.0882
+     - 0.5911
    * - typ_1p20V_25C
      - clk
      - macros
      - 32
-     - 0.8411
-     - 1.0239
-     - 1.2394
-     - 0.3982
+     - 0.8229
+     - 0.9997
+     - 1.2129
+     - 0.3900
    * - typ_1p20V_25C
      - hclk
      - flops
      - 90
+     - 0.5343
      - 0.5375
-     - 0.5404
-     - 0.5433
-     - 0.0058
+     - 0.5402
+     - 0.0059
    * - fast_1p32V_m40C
      - clk
      - flops
      - 16920
-     - 1.0453
-     - 1.1529
-     - 1.4497
-     - 0.4044
+     - 1.0294
+     - 1.1330
+     - 1.4449
+     - 0.4155
    * - fast_1p32V_m40C
      - clk
      - macros
      - 32
-     - 0.5878
-     - 0.7163
-     - 0.8663
-     - 0.2785
+     - 0.5731
+     - 0.6986
+     - 0.8474
+     - 0.2743
    * - fast_1p32V_m40C
      - hclk
      - flops
      - 90
+     - 0.3847
      - 0.3876
-     - 0.3903
-     - 0.3937
+     - 0.3909
      - 0.0062
 
 .. list-table:: Pins by edge, with the supply pins over the block as area

@@ -1,7 +1,7 @@
-Hand-off of ``merbabu_tf_strip`` from run 38
+Hand-off of ``merbabu_tf_strip`` from run 44
 --------------------------------------------
 
-Made by ``make handoff LEVEL=merbabu_tf_strip`` at commit ``0b4ee93`` with uncommitted changes, from the sign-off in ``build/signoff/merbabu_tf_strip`` (verdict PASS). These excerpts were collected by ``python3 flow/handoff_excerpts.py merbabu_tf_strip /var/cache/merbabu_tf/release12_build/merbabu_tf_strip/handoff --run 'run 38' --out runs/handoff_merbabu_tf_strip.rst``.
+Made by ``make handoff LEVEL=merbabu_tf_strip`` at commit ``a984f6e`` with uncommitted changes, from the sign-off in ``build/signoff/merbabu_tf_strip`` (verdict PASS). These excerpts were collected by ``python3 flow/handoff_excerpts.py merbabu_tf_strip /var/cache/merbabu_tf/release13_build/merbabu_tf_strip/handoff --run 'run 44' --out runs/handoff_merbabu_tf_strip.rst``.
 
 .. list-table:: Worst slack in ns, with its path group
    :header-rows: 1
@@ -12,28 +12,28 @@ Made by ``make handoff LEVEL=merbabu_tf_strip`` at commit ``0b4ee93`` with uncom
      - Hold
    * - func
      - slow_1p08V_125C
-     - +0.165 (clk)
-     - +0.234 (clk)
+     - +0.336 (clk)
+     - +0.217 (clk)
    * - func
      - typ_1p20V_25C
-     - +2.268 (clk)
-     - +0.140 (clk)
+     - +2.159 (clk)
+     - +0.141 (clk)
    * - func
      - fast_1p32V_m40C
-     - +2.627 (clk)
-     - +0.078 (clk)
+     - +2.569 (clk)
+     - +0.077 (clk)
    * - shift
      - slow_1p08V_125C
-     - +12.751 (path delay)
-     - +0.273 (clk)
+     - +14.058 (path delay)
+     - +0.237 (clk)
    * - shift
      - typ_1p20V_25C
-     - +15.516 (path delay)
-     - +0.151 (clk)
+     - +16.373 (path delay)
+     - +0.145 (clk)
    * - shift
      - fast_1p32V_m40C
-     - +17.092 (path delay)
-     - +0.078 (clk)
+     - +17.692 (path delay)
+     - +0.077 (clk)
 
 .. list-table:: Liberty views against flat timing, largest difference in ps (verdict PASS)
    :header-rows: 1
@@ -42,10 +42,10 @@ Made by ``make handoff LEVEL=merbabu_tf_strip`` at commit ``0b4ee93`` with uncom
      - Difference
      - Where
    * - slow_1p08V_125C
-     - +10.9
+     - +10.8
      - AHB setup at ahb_hsize[0] rise
    * - typ_1p20V_25C
-     - +8.2
+     - +8.1
      - AHB setup at ahb_hsize[0] rise
    * - fast_1p32V_m40C
      - +5.0
@@ -65,10 +65,10 @@ Made by ``make handoff LEVEL=merbabu_tf_strip`` at commit ``0b4ee93`` with uncom
      - 0.12
      - u_bridge.req_addr[0]$_DFFE_PP_ (18.292, 1595.65)
    * - VSS
-     - 3.23
-     - 0.27
+     - 4.79
+     - 0.40
      - 0.12
-     - _085192_ (938.173, 1129.91)
+     - clkbuf_leaf_0_clk (201.84, 464.55)
 
 Sign-off notes the feed as static, with ideal supplies: VDD over its 41 pin shapes on TopMetal1; VSS over its 41 pin shapes on TopMetal1.
 
@@ -87,74 +87,74 @@ Sign-off notes the feed as static, with ideal supplies: VDD over its 41 pin shap
      - clk
      - flops
      - 16920
-     - 2.4722
-     - 2.7266
-     - 3.9154
-     - 1.4432
+     - 2.4553
+     - 2.7280
+     - 4.0815
+     - 1.6262
    * - slow_1p08V_125C
      - clk
      - macros
      - 32
-     - 1.1939
-     - 1.7399
-     - 2.0385
-     - 0.8446
+     - 1.2090
+     - 1.7596
+     - 2.0514
+     - 0.8424
    * - slow_1p08V_125C
      - hclk
      - flops
      - 90
-     - 0.7083
-     - 0.7113
-     - 0.7146
-     - 0.0062
+     - 0.7133
+     - 0.7164
+     - 0.7203
+     - 0.0071
    * - typ_1p20V_25C
      - clk
      - flops
      - 16920
-     - 1.5933
-     - 1.7703
-     - 2.6071
-     - 1.0138
+     - 1.5945
+     - 1.7765
+     - 2.7107
+     - 1.1162
    * - typ_1p20V_25C
      - clk
      - macros
      - 32
-     - 0.7954
-     - 1.1499
-     - 1.3550
-     - 0.5596
+     - 0.8098
+     - 1.1681
+     - 1.3691
+     - 0.5593
    * - typ_1p20V_25C
      - hclk
      - flops
      - 90
-     - 0.4662
-     - 0.4685
-     - 0.4708
-     - 0.0047
+     - 0.4724
+     - 0.4748
+     - 0.4781
+     - 0.0056
    * - fast_1p32V_m40C
      - clk
      - flops
      - 16920
-     - 1.0965
-     - 1.2225
-     - 1.8461
-     - 0.7496
+     - 1.0974
+     - 1.2284
+     - 1.9187
+     - 0.8213
    * - fast_1p32V_m40C
      - clk
      - macros
      - 32
-     - 0.5638
-     - 0.8088
-     - 0.9579
-     - 0.3941
+     - 0.5752
+     - 0.8231
+     - 0.9690
+     - 0.3938
    * - fast_1p32V_m40C
      - hclk
      - flops
      - 90
-     - 0.3317
-     - 0.3338
-     - 0.3357
-     - 0.0040
+     - 0.3378
+     - 0.3398
+     - 0.3426
+     - 0.0048
 
 .. list-table:: Pins by edge, with the supply pins over the block as area
    :header-rows: 1

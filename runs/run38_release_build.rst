@@ -1,5 +1,9 @@
-Run 38: the build of release 1.1 from a clean checkout
-======================================================
+Run 38: a build of release 1.1 from a clean checkout
+====================================================
+
+Run 44 rebuilt release 1.1 with the hold-buffer trim of runs 41 to 43 and
+is the build that the release names (``run44_release_build.rst``). This
+record stands as it was written for run 38.
 
 ``make signoff`` was run once, as one command, from a clean checkout of
 commit ``0b4ee93`` beside the shared lock of limits, with an empty build
