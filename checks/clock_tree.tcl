@@ -74,11 +74,27 @@ proc output_net {inst} {
     return [$iterm getNet]
 }
 
+# Region of a tap instance, or "" for any other cell
+# Memory taps each feed one SRAM port's gate, and count as one region.
+proc tap_region {name} {
+    if {![regexp {^clktap_(.+)$} $name -> region]} {
+        return ""
+    }
+    if {[regexp {^mem_\d+$} $region]} {
+        return mem
+    }
+    return $region
+}
+
 # Walk a clock from its port through buffers and gates
-# Each sink comes back as {branch role pin level inverted}, each gate as
-# {gate parent level inverted} and each buffer or inverter of the tree as
-# {branch role input output level}. The branch is the gate instance that
-# drives the sink, or "free" for sinks that no gate reaches.
+# Each sink comes back as {branch role pin level inverted region depth}, each
+# gate as {gate parent level inverted region} and each buffer or inverter of
+# the tree as {branch role input output level region inverted}, with the edge
+# at its output. The branch is the gate instance that drives the sink, or
+# "free" for sinks that no gate reaches. The region is that of the nearest tap
+# above, or "" below no tap; a tap's own entry carries its region, since its
+# output net belongs to it. The depth counts the cells between the tap and the
+# sink.
 proc walk_clock {clock} {
     set block [ord::get_db_block]
     set port [$block findBTerm $clock]
@@ -88,13 +104,14 @@ proc walk_clock {clock} {
     set sinks {}
     set gates {}
     set stages {}
-    set queue [list [list [$port getNet] free 0 0]]
+    set queue [list [list [$port getNet] free 0 0 "" 0]]
     set seen [dict create]
     while {[llength $queue] > 0} {
         set queue [lassign $queue item]
-        lassign $item net branch level inverted
+        lassign $item net branch level inverted region tap_level
         if {[dict exists $seen [$net getName]]} continue
         dict set seen [$net getName] 1
+        set depth [expr {$region eq "" ? "" : $level - $tap_level}]
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
@@ -104,22 +121,30 @@ proc walk_clock {clock} {
                 buffer - inverter {
                     set output [output_term $inst]
                     set output_pin [expr {$output eq "NULL" ? "" : "[$inst getName]/[[$output getMTerm] getName]"}]
-                    lappend stages [list $branch $role $pin $output_pin $level]
+                    set next_region $region
+                    set next_tap_level $tap_level
+                    set tap [tap_region [$inst getName]]
+                    if {$tap ne ""} {
+                        set next_region $tap
+                        set next_tap_level [expr {$level + 1}]
+                    }
+                    set next_inverted [expr {$inverted ^ ($role eq "inverter")}]
+                    lappend stages [list $branch $role $pin $output_pin $level $next_region $next_inverted]
                     set next [output_net $inst]
                     if {$next ne "NULL"} {
-                        lappend queue [list $next $branch [expr {$level + 1}] [expr {$inverted ^ ($role eq "inverter")}]]
+                        lappend queue [list $next $branch [expr {$level + 1}] $next_inverted $next_region $next_tap_level]
                     }
                 }
                 gate {
-                    lappend gates [list [$inst getName] $branch $level $inverted]
-                    lappend sinks [list $branch gate $pin $level $inverted]
+                    lappend gates [list [$inst getName] $branch $level $inverted $region]
+                    lappend sinks [list $branch gate $pin $level $inverted $region $depth]
                     set next [[$inst findITerm GCLK] getNet]
                     if {$next ne "NULL"} {
-                        lappend queue [list $next [$inst getName] [expr {$level + 1}] $inverted]
+                        lappend queue [list $next [$inst getName] [expr {$level + 1}] $inverted $region $tap_level]
                     }
                 }
                 default {
-                    lappend sinks [list $branch $role $pin $level $inverted]
+                    lappend sinks [list $branch $role $pin $level $inverted $region $depth]
                 }
             }
         }

@@ -132,23 +132,33 @@ def correlation_inputs(out):
 
 
 # A gated clock, two scan flip-flops, a memory and a hold buffer, with or without the buffer
-def clock_block_def(with_hold):
-    components = [("u_root", "sg13g2_buf_16"), ("u_gate.u_clock_gate.u_cell", "sg13g2_slgcp_1"), ("u_leaf", "sg13g2_buf_4"),
-                  ("reg_a", "sg13g2_sdfrbpq_1"), ("reg_b", "sg13g2_sdfrbpq_1"), ("u_high", "sg13g2_tiehi"), ("u_low", "sg13g2_tielo"),
-                  ("u_memory.u_macro", "RM_IHPSG13_1P_256x32_c2_bm_bist")]
-    nets = [("clk", ["PIN clk", "u_root A"]), ("clk_root", ["u_root X", "u_gate.u_clock_gate.u_cell CLK", "reg_a CLK"]),
+# A trunk buffer north of the band of one macro feeds two region taps south of
+# it; its net crosses the band, which is only reported. With the crossing leaf,
+# reg_b sits north of the band, away from the buffer under the gate. Without
+# taps, the taps keep their places under the names that the tree builder gives.
+def clock_block_def(with_hold, taps=True, crossing_leaf=False):
+    tap_1, tap_2 = ("clktap_s_1", "clktap_s_2") if taps else ("clkbuf_0_clk", "clkbuf_1_clk")
+    net_1, net_2 = ("clknet_tap_s_1", "clknet_tap_s_2") if taps else ("clknet_0_clk", "clknet_1_clk")
+    components = [("clktrunk_0", "sg13g2_buf_16", 300, 260), (tap_1, "sg13g2_buf_16", 200, 20), (tap_2, "sg13g2_buf_16", 40, 20),
+                  ("u_gate.u_clock_gate.u_cell", "sg13g2_slgcp_1", 220, 40), ("u_leaf", "sg13g2_buf_4", 300, 60),
+                  ("reg_a", "sg13g2_sdfrbpq_1", 60, 40), ("reg_b", "sg13g2_sdfrbpq_1", 320, 260 if crossing_leaf else 80),
+                  ("u_high", "sg13g2_tiehi", 400, 20), ("u_low", "sg13g2_tielo", 420, 20)]
+    nets = [("clk", ["PIN clk", "clktrunk_0 A"]), ("clknet_trunk_0", ["clktrunk_0 X", f"{tap_1} A", f"{tap_2} A"]),
+            (net_1, [f"{tap_1} X", "u_gate.u_clock_gate.u_cell CLK"]), (net_2, [f"{tap_2} X", "reg_a CLK"]),
             ("gated", ["u_gate.u_clock_gate.u_cell GCLK", "u_leaf A", "u_memory.u_macro A_CLK"]), ("gated_leaf", ["u_leaf X", "reg_b CLK"]),
             ("high", ["u_high L_HI", "u_gate.u_clock_gate.u_cell GATE", "reg_a RESET_B", "reg_b RESET_B", "u_memory.u_macro A_DLY"]),
             ("low", ["u_low L_LO", "u_gate.u_clock_gate.u_cell SCE", "reg_a SCE", "reg_b SCE", "reg_a SCD"]),
             ("hit_valid", ["PIN hit_valid", "reg_a D"]), ("cand_valid", ["PIN cand_valid", "reg_b Q"])]
     if with_hold:
-        components.append(("hold1", "sg13g2_dlygate4sd3_1"))
+        components.append(("hold1", "sg13g2_dlygate4sd3_1", 150, 60))
         nets += [("first", ["reg_a Q", "hold1 A", "reg_b D"]), ("first_late", ["hold1 X", "reg_b SCD"])]
     else:
         nets.append(("first", ["reg_a Q", "reg_b D", "reg_b SCD"]))
     text = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN clock_block ;", "UNITS DISTANCE MICRONS 1000 ;",
-            "DIEAREA ( 0 0 ) ( 600000 300000 ) ;", f"COMPONENTS {len(components)} ;"]
-    text += [f"    - {name} {master} ;" for name, master in components]
+            "DIEAREA ( 0 0 ) ( 600000 300000 ) ;", f"COMPONENTS {len(components) + 1} ;"]
+    text += [f"    - {name} {master} + PLACED ( {x * 1000} {y * 1000} ) N ;" for name, master, x, y in components]
+    # The macro spans x 100 to 516.64 um and y 120 to 238.78 um, its clock pin on the south edge.
+    text += ["    - u_memory.u_macro RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 100000 120000 ) N ;"]
     text += ["END COMPONENTS", "PINS 3 ;"]
     for name, direction in (("clk", "INPUT"), ("hit_valid", "INPUT"), ("cand_valid", "OUTPUT")):
         text.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL ;")
@@ -163,6 +173,8 @@ def clock_block_def(with_hold):
 def clock_block(out):
     write(os.path.join(out, "clock_block.def"), clock_block_def(True))
     write(os.path.join(out, "clock_block_place.def"), clock_block_def(False))
+    write(os.path.join(out, "clock_block_crossing.def"), clock_block_def(True, crossing_leaf=True))
+    write(os.path.join(out, "clock_block_no_taps.def"), clock_block_def(True, taps=False))
     write(os.path.join(out, "clock_block.sdc"), "create_clock -name clk -period 6.666 [get_ports clk]\n"
           "set_input_delay 1.0 -clock clk [get_ports hit_valid]\nset_output_delay 1.0 -clock clk [get_ports cand_valid]\n")
     header = ["*SPEF \"ieee 1481-1999\"", "*DESIGN \"clock_block\"", "*DATE \"\"", "*VENDOR \"\"", "*PROGRAM \"\"", "*VERSION \"\"",
@@ -170,7 +182,7 @@ def clock_block(out):
               "*R_UNIT 1 OHM", "*L_UNIT 1 HENRY"]
     for corner in ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"):
         write(os.path.join(out, "clock_block_spef", f"{corner}.spef"), "\n".join(header + ["", "*D_NET clk 0.002", "*CONN", "*P clk I",
-                                                                                      "*I u_root:A I", "*CAP", "1 clk 0.002", "*END"]) + "\n")
+                                                                                      "*I clktrunk_0:A I", "*CAP", "1 clk 0.002", "*END"]) + "\n")
         write(os.path.join(out, "clock_block_spef_cut", f"{corner}.spef"), "\n".join(header[:9]) + "\n*D_NET clk\n")
 
 
