@@ -70,8 +70,17 @@ foreach source $sources {
     }
 }
 
+# Merge the copies of clock gates
+# The reference has one cell for each gate, and the prover finds no partner
+# for a copy. Each copy is first checked to take its original's cell,
+# enable, test enable and clock source, and then merged into it.
+if {[catch {exec python3 [file normalize checks/gate_copies] $netlist --out $work/merged.v >@stdout 2>@stderr}]} {
+    puts stderr "eqcheck: a copy of a clock gate differs from its original"
+    exit 4
+}
+
 # Copy the netlist without scan_out
-set channel [open $netlist]
+set channel [open $work/merged.v]
 set text [read $channel]
 close $channel
 set header_start [string first "module $top" $text]
