@@ -76,7 +76,7 @@ $(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.md5 | $(BUILD)/scan/scan.odb
 place: $(BUILD)/place/place.odb
 
 $(BUILD)/place/inputs.md5: $(BUILD)/pdn/inputs.md5 FORCE
-	$(call stamp,flow/place.tcl flow/scan_stitch.tcl $(SETTINGS) $(wildcard constraints/*.sdc) $(BUILD)/pdn/inputs.md5)
+	$(call stamp,flow/place.tcl flow/scan_stitch.tcl flow/gate_copies.tcl flow/clock_zones.tcl $(SETTINGS) $(wildcard constraints/*.sdc) $(BUILD)/pdn/inputs.md5)
 
 $(BUILD)/place/place.odb: $(BUILD)/place/inputs.md5 | $(BUILD)/pdn/pdn.odb
 	$(call layout_stage,$(PNR_PLACE_THREADS),flow/place.tcl,$(BUILD)/pdn/pdn.odb)
@@ -85,7 +85,7 @@ $(BUILD)/place/place.odb: $(BUILD)/place/inputs.md5 | $(BUILD)/pdn/pdn.odb
 cts: $(BUILD)/cts/cts.odb
 
 $(BUILD)/cts/inputs.md5: $(BUILD)/place/inputs.md5 FORCE
-	$(call stamp,flow/cts.tcl flow/bands.tcl $(SETTINGS) $(BUILD)/place/inputs.md5)
+	$(call stamp,flow/cts.tcl flow/bands.tcl flow/clock_zones.tcl $(SETTINGS) $(BUILD)/place/inputs.md5)
 
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.md5 | $(BUILD)/place/place.odb
 	$(call layout_stage,$(PNR_PLACE_THREADS),flow/cts.tcl,$(BUILD)/place/place.odb)

@@ -376,23 +376,199 @@ holds the port's gate, and the lane or bank passes the free ``clk`` to it.
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` pin sits on the south edge at the foot of the west spine, with the
-other clock, reset and scan pins, as the requirements ask. The tree is built
-from there by the layout tool with ``sg13g2_buf_8`` and ``sg13g2_buf_16``, at
-most 8 sinks for each buffer (the Liberty limit) and leaf clusters at most
-100 um across, so that no leaf spans a band of macros (the bands are at least
-119 um tall). The tool balances each gated branch against the free registers.
-Once the tree is built, each tree buffer whose net reaches it across a band
-moves to a net of the same level and branch on its own side, within 400 um,
-and long tree nets get buffers, because the router takes such a net round the
-band through the spine or the corridor and the branch behind it arrives late.
+The ``clk`` tree has two parts. A trunk of ``sg13g2_buf_16`` runs from the
+``clk`` pin through the free ways only, the channels, the corridor and the
+spine, and ends at one tap for each region of the clock sinks. Below each
+tap the layout tool builds that region's tree alone, with the region's
+gates and free registers, so that no clock net below a tap crosses a band
+of macros. Regions that arrive early get pads ahead of their taps, so that
+every region's registers arrive together, and the memories' gates take
+their clocks from the trunk, ahead of their registers. The ``hclk`` tree is
+built by the tool from its own pin and serves the register interface alone.
+
+Zones and regions
+^^^^^^^^^^^^^^^^^
+
+The bands split the core into zones that no band crosses: the spine, and
+each channel with the parts of the bands' openings and of the corridor next
+to it (the channel zones meet at the middle of the gap between bands B and
+C and between bands D and E). Two cells of one zone reach each other
+without passing a band, and the spine reaches every channel from the west.
+
+A zone is cut into regions of about 700 registers, the spine along its
+height and each channel along its length, at equal shares of the
+registers. A gate goes whole into the region of its own place, so every
+boundary falls between gate groups. The 32 entries of the hit FIFO hang
+together in the spine regions, since each entry lies along the spine's
+height, and the peak finder's gates each hang whole on one region. The
+size follows from slew and fanout. A region of 700 registers spans about
+400 um of a channel (up to 900 um of the spine) and needs four or five
+levels below its tap at a fanout of 8, and its leaf clusters may span
+200 um because no band lies inside a zone. The base then has 23 regions
+(5, 11 and 4 in channels 1 to 3, 3 in the spine) and the revision 25.
+
+A gate whose registers lie in two channels gets one copy for each further
+channel, with the same enable and test enable, placed at the centre of the
+registers that it takes, and the gate itself moves to the centre of its
+own registers. Registers in the spine join the copy of the channel at their
+height. The copies are made after the first global placement and before
+the scan stitch, so that each copy's registers form their own chain
+segment. The base has 75 copies and the revision 62. Each copy's enable
+comes from the same register as its original's, up to a channel further
+away, and the setup repair after the tree sees that path like any other.
+The two ways of keeping a gate in one region were both tried (run 45):
+
+- Bounds. Placement regions over the three slabs stop the placer, because
+  the slabs cover the core and leave the other cells no room. Moving the
+  2,891 registers that lie outside their gate's slab into it, beside their
+  nearest sibling, left 22% of the die over its routing capacity at global
+  routing, because their logic stays behind in the other channel (lane
+  registers that feed the peak finder, finder entries next to the lanes).
+- Copies. The RTL holds one cell for each gate, so a copy has no
+  counterpart there. Sign-off's equivalence proved a netlist with one lane
+  gate and one finder gate copied (every register's next state and clock),
+  but the project's own proof found no partner for the copies and left the
+  netlist undecided (exit 2), also with copied gates allowed in its job.
+  The project's proof therefore first checks that each copy has its
+  original's cell, enable, test enable and clock source, and merges it back
+  into the original (``checks/gate_copies``). Both proofs then run on every
+  final netlist.
+
+Trunk
+^^^^^
+
+The ``clk`` pin stands on the south edge below the opening of band F nearest
+to the corridor on its west side (x = 1,489.92 um, between the memories of
+lanes 14 and 15, the same on both levels). Its wire runs north through that
+10 um opening, which is open to routing, into channel 3, where the root
+buffer stands on the channel's middle line. Lines of buffers run from there
+along the middle of channel 3 both ways, up the corridor, along the
+middles of channels 2 and 1 both ways from the corridor, and up the spine
+from the west end of channel 3. Every trunk buffer is placed by script, at
+most 700 um apart along its line, and each line that branches off another
+starts with a buffer. A stage of ``sg13g2_buf_16`` costs about 0.13 ns at
+the slow corner before its wire, so long stages keep the trunk short, and
+700 um keeps the edge at the next buffer under 0.135 ns on the placement
+estimate. Each tap hangs on the line of its zone, from the buffer just
+before it. The trunk nets are routed with the default width and spacing
+on Metal2 to Metal5, as the tree's other nets are; a trunk net lies inside
+a free way, so its route follows its estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (placement estimate, slow corner)
+     - Base
+     - Revision
+   * - Trunk buffers, taps
+     - 13, 23
+     - 14, 25
+   * - Stages from the pin to a tap
+     - 1 to 5
+     - 1 to 5
+   * - Trunk wire from the pin to a tap
+     - 550 to 2,882 um
+     - 411 to 2,770 um
+   * - Farthest tap (channel 1, west end) before any pad
+     - 1.24 ns
+     - 1.20 ns
+
+Root
+^^^^
+
+The insertion delay is set by the farthest tap and the deepest region,
+because every other region is padded to them. Two roots were built on the
+base placement (run 45), with the same regions and trees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Root
+     - Farthest tap (route)
+     - Latest region before pads, slow corner (estimate)
+   * - The spine's foot, where the ``clk`` pin stood
+     - channel 1, east end, about 3,800 um
+     - 2.85 ns
+   * - Below band F's opening west of the corridor
+     - channel 1, west end, 2,880 um
+     - 2.44 ns
+
+The opening east of the corridor lies 25 um nearer to it but 430 um
+further from the spine's north end. A root at the middle of channel 2 would
+shorten the farthest way to about 2,440 um, but its feed from the south
+edge adds about 930 um to every way.
+
+Region trees
+^^^^^^^^^^^^
+
+The tool builds the region trees in two calls. The first builds each gate's
+tree below the gate, copies included. The second builds each tap's tree
+over the region's gates and free registers and balances the free
+registers against the gates' finished subtrees. Run 18 gave the tool the
+taps with the gates' trees not yet built, and it padded each region's free
+registers to the depth of a 3,771-register gate spanning three channels.
+Here no gate spans more than its own zone, so its subtree is shallow, and
+the free registers are matched to the subtrees that stand. Inside a region
+the registers then arrive within about 0.1 ns of each other. The tool sizes
+most of its buffers ``sg13g2_buf_16``, so each is tried as
+``sg13g2_buf_8`` afterwards and keeps the smaller size where no pin of its
+net passes the 130 ps aim; 3,240 of 3,270 do on the base.
+
+Pads
+^^^^
+
+Each region's mean register arrival is read on the placement estimate and
+compared with the latest region's. A region that arrives earlier gets
+``sg13g2_buf_8`` pads in series ahead of its tap, one for each 0.10 ns of
+the difference, and two more passes add or take out pads where the
+estimate moved. The base needs 133 pads and the revision 68. A pad is a
+buffer, whose delay falls to about 0.45 of its slow value at the fast
+corner, while the trunk's wire falls to about 0.8, so regions that parted
+near the root and were padded differently part again at the fast corner.
+The clock report gives the window of the taps' and the regions' arrivals
+at the slow and the fast corner, and the hold paths that cross region
+boundaries.
+
+Memory clocks
+^^^^^^^^^^^^^
+
+A region's registers arrive about 1.0 to 1.3 ns after its tap, and a
+memory's gate takes about 0.25 ns, so a memory gate tapped at its region's
+tap would lead its registers by less than the lead window's floor of
+0.77 ns (the table below). The 32 port gates therefore take their clocks
+from the trunk, the pads or a tap net, whichever arrives nearest to the
+region's mean register arrival less the 1.0 ns lead and the gate's delay.
+A source within 300 um feeds the gate's clock pin itself; one up to
+1,200 um away on the same side of the bands feeds it through a buffer of
+its own (``clktap_mem_*``) beside the source. On the placement estimate
+the memory pins arrive 0.9 to 1.1 ns ahead of their regions' registers at
+the slow corner on both levels, and every source lies within 0.1 ns of its
+aim. Wire in a feed falls to about 0.79 of its slow delay at the fast
+corner and the cells to about 0.42, so the lead at the fast corner is read
+from the clock report on the final layout.
+
+The revision
+^^^^^^^^^^^^
+
+The revision has the same zones, trunk lines and pin, with channels of
+211, 407 and 195 um against 240, 461 and 222 um, so the corridor and the
+spine are 110 um shorter and channel 1's taps lie about 110 um nearer to
+the root. Its cells divide into 25 regions (5 in each channel but channel 2
+with 11, 4 in the spine). Its latest region arrives about 0.36 ns earlier
+than the base's on the placement estimate, so it needs about half the
+base's pads.
+
+Mending
+^^^^^^^
 
 Every pin of the clock network is held to 150 ps of slew (``set_max_transition
 -clock_path`` on each clock). A clock gate (``sg13g2_slgcp_1``, drive 1) meets
 that with at most about 20 fF of load, two ``sg13g2_buf_8`` inputs or four
 flip-flops close by, so the tree builder aims at 120 ps and hangs a buffer
-under each gate that drives more. The global routes show the detours round
-the bands that the tree builder cannot see. On them, a tree net over 130 ps
+under each gate that drives more. Below the taps no clock net crosses a
+band, and the clock report fails a layout where one does. The global
+routes still show where the tree builder misjudged a wire. On them, a tree
+net over 130 ps
 gets the next size of its buffer, and a gate over 130 ps gets smaller buffers
 under it. A net still over 150 ps, whose driver is already the largest, is
 split, and the routed ECO does the same on the extracted routes. A split puts
@@ -438,13 +614,8 @@ buffer's own delay, reading the slack again after each removal, so that a
 chain loses no more than its slack allows. On run 38's routed base that
 test passed 1,336 of its 1,741 hold buffers.
 
-Each SRAM port's gate takes its clock from an upper tree net, chosen by query
-as the buffer output that arrives nearest 1.0 ns ahead of the gate's place in
-the balanced tree. A tap within 300 um takes the gate's clock pin itself. A
-tap up to 1,200 um away on the same side of the bands feeds it through a
-``sg13g2_buf_16`` of its own placed beside the tap, so that the long wire
-slows no other load. The lead has a window, from single-path timing of the
-Liberty views:
+The memories' lead of 1.0 ns (see Memory clocks above) has a window, from
+single-path timing of the Liberty views:
 
 .. list-table::
    :header-rows: 1
@@ -477,8 +648,10 @@ its clock, while its latch is closed, and has 4.5 ns of setup. A tap under a
 lane's gate could not give the lead, because the lane's gate leads its
 registers by only about 0.8 ns.
 
-Other structures were tried and measured on the placement estimate (mean
-register insertion delay at the slow corner). On release 1.0's netlist, a
+Release 1.1 and earlier built the tree over the whole die from a pin at the
+spine's foot and then mended the nets that crossed bands. Other structures
+were tried then and measured on the placement estimate (mean register
+insertion delay at the slow corner). On release 1.0's netlist, a
 tree of inverters came to 1.75 to 1.88 ns but left the gates' outputs at 0.3
 to 0.4 ns of slew, because an inverter has more input load than a buffer of
 the same strength. Taps for regions of each channel, with the tool building
@@ -496,8 +669,6 @@ then reached far and were split again, and clock nets kept to Metal4 and
 Metal5 left 138 clock and data pins over their limits after routing against
 47 on all layers. The runs give the figures.
 
-The ``hclk`` tree serves the register interface alone.
-
 Scan
 ~~~~
 
@@ -506,7 +677,8 @@ flip-flop is a scan flip-flop. There are 16 chains, 15 on ``clk`` and one on
 ``hclk``, stitched by location after the first global placement. Each clock
 gate's flip-flops stay together in the chains, because a shift between two
 gated branches meets their difference in clock arrival and needs hold
-buffers. In test mode
+buffers. A copied gate's registers form a group of their own, because the
+copies are made before the stitch. In test mode
 the reset synchronizer is bypassed. The ``func`` mode holds ``scan_en`` and
 ``test_mode`` at 0. The ``shift`` mode holds both at 1 and runs both clocks at
 40 ns.
@@ -575,8 +747,8 @@ width.
      - Content
    * - West spine, full height, about 200 um wide
      - hit intake with the hit pins at mid-height, AHB slave and bridge at the
-       north end, clock and south pins at the south end, broadcast trunk into
-       each channel
+       north end, reset, scan and ``hclk`` pins at the south end, broadcast
+       trunk into each channel
    * - Band A, north core edge, pins south
      - intercept SRAMs of lanes 0 to 3, bank 2
    * - Channel 1
@@ -595,7 +767,8 @@ width.
    * - Channel 3
      - lanes 10 to 15, banks 5 to 7
    * - Band F, south core edge, pins north
-     - intercept SRAMs of lanes 12 to 15, bank 5
+     - intercept SRAMs of lanes 12 to 15, bank 5, with the ``clk`` pin below
+       the opening between lanes 14 and 15
 
 The outline is given in rows of 3.78 um and sized from the routed
 standard-cell area of the frozen netlist, 1.819 mm2 in the base (run 33, a

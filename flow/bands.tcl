@@ -24,6 +24,9 @@ proc crosses_band {x0 y0 x1 y1} {
         if {$by1 <= $low || $by0 >= $high || $bx1 <= $left || $bx0 >= $right + 1} continue
         lappend spans [list $bx0 $bx1]
     }
+    if {$spans eq {}} {
+        return 0
+    }
     set reach $left
     foreach span [lsort -integer -index 0 $spans] {
         lassign $span bx0 bx1

@@ -203,6 +203,7 @@ dict set band_base E [expr {$de_line - $halo_other_sides}]
 dict set band_base F $core_y0
 
 # Place the macros with their halos
+set band_f_spans {}
 foreach {band facing west east} $bands {
     set orient [expr {$facing eq "south" ? "R0" : "MX"}]
     foreach side {west east} {
@@ -235,6 +236,9 @@ foreach {band facing west east} $bands {
                 [expr {min($core_x1, $x1 + $halo_other_sides)}] [expr {min($core_y1, $y1 + $north)}]] \
                 {expr {round($value * $dbu)}}]
             odb::dbBlockage_create $block {*}$halo $inst
+            if {$band eq "F"} {
+                lappend band_f_spans [list $x0 $x1]
+            }
             puts [format "floorplan: band %s %-5s %2d %s at (%.2f %.2f)" $band $kind $index $orient $x0 $y0]
             set x [expr {$x + $width + $gap}]
         }
@@ -247,6 +251,24 @@ set channel_2_bottom [expr {[dict get $band_base D] + [dict get $band_height D]}
 set channel_2_top [expr {[dict get $band_base C] - [dict get $band_height C]}]
 puts [format "floorplan: channels %.1f, %.1f and %.1f um high, channel 2 from y %.1f to %.1f um" \
     {*}[dict values $channel_height] $channel_2_bottom $channel_2_top]
+
+# Find the clock pin's place
+# The clk pin stands below the opening of band F nearest to the corridor on
+# its west side, and its wire runs north through the opening into channel 3,
+# where the trunk of the tree starts (see the specification's clock tree).
+set corridor_middle [expr {($corridor_x0 + $corridor_x1) / 2}]
+set clock_pin_x ""
+set spans [lsort -real -index 0 $band_f_spans]
+foreach west [lrange $spans 0 end-1] east [lrange $spans 1 end] {
+    set middle [expr {([lindex $west 1] + [lindex $east 0]) / 2}]
+    if {$middle < $corridor_middle} {
+        set clock_pin_x [snap $middle $track_pitch_x]
+    }
+}
+if {$clock_pin_x eq ""} {
+    error "band F has no opening west of the corridor"
+}
+puts [format "floorplan: clk pin at x %.2f um, below an opening of band F" $clock_pin_x]
 
 # List the ports of an interface in order
 proc interface_ports {block names} {
@@ -304,7 +326,11 @@ foreach {edge ports} $interfaces {
         } else {
             set x [expr {$start + $i * $pitch}]
         }
-        place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+        if {$port eq "clk"} {
+            place_pin -pin_name $port -layer $layer -location [list $clock_pin_x $y] -force_to_die_boundary
+        } else {
+            place_pin -pin_name $port -layer $layer -location [list $x $y] -force_to_die_boundary
+        }
         incr i
     }
     incr placed $count

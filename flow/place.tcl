@@ -49,6 +49,12 @@ foreach macro [$block getInsts] {
 }
 puts "place: $moved read registers moved to their memories' pins"
 
+# Copy the gates whose registers lie in two channels
+# Legalizing first puts each register on the side of the halos that it
+# keeps, so that its zone holds.
+detailed_placement
+source [file join [file dirname [info script]] gate_copies.tcl]
+
 # Stitch the scan chains
 set ::scan_chains_file $out_dir/scan_chains.txt
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -109,13 +109,23 @@ set clock_buffers {sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 # Liberty allows a fanout of 8, clock nets included.
 set clock_cluster_size 8
-# Leaf clusters are bounded in span so that none reaches across a band of
-# macros, which are at least 119 um tall. Clusters of 100 um need about 600
-# fewer buffers above the leaves than clusters of 60 um.
-set clock_cluster_diameter 100.0
-# A tree buffer that reaches its net across a band moves to another net of
-# its level no further than this away.
-set clock_move_reach 400.0
+# Leaf clusters may span 200 um. Each region's tree stays inside a zone
+# that no band crosses, so a leaf never reaches across one, and leaves of
+# 200 um need about 950 fewer buffers than leaves of 100 um for 0.07 ns
+# less insertion (run 45).
+set clock_cluster_diameter 200.0
+# Each region of the tree holds about this many registers, so that the
+# tree under its tap is four or five levels deep and spans at most about
+# 500 um (see the specification's clock tree).
+set clock_region_sinks 700
+# The trunk's buffers stand at most this far apart along their lines. A
+# stage of sg13g2_buf_16 costs about 0.13 ns at the slow corner before its
+# wire, so long stages keep the trunk short, and 700 um of wire keeps its
+# edges within the clock slew aim.
+set trunk_step 700.0
+# A region whose registers arrive early gets one sg13g2_buf_8 ahead of its
+# tap for about this much of the difference.
+set clock_pad_delay 0.10
 # Clock nets are mended on the global routes where their edges pass the
 # aim, which leaves room below the constraints' clock-path limit for
 # detailed routes and extraction, and in the ECO where they pass the limit.
@@ -135,6 +145,8 @@ set sram_clock_lead 1.0
 set sram_tap_reach 300.0
 set sram_feed_reach 1200.0
 set sram_feed_delay 0.15
+# A memory's gate delays its clock by about this much at the slow corner.
+set sram_gate_delay 0.25
 # Repairs aim past zero slack, because detailed routes and extraction
 # took 0.2 to 0.4 ns from the slack of the global routes.
 set setup_margin 0.3
