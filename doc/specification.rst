@@ -771,12 +771,12 @@ width.
        the opening between lanes 14 and 15
 
 The outline is given in rows of 3.78 um and sized from the routed
-standard-cell area of the frozen netlist, 1.819 mm2 in the base (run 33, a
-full layout of the clock-gated netlist at 460 rows, whose revision routed
-0.6% more), beside 1.562 mm2 of macros. The revision's north edge comes down
-by 6% of the base die height rounded up to whole rows, which is 29 rows at
-the sizes below, so the two utilization targets fix one row count between
-them:
+standard-cell area of the frozen netlist, 1.790 mm2 in the base (run 46, the
+first full layout of the clock tree by region, at 462 rows, whose revision
+routed 1.782 mm2), beside 1.562 mm2 of macros. The revision's north edge
+comes down by 6% of the base die height rounded up to whole rows, which is
+28 rows at the sizes below, so the two utilization targets fix one row count
+between them:
 
 .. list-table::
    :header-rows: 1
@@ -786,35 +786,34 @@ them:
      - Base utilization
      - Revision die (um)
      - Revision utilization
-   * - 461
-     - 2,647.68 x 1,765.26
-     - 60.3%
-     - 2,647.68 x 1,655.64
-     - 66.7%
-   * - 462
-     - 2,653.44 x 1,769.04
-     - 59.9%
-     - 2,653.44 x 1,659.42
-     - 66.2%
-   * - 463
-     - 2,659.20 x 1,772.82
-     - 59.5%
-     - 2,659.20 x 1,663.20
-     - 65.7%
+   * - 458
+     - 2,630.88 x 1,753.92
+     - 60.5%
+     - 2,630.88 x 1,648.08
+     - 66.5%
+   * - 459
+     - 2,636.64 x 1,757.70
+     - 60.1%
+     - 2,636.64 x 1,651.86
+     - 66.0%
+   * - 460
+     - 2,642.40 x 1,761.48
+     - 59.7%
+     - 2,642.40 x 1,655.64
+     - 65.5%
 
-The core is 462 rows (1,746.36 um) high, which puts both levels nearest their
+The core is 459 rows (1,735.02 um) high, which puts both levels nearest their
 targets at equal cell area. The die is 1.5 times as wide as it is tall, with a
 margin of 10.08 um on the sides and 11.34 um at top and bottom that keeps the
-core on the site grid: 2,653.44 x 1,769.04 um (4.694 mm2) for the base and
-2,653.44 x 1,659.42 um (4.403 mm2) for the revision, whose core is 433 rows.
-The core is 2,633.28 um wide, more than the 2,610 um that the bands need, so
-the bands are not repacked. Both levels must route within one point of their
-targets. A row moves either level by about 0.4 points, so the revision can
-carry only about 1% more cell area than the base. Its repairs must therefore
-cost no more than the base's. Release 1.0's outline was 468 rows (2,687.52 x
-1,791.72 um) for 1.888 mm2 of routed cells, before the clock gating removed
-the enable multiplexers and the memories' own gates removed most hold
-buffers.
+core on the site grid: 2,636.64 x 1,757.70 um (4.634 mm2) for the base and
+2,636.64 x 1,651.86 um (4.355 mm2) for the revision, whose core is 431 rows.
+The core is 2,616.48 um wide, 6 um more than the 2,610 um that the bands
+need, so bands A and F keep about 2 um to spare beside their gaps and are
+not repacked. Both levels must route within one point of their targets. A
+row moves either level by about 0.4 points. Release 1.1's outline was 462
+rows (2,653.44 x 1,769.04 um) for 1.819 mm2 of routed cells, before the
+clock tree by region took out tree buffers and sized most of the
+rest down. Release 1.0's was 468 rows.
 
 The three channels share the height left by the bands in proportion to the
 cells that each holds: 26%, 50% and 24%. Channel 2 carries the peak finder

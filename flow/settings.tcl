@@ -43,11 +43,11 @@ set decap_cells {sg13g2_decap_4 sg13g2_decap_8}
 
 # Floorplan
 # The outline is given in rows, derived in the specification from the
-# routed cell area of the frozen netlist: 462 rows put the base near 60%
+# routed cell area of the frozen netlist: 459 rows put the base near 60%
 # and the revision, 6% lower, near 66%. The cell area below is the routed
 # figure that the derivation uses, and only the floorplan's report reads it.
-set core_rows 462
-set std_cell_area_um2 1.819e6
+set core_rows 459
+set std_cell_area_um2 1.790e6
 set site_name CoreSite
 set die_aspect 1.5
 set strip_share 0.06
