@@ -85,8 +85,8 @@ figure = "macro_area_um2"
 min = 1550000
 
 # outline at 60% utilization of the frozen netlist, within one point,
-# for 1.78 to 1.89 mm2 of routed cells
+# for 1.78 to 1.83 mm2 of routed cells
 [[goal]]
 figure = "die_area_um2"
-min = 4570000
-max = 4860000
+min = 4573000
+max = 4760000

@@ -85,8 +85,8 @@ figure = "macro_area_um2"
 min = 1550000
 
 # outline of the base less a north strip of 6% of its height,
-# for 1.78 to 1.89 mm2 of routed cells
+# for 1.78 to 1.83 mm2 of routed cells
 [[goal]]
 figure = "die_area_um2"
-min = 4290000
-max = 4565000
+min = 4310000
+max = 4472000
