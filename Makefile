@@ -121,13 +121,16 @@ $(BUILD)/final/$(LEVEL).gds: $(BUILD)/final/$(LEVEL).odb
 	$(call merge_gds,$(BUILD)/final/$(LEVEL).def,$@)
 
 # Pictures of the floorplan and the final layout
-pictures: $(BUILD)/floorplan.png $(BUILD)/picture.png
+pictures: $(BUILD)/floorplan.png $(BUILD)/picture.png $(BUILD)/trunk.png
 
 $(BUILD)/floorplan.png: $(BUILD)/floorplan/floorplan.odb flow/picture.py
 	$(call draw,$(BUILD)/floorplan/floorplan.def,$@)
 
 $(BUILD)/picture.png: $(BUILD)/final/$(LEVEL).odb flow/picture.py
 	$(call draw,$(BUILD)/final/$(LEVEL).def,$@)
+
+$(BUILD)/trunk.png: $(BUILD)/final/$(LEVEL).odb flow/picture.py
+	$(call draw,$(BUILD)/final/$(LEVEL).def,$@ --trunk)
 
 # Floorplan and scan targets
 check-floorplan: $(BUILD)/place/place.odb

@@ -9,8 +9,10 @@ import klayout.db as db
 import klayout.lay as lay
 
 flow_dir = os.path.dirname(os.path.abspath(__file__))
-def_file, png_file = sys.argv[1:3]
-image_width = int(sys.argv[3]) if len(sys.argv) > 3 else 1600
+arguments = [word for word in sys.argv[1:] if word != "--trunk"]
+trunk_only = "--trunk" in sys.argv[1:]
+def_file, png_file = arguments[:2]
+image_width = int(arguments[2]) if len(arguments) > 2 else 1600
 
 # Colours in drawing order: fill, frame
 # The power grid is drawn, and of the signal wires only those of the clock
@@ -72,7 +74,7 @@ for layer in layout.layer_indexes():
     name = info.name.split(".")[0]
     if info.name == "OUTLINE":
         canvas.shapes(layers["die"]).insert(top.bbox_per_layer(layer))
-    elif info.name.endswith(".GRID") and name in styles:
+    elif info.name.endswith(".GRID") and name in styles and not trunk_only:
         canvas.shapes(layers[name]).insert(top.shapes(layer))
     elif info.name.endswith(".PIN") and name != "TopMetal1":
         # Enlarge the pins, which are under a pixel at this scale
@@ -135,6 +137,14 @@ while queue:
 print(f"picture: {len(clock_nets)} clock nets and {len(clock_cells)} tree cells")
 clock_names = {name.replace("\\", "") for name in clock_nets}
 clock_cell_names = {name.replace("\\", "") for name in clock_cells}
+
+# Keep the trunk alone on request
+# The trunk is the clk pin's net, the trunk buffers, the pads and the taps,
+# with the memories' taps.
+if trunk_only:
+    clock_names = {name for name in clock_names if re.match(r"^(clk|clknet_(trunk|pad|tap_mem)_\S+)$", name)}
+    clock_cell_names = {name for name in clock_cell_names if re.match(r"^clk(trunk|pad|tap)_", name)}
+    print(f"picture: the trunk alone, {len(clock_names)} nets and {len(clock_cell_names)} cells")
 for layer in layout.layer_indexes():
     if not layout.get_info(layer).name.endswith(".WIRE"):
         continue
@@ -161,6 +171,8 @@ for inst in top.each_inst():
         kind = "macros"
     elif name in clock_cell_names:
         kind = "clock_cells"
+    elif trunk_only:
+        continue
     else:
         kind = next((region for region, pattern in regions if re.search(pattern, name)), "cells")
     canvas.shapes(layers[kind]).insert(sizes[inst.cell.name].transformed(inst.dcplx_trans))
