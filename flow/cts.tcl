@@ -170,8 +170,10 @@ dict for {region tap} $taps {
 }
 
 # Channel 3 both ways, then the corridor, channels 2 and 1 and the spine
-# The root buffer drives both halves of channel 3. The corridor, each half
-# of channels 2 and 1 and the spine start with a buffer where they branch.
+# The root buffer drives both halves of channel 3. Both halves of the
+# corridor, each half of channels 2 and 1 and the spine start with a buffer
+# where they branch. Channel 2 branches off the corridor's upper half, so
+# that the lower half ends in one load.
 set lines [dict create]
 dict set lines c3_west [list $root_x $low_line [trunk_line $root_net $root_x $low_line $spine_middle $low_line 0]]
 dict set lines c3_east [list $root_x $low_line [trunk_line $root_net $root_x $low_line [reach c3 east] $low_line 0]]
@@ -182,10 +184,9 @@ if {$corridor_middle >= $root_x} {
 }
 set middle_line [dict get $channel_middle c2]
 set high_line [dict get $channel_middle c1]
-set corridor [trunk_line $corridor_input $corridor_middle $low_line $corridor_middle $high_line 1]
-dict set lines corridor [list $corridor_middle $low_line $corridor]
-foreach zone {c2 c1} line [list $middle_line $high_line] {
-    set input [line_net $corridor [expr {$line - $low_line}]]
+set lower [trunk_line $corridor_input $corridor_middle $low_line $corridor_middle $middle_line 1]
+set upper [trunk_line [lindex $lower end 2] $corridor_middle $middle_line $corridor_middle $high_line 1]
+foreach zone {c2 c1} line [list $middle_line $high_line] input [list [lindex $upper 0 2] [lindex $upper end 2]] {
     dict set lines ${zone}_west [list $corridor_middle $line [trunk_line $input $corridor_middle $line [reach $zone west] $line 1]]
     dict set lines ${zone}_east [list $corridor_middle $line [trunk_line $input $corridor_middle $line [reach $zone east] $line 1]]
 }
@@ -331,6 +332,7 @@ proc unpad_tap {region count} {
     set tap [lindex [dict get $taps $region] 0]
     for {set i 0} {$i < $count} {incr i} {
         set pad [lindex [dict get $region_pads $region] end]
+        if {[llength [[[$pad findITerm X] getNet] getITerms]] > 2} break
         dict set region_pads $region [lrange [dict get $region_pads $region] 0 end-1]
         set input [[$pad findITerm A] getNet]
         set output [[$pad findITerm X] getNet]
@@ -343,7 +345,8 @@ proc unpad_tap {region count} {
         [$tap findITerm A] connect $input
     }
 }
-for {set pass 1} {$pass <= 3} {incr pass} {
+proc pad_pass {pass} {
+    global target region_pads clock_pad_delay
     set arrivals [region_arrivals]
     if {$pass == 1} {
         set target [tcl::mathfunc::max {*}[lmap {region values} $arrivals {lindex $values 0}]]
@@ -366,12 +369,15 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     puts [format "cts: pass %d added %d pads and took out %d, aiming at %.3f ns" $pass $added $removed $target]
     estimate_parasitics -placement
 }
+for {set pass 1} {$pass <= 3} {incr pass} {
+    pad_pass $pass
+}
 
 # Give each memory's gate its clock ahead of its registers
 # The gate's clock pin takes the trunk, pad or tap net whose arrival lies
 # nearest to its region's registers less sram_clock_lead and the gate's own
 # delay. A net within sram_tap_reach feeds the pin itself; one further away
-# on the same side of the bands, up to sram_feed_reach, feeds it through a
+# in the gate's own zone, up to sram_feed_reach, feeds it through a
 # buffer of its own beside the net's driver, so that the long wire slows no
 # other load.
 set arrivals [region_arrivals]
@@ -396,12 +402,12 @@ foreach gate $memory_gates {
             set best $distance
         }
     }
-    set target [expr {[lindex [dict get $arrivals $region] 0] - $sram_clock_lead - $sram_gate_delay}]
+    set aim [expr {[lindex [dict get $arrivals $region] 0] - $sram_clock_lead - $sram_gate_delay}]
     set choice ""
     set best_error 0
     foreach source $sources {
         lassign $source net x y arrival
-        if {[llength [$net getITerms]] > $clock_cluster_size || [crosses_band $x $y $gx $gy]} continue
+        if {[llength [$net getITerms]] > $clock_cluster_size || [clock_zone $x $y] ne [clock_zone $gx $gy]} continue
         set distance [expr {abs($x - $gx) + abs($y - $gy)}]
         if {$distance <= $sram_tap_reach * $dbu} {
             set fed 0
@@ -411,7 +417,7 @@ foreach gate $memory_gates {
         } else {
             continue
         }
-        set error [expr {abs($arrival - $target)}]
+        set error [expr {abs($arrival - $aim)}]
         if {$choice eq "" || $error < $best_error} {
             set choice [list $net $fed $x $y]
             set best_error $error
@@ -436,9 +442,26 @@ foreach gate $memory_gates {
         $pin connect $net
     }
     puts [format "cts: %s in %s takes %s%s, aiming at %.2f ns (off by %.2f)" [$gate getName] $region [$net getName] \
-        [expr {$fed ? " through a buffer" : ""}] $target $best_error]
+        [expr {$fed ? " through a buffer" : ""}] $aim $best_error]
 }
 estimate_parasitics -placement
+
+# Pad again for the memories' loads
+# A memory on a pad or a tap net slows its region a little, and a pad that
+# feeds a memory stays.
+pad_pass 4
+
+# Give the trunk the tree's wiring rule
+# The tree builder gives its upper nets a rule of wider spacing, and the
+# trunk's long nets take the same.
+set rule [$block findNonDefaultRule CTS_NDR_0]
+if {$rule ne "NULL"} {
+    foreach net [$block getNets] {
+        if {[regexp {^clknet_(trunk|pad|tap)_} [$net getName]]} {
+            $net setNonDefaultRule $rule
+        }
+    }
+}
 
 # Report the regions, their trunk paths and the memories' leads
 # A tap's trunk path counts the trunk buffers and pads from the clk pin and

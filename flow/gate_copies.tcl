@@ -5,9 +5,10 @@ source [file join [file dirname [info script]] clock_zones.tcl]
 # Copy each gate whose registers lie in more than one channel
 # A gate's subtree that spans two channels has a band between its parts,
 # and the router takes such a net round the band. The registers of a gate
-# are grouped by channel, and those in the spine join the group of the
-# channel at their height, or form a group of their own where the gate has
-# none there. The largest group keeps the gate, and each other group gets a
+# are grouped by channel. Those in the spine stay together where they
+# outnumber every channel's group, as a hit FIFO entry's do along the
+# spine's height; otherwise each joins the group of the channel at its
+# height, or a group of its own where the gate has none there. The largest group keeps the gate, and each other group gets a
 # copy with the same clock, enable and test enable. The copies are made
 # before the stitch, so that each copy's registers shift as a group of their
 # own.
@@ -44,9 +45,13 @@ foreach gate $gates {
         }
     }
     if {$memory || [dict size $by_zone] == 0} continue
+    set largest [tcl::mathfunc::max {*}[lmap {zone iterms} $by_zone {llength $iterms}]]
     foreach entry $spine {
         lassign $entry iterm y
         set level [zone_level $y]
+        if {[llength $spine] > $largest} {
+            set level s
+        }
         dict lappend by_zone [expr {[dict exists $by_zone $level] ? $level : "s"}] $iterm
     }
     if {[dict size $by_zone] < 2} continue

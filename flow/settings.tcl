@@ -138,12 +138,14 @@ set clock_slew_limit 0.150
 # gains the lead, and the paths into the memories lose it (see the
 # specification's clock section).
 set sram_clock_lead 1.0
-# A memory's gate takes its clock straight from a tree buffer this near.
-# From a buffer up to sram_feed_reach away on its side of the bands it takes
-# it through a buffer of its own, about sram_feed_delay long, since the long
-# wire would slow the tap's other loads past the slew limit.
+# A memory's gate takes its clock straight from a trunk, pad or tap net
+# whose driver stands this near. From one up to sram_feed_reach away in its
+# own zone it takes it through a buffer of its own, about sram_feed_delay
+# long, since the long wire would slow the net's other loads past the slew
+# limit. Feeds of up to 1,100 um reached 166 ps at the gate and kept only
+# 0.29 ns of the lead at the fast corner (run 46).
 set sram_tap_reach 300.0
-set sram_feed_reach 1200.0
+set sram_feed_reach 600.0
 set sram_feed_delay 0.15
 # A memory's gate delays its clock by about this much at the slow corner.
 set sram_gate_delay 0.25
