@@ -3,7 +3,11 @@ Merbabu-TF design review
 
 The plan was reviewed before design work by reading it against the
 requirements, in three passes: ordinary operation, limits and mode changes, and
-budgets. A second reading of the plan added cases 10 to 13. Each row gives the
+budgets. A second reading of the plan added cases 10 to 13. Cases 26 to 30
+were found while the clock tree by region was planned, and cases 31 to 37 by
+a reading of the new clock-tree section against the requirements, with the
+tree stage's figures of run 46, by someone who had no part in the plan.
+Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. Runs named ``test=...`` are runs of the top-level
 testbench.
@@ -182,7 +186,9 @@ not from a layout.
        rule (clock, reset and scan on the south edge) and moves a pin of the
        released view
      - serious
-     - the pin stays at the foot of the spine on the south edge
+     - the pin stays on the south edge: at the foot of the spine up to
+       release 1.1, below band F's opening west of the corridor from
+       release 1.2
      - the floorplan check's pin sides, and the pin comparison between levels
    * - 18
      - ``sg13g2_slgcp_1`` reaches 157 ps of slew on 8 flip-flops with no wire
@@ -258,4 +264,105 @@ not from a layout.
      - moderate
      - as case 14
      - as case 14
-
+   * - 26
+     - A memory gate tapped at its region's tap leads its registers by only
+       0.52 to 0.67 ns, under the lead window's floor of 0.77 ns
+     - moderate
+     - the 32 port gates take their clocks from the trunk or the pads, at the
+       region's register arrival less the lead and the gate's delay
+     - the tree stage's memory sources (run 48), the clock report's memory
+       leads at the slow and fast corners, and sign-off's hold at the macros
+   * - 27
+     - Taps that arrive equal at the slow corner part by about 0.18 ns at the
+       fast one, because wire and cells scale differently, and 0.1 ns hold
+       paths between regions would then need delay cells of 0.64 ns against 113
+       hold buffers of headroom
+     - moderate
+     - regions are padded with buffers at their taps; the clock report gives
+       the regions' window at both corners and the hold paths that cross region
+       boundaries, and the hold repair mends what remains
+     - the clock report's region table and crossing hold paths, and the hold-
+       buffer count (run 48 and the release run)
+   * - 28
+     - Gates copied after the scan stitch leave a lane's chain alternating
+       between its two copies, each alternation a shift hop between regions
+     - moderate
+     - the copies are made after the first global placement and before the
+       stitch, so each copy's registers form their own chain segment
+     - sign-off's hold in the shift mode and the scan shift simulation through
+       every chain
+   * - 29
+     - A copied gate has no counterpart in the RTL, so the equivalence of the
+       final netlist may not prove
+     - serious
+     - tried on a netlist with two copies: sign-off's equivalence proved it,
+       the project's prover found no partner for the copies (exit 2); each copy
+       is now checked against its original's cell, enable, test enable and
+       clock source and merged into it before the proof, and bounds instead of
+       copies overflowed global routing (run 45)
+     - ``checks/gate_copies`` with its bad input in the fault harness, and both
+       equivalence checks on every final netlist
+   * - 30
+     - From the spine's foot the far end of channel 1 lies about 4,000 um of
+       route away, about 2.35 ns before any region tree, and a corridor-wide
+       gap in band F does not fit the outline
+     - serious
+     - the clk pin moves along the south edge below band F's existing opening
+       west of the corridor, and the clock wire runs through it
+     - the root comparison of run 45 (2.85 against 2.44 ns on one placement)
+       and the pin comparison between levels
+   * - 31
+     - Memory feeds of up to 1,105 um, some from another zone, reach 166 ps of
+       slew at the gate's clock pin at the slow corner
+     - moderate
+     - a memory's source must lie in its gate's zone and within 600 um
+     - the clock-network slew check on the final layouts (run 48 and the
+       release run)
+   * - 32
+     - A wire-fed memory's lead falls to 0.31 to 0.41 of its slow value at the
+       fast corner, not 0.42, and lane 10 kept 0.285 ns there and needed 32
+       delay cells at its macro
+     - moderate
+     - shorter feeds in the gate's own zone (case 31), so the lead scales as
+       the cells do
+     - the clock report's memory leads at the fast corner and the hold buffers
+       at the macros
+   * - 33
+     - The trunk's lower corridor stretch ends in three ``sg13g2_buf_16``
+       inputs at 0.138 ns, past its 0.135 ns aim
+     - minor
+     - channel 2 branches off the corridor's upper half, so the lower half ends
+       in one load
+     - the trunk slews in the clock-slew check (run 48)
+   * - 34
+     - The region trees are 6 to 11 cells deep and span up to 1,560 um, not
+       four or five levels and 400 um, and the far west region of channel 1
+       sets the insertion delay for every other region
+     - moderate
+     - the specification gives the built depths and spans; the insertion delay
+       stays open with its figure and cause
+     - the clock report's region table (levels) and the open items
+   * - 35
+     - The memory feeds, attached after the last pad pass, move some regions by
+       up to 0.08 ns
+     - minor
+     - a pad pass follows the memories' feeds and may take out pads, keeping
+       any pad that feeds a memory
+     - the tree stage's pass 4 (run 48)
+   * - 36
+     - Lane 12's copy takes its enable from the register interface in channel 2
+       through a decode in channel 3, about 1,770 um across two bands, with 1.4
+       ns of slack at the slow corner
+     - minor
+     - left as it is: the setup repair after the tree sees the path, which
+       meets timing
+     - sign-off's setup on every final layout
+   * - 37
+     - The plan stated figures that the layout contradicted: the latest region
+       before pads, the memory leads, the hit FIFO entries hanging together (28
+       of 32 were copied), the trunk's wiring rule and the corridor's width
+     - minor
+     - the specification now gives the built figures; a gate whose registers
+       lie mostly along the spine keeps them together, and the trunk takes the
+       tree's rule of wider spacing
+     - the specification's clock-tree section against run 48

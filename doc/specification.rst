@@ -398,20 +398,26 @@ without passing a band, and the spine reaches every channel from the west.
 A zone is cut into regions of about 700 registers, the spine along its
 height and each channel along its length, at equal shares of the
 registers. A gate goes whole into the region of its own place, so every
-boundary falls between gate groups. The 32 entries of the hit FIFO hang
-together in the spine regions, since each entry lies along the spine's
-height, and the peak finder's gates each hang whole on one region. The
-size follows from slew and fanout. A region of 700 registers spans about
-400 um of a channel (up to 900 um of the spine) and needs four or five
-levels below its tap at a fanout of 8, and its leaf clusters may span
-200 um because no band lies inside a zone. The base then has 23 regions
-(5, 11 and 4 in channels 1 to 3, 3 in the spine) and the revision 25.
+boundary falls between gate groups, and each of the peak finder's gates
+hangs whole on one region. The size follows from slew and fanout. The taps
+of 700 registers stand about 400 um apart along a channel, and a region
+needs at least four levels of buffers at a fanout of 8, plus the gate.
+Built, a register lies 6 to 11 cells below its tap, because a gate adds a
+level and its subtree's depth sets the free registers' depth. A region
+whose units are a few large gates reaches over the area of those gates'
+registers, up to about 1,500 um along the channel, which no band crosses.
+Its leaf clusters may span 200 um because no band lies inside a zone. The
+base has 24 regions (5, 11 and 4 in channels 1 to 3, 4 in the spine) and
+the revision 25.
 
 A gate whose registers lie in two channels gets one copy for each further
 channel, with the same enable and test enable, placed at the centre of the
 registers that it takes, and the gate itself moves to the centre of its
 own registers. Registers in the spine join the copy of the channel at their
-height. The copies are made after the first global placement and before
+height, unless they outnumber every channel's group, as the hit FIFO
+entries' registers do along the spine's height: those stay together with
+the gate, so the FIFO is not cut. The copies are made after the first
+global placement and legalization and before
 the scan stitch, so that each copy's registers form their own chain
 segment. The base has 75 copies and the revision 62. Each copy's enable
 comes from the same register as its original's, up to a channel further
@@ -450,35 +456,43 @@ starts with a buffer. A stage of ``sg13g2_buf_16`` costs about 0.13 ns at
 the slow corner before its wire, so long stages keep the trunk short, and
 700 um keeps the edge at the next buffer under 0.135 ns on the placement
 estimate. Each tap hangs on the line of its zone, from the buffer just
-before it. The trunk nets are routed with the default width and spacing
-on Metal2 to Metal5, as the tree's other nets are; a trunk net lies inside
-a free way, so its route follows its estimate.
+before it. The trunk nets take the tree builder's rule for its upper nets
+(``CTS_NDR_0``, wider spacing) and are routed on Metal2 to Metal5. A trunk
+net lies inside a free way, so its route follows its estimate. Channel 2
+branches off the corridor's upper half, so that the lower half ends in one
+load.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (placement estimate, slow corner)
+   * - Figure (run 48, placement estimate, slow corner)
      - Base
      - Revision
    * - Trunk buffers, taps
-     - 13, 23
-     - 14, 25
-   * - Stages from the pin to a tap
+     - 13, 24
+     - 13, 25
+   * - Trunk buffers from the pin to a tap
      - 1 to 5
      - 1 to 5
    * - Trunk wire from the pin to a tap
-     - 550 to 2,882 um
-     - 411 to 2,770 um
-   * - Farthest tap (channel 1, west end) before any pad
-     - 1.24 ns
-     - 1.20 ns
+     - 395 to 2,938 um
+     - 386 to 2,782 um
+   * - Taps' arrival, with pads
+     - 1.18 to 1.65 ns
+     - 1.00 to 1.53 ns
+   * - Pads
+     - 102
+     - 87
+   * - Regions' mean register arrival
+     - 2.43 to 2.53 ns
+     - 2.29 to 2.46 ns
 
 Root
 ^^^^
 
 The insertion delay is set by the farthest tap and the deepest region,
 because every other region is padded to them. Two roots were built on the
-base placement (run 45), with the same regions and trees:
+base placement of run 46 (run 45), with the same regions and trees:
 
 .. list-table::
    :header-rows: 1
@@ -509,7 +523,7 @@ taps with the gates' trees not yet built, and it padded each region's free
 registers to the depth of a 3,771-register gate spanning three channels.
 Here no gate spans more than its own zone, so its subtree is shallow, and
 the free registers are matched to the subtrees that stand. Inside a region
-the registers then arrive within about 0.1 ns of each other. The tool sizes
+the registers then arrive within about 0.1 to 0.2 ns of each other. The tool sizes
 most of its buffers ``sg13g2_buf_16``, so each is tried as
 ``sg13g2_buf_8`` afterwards and keeps the smaller size where no pin of its
 net passes the 130 ps aim; 3,240 of 3,270 do on the base.
@@ -521,7 +535,7 @@ Each region's mean register arrival is read on the placement estimate and
 compared with the latest region's. A region that arrives earlier gets
 ``sg13g2_buf_8`` pads in series ahead of its tap, one for each 0.10 ns of
 the difference, and two more passes add or take out pads where the
-estimate moved. The base needs 133 pads and the revision 68. A pad is a
+estimate moved, and a fourth pass follows the memories' feeds. A pad is a
 buffer, whose delay falls to about 0.45 of its slow value at the fast
 corner, while the trunk's wire falls to about 0.8, so regions that parted
 near the root and were padded differently part again at the fast corner.
@@ -532,18 +546,19 @@ boundaries.
 Memory clocks
 ^^^^^^^^^^^^^
 
-A region's registers arrive about 1.0 to 1.3 ns after its tap, and a
+A region's registers arrive about 0.9 to 1.3 ns after its tap, and a
 memory's gate takes about 0.25 ns, so a memory gate tapped at its region's
 tap would lead its registers by less than the lead window's floor of
 0.77 ns (the table below). The 32 port gates therefore take their clocks
 from the trunk, the pads or a tap net, whichever arrives nearest to the
 region's mean register arrival less the 1.0 ns lead and the gate's delay.
 A source within 300 um feeds the gate's clock pin itself; one up to
-1,200 um away on the same side of the bands feeds it through a buffer of
-its own (``clktap_mem_*``) beside the source. On the placement estimate
-the memory pins arrive 0.9 to 1.1 ns ahead of their regions' registers at
-the slow corner on both levels, and every source lies within 0.1 ns of its
-aim. Wire in a feed falls to about 0.79 of its slow delay at the fast
+600 um away in the gate's own zone feeds it through a buffer of its own
+(``clktap_mem_*``) beside the source. Feeds of up to 1,100 um, from other
+zones, reached 166 ps at the gate and kept only 0.29 ns of the lead at the
+fast corner in run 46. In run 48 the memory pins arrive at 1.34 to 1.51 ns
+(base) and 1.20 to 1.48 ns (revision) on the placement estimate, about
+0.9 to 1.1 ns ahead of their regions' registers at the slow corner. Wire in a feed falls to about 0.79 of its slow delay at the fast
 corner and the cells to about 0.42, so the lead at the fast corner is read
 from the clock report on the final layout.
 
@@ -554,9 +569,8 @@ The revision has the same zones, trunk lines and pin, with channels of
 211, 407 and 195 um against 240, 461 and 222 um, so the corridor and the
 spine are 110 um shorter and channel 1's taps lie about 110 um nearer to
 the root. Its cells divide into 25 regions (5 in each channel but channel 2
-with 11, 4 in the spine). Its latest region arrives about 0.36 ns earlier
-than the base's on the placement estimate, so it needs about half the
-base's pads.
+with 11, 4 in the spine). Its latest region arrives about 0.13 ns earlier
+than the base's on the placement estimate (run 48).
 
 Mending
 ^^^^^^^
@@ -826,7 +840,8 @@ hold 2,370 um of macros, about 2,410 um with gaps, and with the 200 um spine the
 core must be at least 2,610 um wide. At 60% and 1.5 to 1 that needs about
 1.8 mm2 of routed cells; below that the bands are repacked before the outline
 is fixed. Only Metal5 crosses a macro, and it runs horizontally, so vertical
-traffic uses the west spine and a corridor about 100 um wide through bands B to
+traffic uses the west spine and a corridor at least 100 um wide (143 um at 459
+rows) through bands B to
 E above and below the peak finder. Macros are placed R0 or MX only. Hit and
 candidate pins stay below the revision's north edge.
 
