@@ -170,18 +170,16 @@ dict for {region tap} $taps {
 }
 
 # Channel 3 both ways, then the corridor, channels 2 and 1 and the spine
-# The root buffer drives both halves of channel 3. Both halves of the
-# corridor, each half of channels 2 and 1 and the spine start with a buffer
-# where they branch. Channel 2 branches off the corridor's upper half, so
+# Every line starts with a buffer where it branches, and the root buffer
+# drives only the starts of channel 3's halves and of the corridor. Run 50's
+# root buffer drove both halves of channel 3 itself, 1,350 um of wire, and
+# the taps behind its far ends arrived up to 0.33 ns later at sign-off than
+# on the estimate. Channel 2 branches off the corridor's upper half, so
 # that the lower half ends in one load.
 set lines [dict create]
-dict set lines c3_west [list $root_x $low_line [trunk_line $root_net $root_x $low_line $spine_middle $low_line 0]]
-dict set lines c3_east [list $root_x $low_line [trunk_line $root_net $root_x $low_line [reach c3 east] $low_line 0]]
-if {$corridor_middle >= $root_x} {
-    set corridor_input [line_net [lindex [dict get $lines c3_east] 2] [expr {$corridor_middle - $root_x}]]
-} else {
-    set corridor_input [line_net [lindex [dict get $lines c3_west] 2] [expr {$root_x - $corridor_middle}]]
-}
+dict set lines c3_west [list $root_x $low_line [trunk_line $root_net $root_x $low_line $spine_middle $low_line 1]]
+dict set lines c3_east [list $root_x $low_line [trunk_line $root_net $root_x $low_line [reach c3 east] $low_line 1]]
+set corridor_input $root_net
 set middle_line [dict get $channel_middle c2]
 set high_line [dict get $channel_middle c1]
 set lower [trunk_line $corridor_input $corridor_middle $low_line $corridor_middle $middle_line 1]
