@@ -540,5 +540,85 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - 1.808
      - ``run44_release_build.rst``
+   * - 45
+     - both
+     - tree structures on the placement estimate: regions, trunk, copies, bounds, leaf spans, root
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``run45_tree_by_region.rst``
+   * - 46
+     - both
+     - first full layout of the tree by region at 462 rows; ECO: setup +0.666, hold +0.058 (base)
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 1.790
+     - ``run45_tree_by_region.rst``
+   * - 48
+     - both
+     - 459 rows after the plan's review; tree and routing stages only
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``run45_tree_by_region.rst``
+   * - 49
+     - both
+     - build of 1.2, ``989a4bf``: stopped at the equivalence (a copy's buffered enable)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``run51_release_build.rst``
+   * - 50
+     - ``merbabu_tf``
+     - build of 1.2, ``35cce94``: SIGNOFF FAIL, port skew 0.522 ns
+     - +0.401
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 1.790
+     - ``run51_release_build.rst``
+   * - 50
+     - ``merbabu_tf_strip``
+     - as base: SIGNOFF PASS
+     - +0.176
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 1.787
+     - ``run51_release_build.rst``
+   * - 51
+     - ``merbabu_tf``
+     - build of 1.2: ``make signoff`` from a clean checkout of ``efd5a93``, exit 0: SIGNOFF PASS
+     - +0.584
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 1.780
+     - ``run51_release_build.rst``
+   * - 51
+     - ``merbabu_tf_strip``
+     - as base: SIGNOFF PASS
+     - +0.246
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 1.782
+     - ``run51_release_build.rst``
 
 The testbench's mutant runs are recorded in ``bench_mutants.rst``.

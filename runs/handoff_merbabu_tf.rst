@@ -1,7 +1,7 @@
-Hand-off of ``merbabu_tf`` from run 44
+Hand-off of ``merbabu_tf`` from run 51
 --------------------------------------
 
-Made by ``make handoff LEVEL=merbabu_tf`` at commit ``a984f6e`` with uncommitted changes, from the sign-off in ``build/signoff/merbabu_tf`` (verdict PASS). These excerpts were collected by ``python3 flow/handoff_excerpts.py merbabu_tf /var/cache/merbabu_tf/release13_build/merbabu_tf/handoff --run 'run 44' --out runs/handoff_merbabu_tf.rst``.
+Made by ``make handoff LEVEL=merbabu_tf`` at commit ``efd5a93`` with uncommitted changes, from the sign-off in ``build/signoff/merbabu_tf`` (verdict PASS). These excerpts were collected by ``python3 flow/handoff_excerpts.py merbabu_tf /var/cache/merbabu_tf/release16_build/merbabu_tf/handoff --run 'run 51' --out runs/handoff_merbabu_tf.rst``.
 
 .. list-table:: Worst slack in ns, with its path group
    :header-rows: 1
@@ -12,28 +12,28 @@ Made by ``make handoff LEVEL=merbabu_tf`` at commit ``a984f6e`` with uncommitted
      - Hold
    * - func
      - slow_1p08V_125C
-     - +0.152 (clk)
-     - +0.193 (clk)
+     - +0.584 (clk)
+     - +0.202 (clk)
    * - func
      - typ_1p20V_25C
-     - +2.398 (clk)
-     - +0.132 (clk)
+     - +2.204 (clk)
+     - +0.121 (clk)
    * - func
      - fast_1p32V_m40C
-     - +2.667 (clk)
-     - +0.080 (clk)
+     - +2.550 (clk)
+     - +0.051 (clk)
    * - shift
      - slow_1p08V_125C
-     - +13.346 (path delay)
-     - +0.287 (clk)
+     - +13.932 (path delay)
+     - +0.202 (clk)
    * - shift
      - typ_1p20V_25C
-     - +15.930 (path delay)
-     - +0.160 (clk)
+     - +16.334 (path delay)
+     - +0.121 (clk)
    * - shift
      - fast_1p32V_m40C
-     - +17.362 (path delay)
-     - +0.081 (clk)
+     - +17.668 (path delay)
+     - +0.051 (clk)
 
 .. list-table:: Liberty views against flat timing, largest difference in ps (verdict PASS)
    :header-rows: 1
@@ -42,13 +42,13 @@ Made by ``make handoff LEVEL=merbabu_tf`` at commit ``a984f6e`` with uncommitted
      - Difference
      - Where
    * - slow_1p08V_125C
-     - +11.9
+     - +11.1
      - AHB setup at ahb_hsize[0] rise
    * - typ_1p20V_25C
-     - +9.6
+     - +8.9
      - AHB setup at ahb_hsize[0] rise
    * - fast_1p32V_m40C
-     - +6.1
+     - +5.6
      - AHB setup at ahb_hsize[0] rise
 
 .. list-table:: Static drop at the workload
@@ -60,17 +60,17 @@ Made by ``make handoff LEVEL=merbabu_tf`` at commit ``a984f6e`` with uncommitted
      - Average (mV)
      - Where
    * - VDD
-     - 1.55
-     - 0.13
+     - 1.22
      - 0.10
-     - _069877_ (1800.14, 1013.4)
+     - 0.11
+     - clkbuf_4_0__f_clknet_tap_s_3 (30.197, 831.147)
    * - VSS
-     - 3.00
-     - 0.25
-     - 0.10
-     - clkbuf_leaf_8_clk (1117.68, 517.47)
+     - 1.37
+     - 0.11
+     - 0.11
+     - clkbuf_4_2__f_clknet_tap_s_3 (172.277, 1349.76)
 
-Sign-off notes the feed as static, with ideal supplies: VDD over its 41 pin shapes on TopMetal1; VSS over its 46 pin shapes on TopMetal1.
+Sign-off notes the feed as static, with ideal supplies: VDD over its 39 pin shapes on TopMetal1; VSS over its 44 pin shapes on TopMetal1.
 
 .. list-table:: Clock insertion delay without derates in ns
    :header-rows: 1
@@ -87,74 +87,74 @@ Sign-off notes the feed as static, with ideal supplies: VDD over its 41 pin shap
      - clk
      - flops
      - 16920
-     - 2.3361
-     - 2.5573
-     - 3.2279
-     - 0.8919
+     - 1.9712
+     - 2.1565
+     - 2.3963
+     - 0.4251
    * - slow_1p08V_125C
      - clk
      - macros
      - 32
-     - 1.2650
-     - 1.5316
-     - 1.8577
-     - 0.5928
+     - 1.0507
+     - 1.1248
+     - 1.1932
+     - 0.1426
    * - slow_1p08V_125C
      - hclk
      - flops
      - 90
-     - 0.7877
-     - 0.7903
-     - 0.7924
-     - 0.0047
+     - 0.8203
+     - 0.8288
+     - 0.8506
+     - 0.0303
    * - typ_1p20V_25C
      - clk
      - flops
      - 16920
-     - 1.4971
-     - 1.6479
-     - 2.0882
-     - 0.5911
+     - 1.2724
+     - 1.3776
+     - 1.5474
+     - 0.2750
    * - typ_1p20V_25C
      - clk
      - macros
      - 32
-     - 0.8229
-     - 0.9997
-     - 1.2129
-     - 0.3900
+     - 0.6829
+     - 0.7316
+     - 0.7709
+     - 0.0880
    * - typ_1p20V_25C
      - hclk
      - flops
      - 90
-     - 0.5343
-     - 0.5375
-     - 0.5402
-     - 0.0059
+     - 0.5480
+     - 0.5535
+     - 0.5669
+     - 0.0190
    * - fast_1p32V_m40C
      - clk
      - flops
      - 16920
-     - 1.0294
-     - 1.1330
-     - 1.4449
-     - 0.4155
+     - 0.8781
+     - 0.9458
+     - 1.0675
+     - 0.1894
    * - fast_1p32V_m40C
      - clk
      - macros
      - 32
-     - 0.5731
-     - 0.6986
-     - 0.8474
-     - 0.2743
+     - 0.4796
+     - 0.5126
+     - 0.5397
+     - 0.0601
    * - fast_1p32V_m40C
      - hclk
      - flops
      - 90
-     - 0.3847
-     - 0.3876
-     - 0.3909
-     - 0.0062
+     - 0.3898
+     - 0.3935
+     - 0.4022
+     - 0.0123
 
 .. list-table:: Pins by edge, with the supply pins over the block as area
    :header-rows: 1
@@ -165,12 +165,12 @@ Sign-off notes the feed as static, with ideal supplies: VDD over its 41 pin shap
      - Span along the edge (um)
    * - area
      - TopMetal1
-     - 2 (87 shapes)
-     - 59.10 to 2639.60
+     - 2 (83 shapes)
+     - 59.10 to 2608.14
    * - east
      - Metal3
      - 65
-     - 749.28 to 910.56
+     - 745.50 to 906.78
    * - north
      - Metal2
      - 98
@@ -178,8 +178,8 @@ Sign-off notes the feed as static, with ideal supplies: VDD over its 41 pin shap
    * - south
      - Metal2
      - 38
-     - 12.00 to 83.04
+     - 13.92 to 1489.92
    * - west
      - Metal3
      - 50
-     - 768.18 to 891.66
+     - 764.40 to 887.88

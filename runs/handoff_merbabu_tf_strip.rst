@@ -1,7 +1,7 @@
-Hand-off of ``merbabu_tf_strip`` from run 44
+Hand-off of ``merbabu_tf_strip`` from run 51
 --------------------------------------------
 
-Made by ``make handoff LEVEL=merbabu_tf_strip`` at commit ``a984f6e`` with uncommitted changes, from the sign-off in ``build/signoff/merbabu_tf_strip`` (verdict PASS). These excerpts were collected by ``python3 flow/handoff_excerpts.py merbabu_tf_strip /var/cache/merbabu_tf/release13_build/merbabu_tf_strip/handoff --run 'run 44' --out runs/handoff_merbabu_tf_strip.rst``.
+Made by ``make handoff LEVEL=merbabu_tf_strip`` at commit ``efd5a93`` with uncommitted changes, from the sign-off in ``build/signoff/merbabu_tf_strip`` (verdict PASS). These excerpts were collected by ``python3 flow/handoff_excerpts.py merbabu_tf_strip /var/cache/merbabu_tf/release16_build/merbabu_tf_strip/handoff --run 'run 51' --out runs/handoff_merbabu_tf_strip.rst``.
 
 .. list-table:: Worst slack in ns, with its path group
    :header-rows: 1
@@ -12,27 +12,27 @@ Made by ``make handoff LEVEL=merbabu_tf_strip`` at commit ``a984f6e`` with uncom
      - Hold
    * - func
      - slow_1p08V_125C
-     - +0.336 (clk)
-     - +0.217 (clk)
+     - +0.246 (clk)
+     - +0.235 (clk)
    * - func
      - typ_1p20V_25C
-     - +2.159 (clk)
-     - +0.141 (clk)
+     - +2.316 (path delay)
+     - +0.145 (clk)
    * - func
      - fast_1p32V_m40C
-     - +2.569 (clk)
+     - +2.623 (clk)
      - +0.077 (clk)
    * - shift
      - slow_1p08V_125C
-     - +14.058 (path delay)
-     - +0.237 (clk)
+     - +13.398 (path delay)
+     - +0.260 (clk)
    * - shift
      - typ_1p20V_25C
-     - +16.373 (path delay)
+     - +15.925 (path delay)
      - +0.145 (clk)
    * - shift
      - fast_1p32V_m40C
-     - +17.692 (path delay)
+     - +17.366 (path delay)
      - +0.077 (clk)
 
 .. list-table:: Liberty views against flat timing, largest difference in ps (verdict PASS)
@@ -42,13 +42,13 @@ Made by ``make handoff LEVEL=merbabu_tf_strip`` at commit ``a984f6e`` with uncom
      - Difference
      - Where
    * - slow_1p08V_125C
-     - +10.8
+     - +9.5
      - AHB setup at ahb_hsize[0] rise
    * - typ_1p20V_25C
-     - +8.1
+     - +7.7
      - AHB setup at ahb_hsize[0] rise
    * - fast_1p32V_m40C
-     - +5.0
+     - +4.8
      - AHB setup at ahb_hsize[0] rise
 
 .. list-table:: Static drop at the workload
@@ -60,17 +60,17 @@ Made by ``make handoff LEVEL=merbabu_tf_strip`` at commit ``a984f6e`` with uncom
      - Average (mV)
      - Where
    * - VDD
-     - 1.44
-     - 0.12
-     - 0.12
-     - u_bridge.req_addr[0]$_DFFE_PP_ (18.292, 1595.65)
+     - 1.62
+     - 0.13
+     - 0.13
+     - u_bridge.u_clk_reset_sync.stage2$_DFF_P__8175 (18.852, 1617.72)
    * - VSS
-     - 4.79
-     - 0.40
+     - 1.75
+     - 0.15
      - 0.12
-     - clkbuf_leaf_0_clk (201.84, 464.55)
+     - clkbuf_leaf_11_clknet_tap_s_4 (191.957, 1266.6)
 
-Sign-off notes the feed as static, with ideal supplies: VDD over its 41 pin shapes on TopMetal1; VSS over its 41 pin shapes on TopMetal1.
+Sign-off notes the feed as static, with ideal supplies: VDD over its 39 pin shapes on TopMetal1; VSS over its 39 pin shapes on TopMetal1.
 
 .. list-table:: Clock insertion delay without derates in ns
    :header-rows: 1
@@ -87,74 +87,74 @@ Sign-off notes the feed as static, with ideal supplies: VDD over its 41 pin shap
      - clk
      - flops
      - 16920
-     - 2.4553
-     - 2.7280
-     - 4.0815
-     - 1.6262
+     - 1.8960
+     - 2.0746
+     - 2.3541
+     - 0.4581
    * - slow_1p08V_125C
      - clk
      - macros
      - 32
-     - 1.2090
-     - 1.7596
-     - 2.0514
-     - 0.8424
+     - 0.9110
+     - 1.0542
+     - 1.2275
+     - 0.3165
    * - slow_1p08V_125C
      - hclk
      - flops
      - 90
-     - 0.7133
-     - 0.7164
-     - 0.7203
-     - 0.0071
+     - 0.8136
+     - 0.8196
+     - 0.8291
+     - 0.0156
    * - typ_1p20V_25C
      - clk
      - flops
      - 16920
-     - 1.5945
-     - 1.7765
-     - 2.7107
-     - 1.1162
+     - 1.2051
+     - 1.3311
+     - 1.5264
+     - 0.3214
    * - typ_1p20V_25C
      - clk
      - macros
      - 32
-     - 0.8098
-     - 1.1681
-     - 1.3691
-     - 0.5593
+     - 0.5953
+     - 0.6894
+     - 0.8124
+     - 0.2171
    * - typ_1p20V_25C
      - hclk
      - flops
      - 90
-     - 0.4724
-     - 0.4748
-     - 0.4781
-     - 0.0056
+     - 0.5431
+     - 0.5462
+     - 0.5503
+     - 0.0072
    * - fast_1p32V_m40C
      - clk
      - flops
      - 16920
-     - 1.0974
-     - 1.2284
-     - 1.9187
-     - 0.8213
+     - 0.8171
+     - 0.9168
+     - 1.0704
+     - 0.2534
    * - fast_1p32V_m40C
      - clk
      - macros
      - 32
-     - 0.5752
-     - 0.8231
-     - 0.9690
-     - 0.3938
+     - 0.4214
+     - 0.4847
+     - 0.5726
+     - 0.1512
    * - fast_1p32V_m40C
      - hclk
      - flops
      - 90
-     - 0.3378
-     - 0.3398
-     - 0.3426
-     - 0.0048
+     - 0.3840
+     - 0.3857
+     - 0.3873
+     - 0.0032
 
 .. list-table:: Pins by edge, with the supply pins over the block as area
    :header-rows: 1
@@ -165,12 +165,12 @@ Sign-off notes the feed as static, with ideal supplies: VDD over its 41 pin shap
      - Span along the edge (um)
    * - area
      - TopMetal1
-     - 2 (82 shapes)
-     - 60.24 to 2639.60
+     - 2 (78 shapes)
+     - 60.24 to 2568.24
    * - east
      - Metal3
      - 65
-     - 749.28 to 910.56
+     - 745.50 to 906.78
    * - north
      - Metal2
      - 98
@@ -178,8 +178,8 @@ Sign-off notes the feed as static, with ideal supplies: VDD over its 41 pin shap
    * - south
      - Metal2
      - 38
-     - 12.00 to 83.04
+     - 13.92 to 1489.92
    * - west
      - Metal3
      - 50
-     - 768.18 to 891.66
+     - 764.40 to 887.88
