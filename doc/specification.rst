@@ -858,8 +858,8 @@ The pitch is derived for the worst feed, with the chip's TopMetal2 landing on
 each strap only at the block's north and south edges. At an assumed 300 mW
 with a hot-spot factor of 2, the drop along a 5 um TopMetal1 strap of the full
 height and along the Metal1 rails between straps stays within 36 mV (3% of
-1.2 V) up to a pitch of 199.6 um. The grid uses 196.08 um in the base (35.3 mV
-estimated) and 200.64 um in the revision (34.1 mV). Metal5 straps 3 um wide at
+1.2 V) up to a pitch of 199.5 um at 459 rows. The grid uses 196.08 um in the
+base (35.4 mV estimated) and 200.64 um in the revision (34.2 mV). Metal5 straps 3 um wide at
 a 40 um pitch cross every memory band and add about 1.3 mV. The workload's
 measured power is far below the assumed 300 mW (see the README).
 
