@@ -281,8 +281,8 @@ not from a layout.
      - regions are padded with buffers at their taps; the clock report gives
        the regions' window at both corners and the hold paths that cross region
        boundaries, and the hold repair mends what remains
-     - the clock report's region table and crossing hold paths, and the hold-
-       buffer count (run 48 and the release run)
+     - the clock report's region table and crossing hold paths, and the
+       hold-buffer count (run 51)
    * - 28
      - Gates copied after the scan stitch leave a lane's chain alternating
        between its two copies, each alternation a shift hop between regions
@@ -316,8 +316,7 @@ not from a layout.
        slew at the gate's clock pin at the slow corner
      - moderate
      - a memory's source must lie in its gate's zone and within 600 um
-     - the clock-network slew check on the final layouts (run 48 and the
-       release run)
+     - the clock-network slew check on the final layouts (run 51)
    * - 32
      - A wire-fed memory's lead falls to 0.31 to 0.41 of its slow value at the
        fast corner, not 0.42, and lane 10 kept 0.285 ns there and needed 32
@@ -333,7 +332,7 @@ not from a layout.
      - minor
      - channel 2 branches off the corridor's upper half, so the lower half ends
        in one load
-     - the trunk slews in the clock-slew check (run 48)
+     - the trunk slews in the clock-slew check (run 51)
    * - 34
      - The region trees are 6 to 11 cells deep and span up to 1,560 um, not
        four or five levels and 400 um, and the far west region of channel 1
