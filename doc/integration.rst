@@ -9,11 +9,11 @@ yours. It comes in two floorplans with the same function and ports. The base
 which case you place the revision ``merbabu_tf_strip``. Both sets of views name
 the cell ``merbabu_tf``, so a chip reads the views of one level only.
 
-This guide describes release 1.1. Every figure in it comes from run 44, the
+This guide describes release 1.2. Every figure in it comes from run 51, the
 release build made with ``make signoff`` from a clean checkout of commit
-``a984f6e``, with its final layouts, its sign-off and the hand-off views made
-from them, unless the text names another run. Figures of release 1.0 come from
-run 16, the release build made from commit ``bedba6d``. In run 44 both levels
+``efd5a93``, with its final layouts, its sign-off and the hand-off views made
+from them, unless the text names another run. Figures of release 1.1 come from
+run 44, the release build made from commit ``a984f6e``. In run 51 both levels
 passed sign-off.
 
 Hand-off views
@@ -82,10 +82,12 @@ the manifest tell the modes apart. The functional views keep the file names of
 release 1.0, so a script that reads them needs no change. The shift views have
 the same arcs as the functional ones, and only the arc of ``rst_n`` differs. In
 test mode ``rst_n`` reaches every ``clk`` register through the synchronizer's
-bypass, so its shift view gives a setup to ``clk`` of up to 3.67 ns (base) and
-3.93 ns (revision) at the slow corner, against -1.17 ns and -1.16 ns in the
-functional views. Every other table of the shift views lies within 0.4 ps of
-the functional one.
+bypass, so for a rising ``rst_n`` at the slow corner its shift view gives a
+setup to ``clk`` of 3.44 to 4.42 ns (base) and 4.11 to 5.22 ns (revision) over
+the slews of its table, against -1.65 to -0.67 ns and -0.74 to +0.36 ns in the
+functional views. Every other table of the shift views lies within 0.5 ps of
+the functional one, except the minimum period of ``clk`` in the base at the
+typical corner, which is 24 ps shorter in the shift view.
 
 ``checks/liberty_vs_flat`` then times the layout flat with the same parasitics
 and constraints, one mode and one corner at a time, and compares setup and
@@ -95,182 +97,215 @@ missing view, on an arc of a kind that it does not read, on a view arc without
 a flat path or a flat path without a view arc, and on any difference over
 20 ps.
 
-.. list-table:: Largest difference between the Liberty views and flat timing, run 44
+.. list-table:: Largest difference between the Liberty views and flat timing, run 51
    :header-rows: 1
 
    * - Corner
      - ``merbabu_tf``, both modes
      - ``merbabu_tf_strip``, both modes
    * - ``slow_1p08V_125C``
-     - +11.9 ps, AHB setup at ``ahb_hsize[0]``
-     - +10.8 ps, AHB setup at ``ahb_hsize[0]``
+     - +11.1 ps, AHB setup at ``ahb_hsize[0]``
+     - +9.5 ps, AHB setup at ``ahb_hsize[0]``
    * - ``typ_1p20V_25C``
-     - +9.6 ps, AHB setup at ``ahb_hsize[0]``
-     - +8.1 ps, AHB setup at ``ahb_hsize[0]``
+     - +8.9 ps, AHB setup at ``ahb_hsize[0]``
+     - +7.7 ps, AHB setup at ``ahb_hsize[0]``
    * - ``fast_1p32V_m40C``
-     - +6.1 ps, AHB setup at ``ahb_hsize[0]``
-     - +5.0 ps, AHB setup at ``ahb_hsize[0]``
+     - +5.6 ps, AHB setup at ``ahb_hsize[0]``
+     - +4.8 ps, AHB setup at ``ahb_hsize[0]``
 
 A positive difference means a larger check or a later output in the view. The
 check passed in both modes at every corner on both levels, and the shift views
 gave the same largest difference as the functional ones. The largest difference
-in the hit link was 2.8 ps, in the candidate port 5.0 ps and at the scan ports
-4.2 ps. On run 5's base, views written without the derating of the output arcs
+in the hit link was 2.0 ps, in the candidate port 4.7 ps and at the scan ports
+3.9 ps. On run 5's base, views written without the derating of the output arcs
 failed the same check at the slow corner, with outputs up to 192 ps early for
 setup and 195 ps late for hold.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
 
-The ports, their function, the port budgets, the modes and the number and
-length of the scan chains are those of release 1.0. Inside, most registers are
-now clocked through clock gates (387 in the RTL, frozen at commit ``3e712fb``),
-and each SRAM port has a gate of its own whose clock switches ahead of the
-registers that it serves (see Clocks). The gated netlist is smaller, so the
-outline was derived again from its routed area, and the placement, the clock
-tree and the routing of both levels were made anew. What changes for you:
+The RTL, the ports, their function, the port budgets, the modes and the number
+and length of the scan chains are those of release 1.1. The ``clk`` tree is
+new. Its pin has moved along the south edge, and a trunk of buffers carries
+the clock from there to one tap for each region of about 700 registers, below
+which the layout tool builds that region's tree (see Clocks). Clock gates whose
+registers lie in two channels were copied, so the netlist holds 76 gate copies
+in the base and 74 in the revision. The outline was sized again from the
+routed cell area with the new tree, and the placement, the clock tree and the
+routing of both levels were made anew. What changes for you:
 
-.. list-table:: Outline and pins, from the final DEFs of runs 16 and 44
+.. list-table:: Outline and pins, from the final DEFs and pin tables of runs 44 and 51
    :header-rows: 1
 
    * - Figure
      - Level
-     - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - Die (um), area, core rows
      - ``merbabu_tf``
-     - 2,687.52 x 1,791.72, 4.815 mm2, 468
      - 2,653.44 x 1,769.04, 4.694 mm2, 462
+     - 2,636.64 x 1,757.70, 4.634 mm2, 459
    * - Die (um), area, core rows
      - ``merbabu_tf_strip``
-     - 2,687.52 x 1,682.10, 4.521 mm2, 439
      - 2,653.44 x 1,659.42, 4.403 mm2, 433
+     - 2,636.64 x 1,651.86, 4.355 mm2, 431
+   * - North strip that the revision cedes
+     - ``merbabu_tf_strip``
+     - 109.62 um, 29 rows
+     - 105.84 um, 28 rows
    * - West pins, y of ``hit_valid`` to ``hit_ready`` (um)
      - both
-     - 903.00 to 779.52
-     - 891.66 to 768.18, 11.34 lower
+     - 891.66 to 768.18
+     - 887.88 to 764.40, 3.78 lower
    * - East pins, x, and y of ``cand_valid`` to ``cand_data[63]`` (um)
      - both
-     - 2,687.16, 921.90 to 760.62
-     - 2,653.08, 910.56 to 749.28, 34.08 west and 11.34 lower
+     - 2,653.08, 910.56 to 749.28
+     - 2,636.28, 906.78 to 745.50, 16.80 west and 3.78 lower
    * - North pins, y (um)
      - ``merbabu_tf``
-     - 1,791.36
-     - 1,768.68, 22.68 lower, x unchanged
+     - 1,768.68
+     - 1,757.34, 11.34 lower, x unchanged
    * - North pins, y (um)
      - ``merbabu_tf_strip``
-     - 1,681.74
-     - 1,659.06, 22.68 lower, x unchanged
-   * - South pins, x of ``clk`` to ``scan_out[15]`` (um)
+     - 1,659.06
+     - 1,651.50, 7.56 lower, x unchanged
+   * - South pin ``clk``, x (um)
      - both
-     - 12.00 to 83.04
+     - 12.00
+     - 1,489.92
+   * - South pins, x of ``hclk`` to ``scan_out[15]`` (um)
+     - both
+     - 13.92 to 83.04
      - unchanged
    * - Full-height TopMetal1 straps
      - ``merbabu_tf``
      - 14 ``VSS``, 13 ``VDD``, pitch 196.08 um
-     - unchanged
+     - unchanged in number, pitch and positions
    * - Full-height TopMetal1 straps
      - ``merbabu_tf_strip``
-     - 14 ``VSS``, 13 ``VDD``, pitch 200.64 um
-     - 13 ``VSS`` (x = 2,668.56 um lies outside the narrower die), 13 ``VDD``,
-       same pitch and positions
+     - 13 ``VSS``, 13 ``VDD``, pitch 200.64 um
+     - unchanged in number, pitch and positions
+   * - Shorter TopMetal1 pieces
+     - both
+     - two of each net near the east edge (``VDD`` at x = 2,635.04 um,
+       ``VSS`` at x = 2,639.60 um), and in the base two ``VSS`` pieces at
+       x = 1,716.20 um
+     - none near the east edge, and in the base two ``VSS`` pieces at
+       x = 1,707.08 um
 
-.. list-table:: Clocks, power, views and verdicts, runs 16 and 44
+.. list-table:: Clocks, power, views and verdicts, runs 44 and 51
    :header-rows: 1
 
    * - Figure
      - Level
-     - Release 1.0
      - Release 1.1
+     - Release 1.2
    * - Mean ``clk`` register insertion, slow / typical / fast (ns)
      - ``merbabu_tf``
-     - 2.476 / 1.603 / 1.106
      - 2.557 / 1.648 / 1.133
+     - 2.157 / 1.378 / 0.946
    * - Mean ``clk`` register insertion, slow / typical / fast (ns)
      - ``merbabu_tf_strip``
-     - 2.380 / 1.561 / 1.089
      - 2.728 / 1.777 / 1.228
+     - 2.075 / 1.331 / 0.917
    * - Mean ``hclk`` register insertion, slow / typical / fast (ns)
      - ``merbabu_tf``
-     - 0.711 / 0.475 / 0.341
      - 0.790 / 0.538 / 0.388
+     - 0.829 / 0.554 / 0.394
    * - Mean ``hclk`` register insertion, slow / typical / fast (ns)
      - ``merbabu_tf_strip``
-     - 0.694 / 0.459 / 0.328
      - 0.716 / 0.475 / 0.340
+     - 0.820 / 0.546 / 0.386
    * - ``clk`` register skew, slow (ns)
      - base, revision
-     - 0.38, 0.47
-     - 0.89, 1.63
+     - 0.892, 1.626
+     - 0.425, 0.458
    * - Port registers' largest distance from the mean, slow (ns)
      - base, revision
-     - 0.16, 0.12
      - 0.40, 0.19
+     - 0.13, 0.18
    * - SRAM clock pins ahead of the mean register arrival, slow (ns)
      - base, revision
-     - 0.09 to 0.68, 0.17 to 0.68
      - 0.70 to 1.29, 0.68 to 1.52
+     - 0.96 to 1.11, 0.85 to 1.16
+   * - SRAM clock pins ahead of the mean register arrival, fast (ns)
+     - base, revision
+     - 0.29 to 0.56, 0.26 to 0.65
+     - 0.41 to 0.47, 0.34 to 0.50
    * - Worst SRAM clock-pin slew, slow (ps)
      - base, revision
-     - 318.5, 255.5
      - 96.2, 96.2
+     - 116.0, 105.2
+   * - Worst slew at any pin of the clock network, slow (ps)
+     - base, revision
+     - 147.5, 153.9 (one pin over the limit of 150)
+     - 147.4, 148.9
    * - Power, typical corner, workload (mW)
      - base, revision
-     - 67.9, 67.8
      - 27.7, 28.3
+     - 29.2, 29.4
    * - of which registers, clock network (mW)
      - base, revision
-     - 45.6 and 20.3, 45.6 and 20.2
      - 10.7 and 15.1, 10.7 and 15.7
+     - 10.7 and 16.7, 10.7 and 16.9
    * - Worst static drop ``VDD`` / ``VSS`` (mV)
      - base, revision
-     - 3.14 / 1.85, 2.15 / 2.06
      - 1.55 / 3.00, 1.44 / 4.79
-   * - Liberty views
-     - both
-     - functional mode
-     - functional and scan shift modes
-   * - Liberty check against flat timing
-     - both
-     - hit link, candidate port, AHB port
-     - the same and the scan ports, in both modes
+     - 1.22 / 1.37, 1.62 / 1.75
+   * - Largest difference of the Liberty views from flat timing, slow (ps)
+     - base, revision
+     - 11.9, 10.8
+     - 11.1, 9.5
    * - Sign-off verdict
      - base, revision
      - PASS, PASS
      - PASS, PASS
 
-Every signal pin keeps its name, edge, layer, size and order, and the pins of
-each edge keep their spacing. The moves follow from how the pins are placed.
-The hit and candidate pins are centred at half the revision's height, which is
-22.68 um (six rows) lower than in release 1.0, so the west and east pins move
-down by 11.34 um on both levels. The east edge lies 34.08 um further west,
-because the die is narrower, and the east pins move with it. The north pins
-stay at the same x positions and move down with the north edge, by 22.68 um on
-both levels. The south pins start from the core's south-west corner, which has
-not moved, so they keep their positions exactly. Between the two levels of
-release 1.1, the west, east and south pins are identical, and the north pins
+Every signal pin keeps its name, edge, layer and size. The pins of each edge
+keep their order and spacing, except ``clk``, which has left the west end of
+the south edge. The moves follow from how the pins are placed. The hit and
+candidate pins are centred at half the revision's height, which is 7.56 um
+(two rows) lower than in release 1.1, so the west and east pins move down by
+3.78 um on both levels. The east edge lies 16.80 um further west, because the
+die is narrower, and the east pins move with it. The north pins stay at the
+same x positions and move down with the north edge, by 11.34 um in the base
+and 7.56 um in the revision. ``clk`` now stands below the opening of band F
+where the block's trunk starts (see Clocks), and its old place at x = 12.00 um
+is empty. The other south pins start from the core's south-west corner, which
+has not moved, so they keep their positions exactly. Between the two levels of
+release 1.2, the west, east and south pins are identical, and the north pins
 have the same order and x positions.
 
-The port budgets count from the mean clock arrival at the block's registers,
-and that arrival is later in release 1.1 at every corner, by 0.08 ns (base)
-and 0.35 ns (revision) at the slow corner. Your tree must bring the
-neighbours' registers to release 1.1's arrival (see Clocks). A tree still
-balanced for release 1.0 would clock them early by those amounts. The
-block's outputs would then reach the neighbours that much later than the
-output budgets allow, and an input launched by a neighbour could change that
-much before the block takes it, where the input budgets allow no change
-before the mean arrival.
+Bring your ``clk`` wire to the new pin, and move your wires to the west, east
+and north pins by the amounts in the table. The port budgets count from the
+mean clock arrival at the block's registers, and that arrival of ``clk`` is
+earlier in release 1.2 at every corner. By the hand-offs' insertion delays it
+is earlier by 0.40 ns at the slow corner, 0.27 ns at the typical and 0.19 ns
+at the fast one in the base, and by 0.65, 0.45 and 0.31 ns in the revision.
+Sign-off, which drives the pin through the buffer that the constraints assume
+(see Clocks), finds it earlier by 0.37, 0.25 and 0.18 ns in the base and by
+0.63, 0.44 and 0.31 ns in the revision. Your tree must bring the neighbours'
+registers to release 1.2's arrival. A tree still balanced for release 1.1
+would clock them late by those amounts. An input that a neighbour launches
+would then reach the block that much later than the input budgets allow, and
+an output of the block could change that much before the neighbour's clock
+edge, where the output budgets allow the neighbour no hold time beyond the
+mean arrival. The mean ``hclk`` arrival is later than in release 1.1, by 0.04,
+0.02 and 0.01 ns in the base and by 0.10, 0.07 and 0.05 ns in the revision at
+the slow, typical and fast corners, and your ``hclk`` tree must follow it in
+the same way.
 
-The insertion delays, the register skew and the memories' lead come from the
-hand-offs, the port registers' distance from the mean, the power, the drop
-and the verdicts from sign-off, and the memories' clock-pin slews from
-``checks/clock_report`` on the final layouts and sign-off parasitics, each of
+The insertion delays, the register skew and how far the SRAM clock pins switch
+ahead of the registers come from the hand-offs, and the Liberty differences
+from the hand-offs' checks. The port registers' distance from the mean, the
+power, the drop and the verdicts come from sign-off. The slews come from
+``checks/clock_slew`` on the final layouts and sign-off parasitics, each of
 its own run.
 
 Outline
 -------
 
-.. list-table:: Outlines, from the final DEFs of run 44
+.. list-table:: Outlines, from the final DEFs of run 51
    :header-rows: 1
 
    * - Level
@@ -280,27 +315,27 @@ Outline
      - Width to height
      - Core rows
    * - ``merbabu_tf``
-     - 2,653.44
-     - 1,769.04
-     - 4.694
+     - 2,636.64
+     - 1,757.70
+     - 4.634
      - 1.50
-     - 462
+     - 459
    * - ``merbabu_tf_strip``
-     - 2,653.44
-     - 1,659.42
-     - 4.403
+     - 2,636.64
+     - 1,651.86
+     - 4.355
      - 1.60
-     - 433
+     - 431
 
 The origin is the south-west corner in both levels. The core rows are 3.78 um
-high. The revision cedes a strip of 109.62 um (29 rows) along the north edge,
+high. The revision cedes a strip of 105.84 um (28 rows) along the north edge,
 6% of the base height rounded up to whole rows, to the readout-link formatter.
 Its south, west and east edges lie where the base's do, and its north edge lies
-109.62 um lower.
+105.84 um lower.
 
 What the revision changes for you:
 
-- The north edge, and with it the AHB pins, moves down by 109.62 um. The AHB
+- The north edge, and with it the AHB pins, moves down by 105.84 um. The AHB
   pins keep their x positions.
 - The west, east and south pins are identical in name, layer, size and
   position.
@@ -314,14 +349,16 @@ Pins
 
 The hit link sits at mid-height on the west edge, facing the sorter, and the
 candidate port on the east edge at the same height. The AHB-Lite port is at
-the west end of the north edge, and the clocks, resets and scan pins at the
-west end of the south edge. The table is written by ``doc/pin_table.py`` from
-the pin tables of the two levels' hand-off, and the script stops if the west,
-east or south pins of the levels differ or the north pins move in x.
+the west end of the north edge, and ``hclk``, the resets and the scan pins at
+the west end of the south edge. The ``clk`` pin stands apart on the south
+edge, at x = 1,489.92 um below band F (see Clocks). The table is written by
+``doc/pin_table.py`` from the pin tables of the two levels' hand-off, and the
+script stops if the west, east or south pins of the levels differ or the north
+pins move in x.
 
 .. pin table begins
 
-.. list-table:: Signal pins of both levels, from the pin tables of run 44
+.. list-table:: Signal pins of both levels, from the pin tables of run 51
    :header-rows: 1
 
    * - Edge
@@ -335,31 +372,31 @@ east or south pins of the levels differ or the north pins move in x.
      - output
      - Metal3
      - 0.72 x 0.20
-     - 768.18
+     - 764.40
    * - west
      - ``hit_data[47:0]``
      - input
      - Metal3
      - 0.72 x 0.20
-     - 889.14 (bit 0) to 770.70 (bit 47), step -2.52
+     - 885.36 (bit 0) to 766.92 (bit 47), step -2.52
    * - west
      - ``hit_valid``
      - input
      - Metal3
      - 0.72 x 0.20
-     - 891.66
+     - 887.88
    * - east
      - ``cand_data[63:0]``
      - output
      - Metal3
      - 0.72 x 0.20
-     - 908.04 (bit 0) to 749.28 (bit 63), step -2.52
+     - 904.26 (bit 0) to 745.50 (bit 63), step -2.52
    * - east
      - ``cand_valid``
      - output
      - Metal3
      - 0.72 x 0.20
-     - 910.56
+     - 906.78
    * - north
      - ``ahb_hsel``
      - input
@@ -439,12 +476,6 @@ east or south pins of the levels differ or the north pins move in x.
      - 0.20 x 0.72
      - 198.24
    * - south
-     - ``clk``
-     - input
-     - Metal2
-     - 0.20 x 0.72
-     - 12.00
-   * - south
      - ``hclk``
      - input
      - Metal2
@@ -486,9 +517,15 @@ east or south pins of the levels differ or the north pins move in x.
      - Metal2
      - 0.20 x 0.72
      - 54.24 (bit 0) to 83.04 (bit 15), step +1.92
+   * - south
+     - ``clk``
+     - input
+     - Metal2
+     - 0.20 x 0.72
+     - 1489.92
 
 Positions along the west and east edges are y, along the north and south edges
-x. The north pins' centres lie at y = 1768.68 um in the base and 1659.06 um in
+x. The north pins' centres lie at y = 1757.34 um in the base and 1651.50 um in
 the revision. Every other coordinate is the same in both levels.
 
 .. pin table ends
@@ -503,25 +540,45 @@ your tree must bring the sorter's, the formatter's and the AHB fabric's
 registers to the same arrival as that mean. The table gives the insertion
 delay from the pin without derates.
 
+The ``clk`` pin stands at x = 1,489.92 um on both levels, below the opening of
+band F nearest to the corridor on its west side, between the memories of lanes
+14 and 15. Inside the block its wire runs north through that opening into
+channel 3, where the root buffer of the tree stands. From the root a trunk of
+``sg13g2_buf_16`` runs through the ways that no macro band crosses, along
+channel 3, up the corridor, along channels 2 and 1 and up the west spine. It
+ends at one tap for each region of about 700 registers, 24 regions in the base
+and 25 in the revision. Below each tap the layout tool built that region's tree
+alone, so no clock net below a tap crosses a band of macros. Regions that the
+trunk reaches early have buffers in series ahead of their taps, so that every
+region's registers arrive together (see the specification, section Clock
+tree).
+
 Most ``clk`` registers are clocked through one of the block's clock gates,
 which pass no edge while their registers hold (see the specification, section
-Clock gating). The tree builder balances the gated branches against the free
-registers. Every gate is open while ``scan_en`` is high, and a gate in front of
-registers with an asynchronous reset is also open while ``rst_n`` is low. Each
-SRAM port is clocked through a gate of its own that takes its clock from a net
-of the free tree ahead of the registers, so that the memory's read data arrive
-earlier in the cycle and its inputs hold (see the specification, section Clock
-tree). The memories' clock pins therefore switch well before the mean register
-arrival, by 0.70 to 1.29 ns in the base and 0.68 to 1.52 ns in the revision at
-the slow corner.
+Clock gating). A gate whose registers lie in more than one channel has a copy
+in each further channel, with the same enable and test enable, so that each
+region's tree serves gates of its own. If you prove the block's netlist against the RTL
+yourself, merge each copy into its original first, as the project's own proof
+does. Every gate and copy is open while ``scan_en`` is high, and a gate in
+front of registers with an asynchronous reset is also open while ``rst_n`` is
+low. Each SRAM port is clocked through a gate of its own that takes its clock
+from the trunk, its pads or a tap's net, ahead of the registers, so that the
+memory's read data arrive earlier in the cycle and its inputs hold. The
+memories' clock pins therefore switch before the mean register arrival, by
+0.96 to 1.11 ns in the base and 0.85 to 1.16 ns in the revision at the slow
+corner, and by 0.41 to 0.47 ns and 0.34 to 0.50 ns at the fast corner.
+
+The ``hclk`` tree is built as in release 1.1, by the tool from its own pin at
+x = 13.92 um, and serves the register interface alone.
 
 The Liberty views carry the least and the largest insertion of each clock pin
 as ``min_clock_tree_path`` and ``max_clock_tree_path``. For ``clk`` the least
-is that of an SRAM clock pin and the largest that of the latest gated branch,
-and neither is near the mean, so balance your tree on the mean in the table
-rather than on those attributes.
+is that of an SRAM clock pin, about 1.1 ns before the mean at the slow corner,
+and the largest that of the latest register, 0.24 ns (base) and 0.28 ns
+(revision) after it. Balance your tree on the mean in the table rather than on
+those attributes.
 
-.. list-table:: Clock insertion delay in ns, from the hand-off of run 44
+.. list-table:: Clock insertion delay in ns, from the hand-off of run 51
    :header-rows: 1
 
    * - Level
@@ -532,59 +589,55 @@ rather than on those attributes.
      - ``hclk`` registers, mean (skew)
    * - ``merbabu_tf``
      - slow
-     - 2.557
-     - 2.336 to 3.228 (0.892)
-     - 1.265 to 1.858
-     - 0.790 (0.005)
+     - 2.157
+     - 1.971 to 2.396 (0.425)
+     - 1.051 to 1.193
+     - 0.829 (0.030)
    * - ``merbabu_tf``
      - typical
-     - 1.648
-     - 1.497 to 2.088 (0.591)
-     - 0.823 to 1.213
-     - 0.538 (0.006)
+     - 1.378
+     - 1.272 to 1.547 (0.275)
+     - 0.683 to 0.771
+     - 0.554 (0.019)
    * - ``merbabu_tf``
      - fast
-     - 1.133
-     - 1.029 to 1.445 (0.416)
-     - 0.573 to 0.847
-     - 0.388 (0.006)
+     - 0.946
+     - 0.878 to 1.068 (0.189)
+     - 0.480 to 0.540
+     - 0.394 (0.012)
    * - ``merbabu_tf_strip``
      - slow
-     - 2.728
-     - 2.455 to 4.082 (1.626)
-     - 1.209 to 2.051
-     - 0.716 (0.007)
+     - 2.075
+     - 1.896 to 2.354 (0.458)
+     - 0.911 to 1.228
+     - 0.820 (0.016)
    * - ``merbabu_tf_strip``
      - typical
-     - 1.777
-     - 1.595 to 2.711 (1.116)
-     - 0.810 to 1.369
-     - 0.475 (0.006)
+     - 1.331
+     - 1.205 to 1.526 (0.321)
+     - 0.595 to 0.812
+     - 0.546 (0.007)
    * - ``merbabu_tf_strip``
      - fast
-     - 1.228
-     - 1.097 to 1.919 (0.821)
-     - 0.575 to 0.969
-     - 0.340 (0.005)
+     - 0.917
+     - 0.817 to 1.070 (0.253)
+     - 0.421 to 0.573
+     - 0.386 (0.003)
 
 The hand-off times the clock pins from an ideal edge. Sign-off, whose mean
 arrival is the reference of the port budgets, drives them through the
 ``sg13g2_buf_4`` that the constraints assume and finds the ``clk`` mean
-0.02 to 0.09 ns later (2.634 ns in the base and 2.819 ns in the revision at
+0.03 to 0.11 ns later (2.267 ns in the base and 2.184 ns in the revision at
 the slow corner). The shift mode's clock reports of the hand-off are
 identical to the functional ones.
 
-The registers on the functional ports lie closer to the mean than the whole
-tree does, within 0.15 ns in the base and 0.19 ns in the revision at the slow
-corner. Sign-off also counts the registers at the ends of the scan chains as
-port registers and holds all of them within 0.5 ns of the mean. Both levels
-passed: the revision with 0.19 ns, the base with 0.40 ns, at
-``g_pair[0].g_lane[0].u_lane.weight[5]``, a register of lane 0's gated branch
-(352 registers, 2.74 to 3.12 ns in the project's clock report) that ends a
-scan chain. In the first build of release 1.1 (run 34) that branch sat behind
-13 buffers of the slew mending and the base failed this check with 1.32 ns;
-the mending now splits a net that crosses a band once (see the
-specification, section Clock tree).
+The 115 registers on the functional ports lie closer to the mean than the
+whole tree does, within 0.10 ns in the base and 0.14 ns in the revision at the
+slow corner, by the project's clock report. Sign-off also counts the registers
+at the ends of the scan chains as port registers and holds all 145 of them
+within 0.5 ns of the mean. Both levels passed, the base with 0.13 ns at
+``g_pair[0].u_table.g_entry[22].weight[2]`` and the revision with 0.18 ns at
+``u_intake.g_fifo[2].entry[40]``, two registers that end a scan chain.
 
 For scan shift you drive both clocks at 25 MHz (40 ns) through the same pins
 and the same trees. Chains 0 to 14 shift on ``clk`` and chain 15 on ``hclk``.
@@ -630,7 +683,8 @@ specification. A budget is the part of the period that the neighbour's side of
 the path may take, counted from the mean clock arrival at the block's
 flip-flops. Every minimum is 0 ns, so an input must not change before the mean
 clock arrival, and a neighbour that takes an output must need no hold time
-beyond it. The budgets are those of release 1.0.
+beyond it. The budgets have not changed since release 1.0, but the mean
+arrival that they count from has (see Changes from release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -708,14 +762,12 @@ Power
 
 The supply pins are the block's TopMetal1 straps, 5.0 um wide, which run from
 the south edge to the north edge. ``VDD`` and ``VSS`` alternate, each at the
-pitch below, so a strap of the other net lies half a pitch away. Some shorter
-pieces of the same pins are joined to the grid inside the block and need no
-TopMetal2 of yours. Near the east edge, each level has two pieces of each net,
-2.5 um wide and 148.27 um long, at the north and south ends (``VDD`` at x =
-2,635.04 um, ``VSS`` at x = 2,639.60 um). The base also has two ``VSS`` pieces
-5.0 um wide and 137.34 um long at x = 1,716.20 um.
+pitch below, so a strap of the other net lies half a pitch away. The base also
+has two shorter ``VSS`` pieces of the same pins, 5.0 um wide and 137.34 um
+long at x = 1,707.08 um, which are joined to the grid inside the block and
+need no TopMetal2 of yours. The revision has no shorter pieces.
 
-.. list-table:: Full-height TopMetal1 supply straps, from the pin tables of run 44
+.. list-table:: Full-height TopMetal1 supply straps, from the pin tables of run 51
    :header-rows: 1
 
    * - Level
@@ -755,7 +807,7 @@ line where the two run side by side for more than 50 um (rule TM2.bR, SG13G2
 Layout Rules, section 5.25 TopMetal2), so plan the TopMetal2 grid over the
 block with that spacing between wide straps.
 
-.. list-table:: Supply current and static drop at the workload, sign-off of run 44
+.. list-table:: Supply current and static drop at the workload, sign-off of run 51
    :header-rows: 1
 
    * - Level
@@ -764,25 +816,25 @@ block with that spacing between wide straps.
      - Worst drop ``VDD``
      - Worst drop ``VSS``
    * - ``merbabu_tf``
-     - 27.7 mW
-     - 23.1 mA
-     - 1.55 mV (0.13%)
-     - 3.00 mV (0.25%)
+     - 29.2 mW
+     - 24.3 mA
+     - 1.22 mV (0.10%)
+     - 1.37 mV (0.11%)
    * - ``merbabu_tf_strip``
-     - 28.3 mW
-     - 23.5 mA
-     - 1.44 mV (0.12%)
-     - 4.79 mV (0.40%)
+     - 29.4 mW
+     - 24.5 mA
+     - 1.62 mV (0.13%)
+     - 1.75 mV (0.15%)
 
 The power is that of the workload test of the testbench, in functional mode at
 the typical corner, with activity from a run without cell delays. The registers
-take 10.7 mW and the clock network 15.1 mW (base) and 15.7 mW (revision),
-against 45.6 mW and 20.3 mW in release 1.0, because a gated register takes no
-clock edge while it holds. The drop takes ideal supplies over the whole length
-of every TopMetal1 pin, which stands for a dense TopMetal2 grid. With the feed
-at the north and south edges only, the derivation gives about 35 mV (3%) at an
-assumed 300 mW, more than ten times the measured power. The chip's own drop
-comes on top of the block's.
+take 10.7 mW and the clock network 16.7 mW (base) and 16.9 mW (revision),
+against 15.1 mW and 15.7 mW in release 1.1, so the new tree costs about
+1.5 mW (base) and 1.2 mW (revision) more. The drop takes ideal supplies
+over the whole length of every TopMetal1 pin, which stands for a dense
+TopMetal2 grid. With the feed at the north and south edges only, the derivation
+gives about 35 mV (3%) at an assumed 300 mW, more than ten times the
+measured power. The chip's own drop comes on top of the block's.
 
 Test
 ----
@@ -792,9 +844,10 @@ Every flip-flop of the block is in one of 16 scan chains, which run from
 chains by clock and length, but each level orders its flip-flops by its own
 placement, so test patterns must be made from the level that you place. Its
 ``LEVEL_scan_chains.txt`` lists every chain with its first and last flip-flop.
-The flip-flops of each clock gate lie together in the chains.
+The flip-flops of each clock gate lie together in the chains, and those of a
+gate's copy form a group of their own.
 
-.. list-table:: Scan chains of both levels, from the hand-off of run 44
+.. list-table:: Scan chains of both levels, from the hand-off of run 51
    :header-rows: 1
 
    * - Chains
@@ -840,20 +893,57 @@ interface document.
 Estimates and open checks
 -------------------------
 
-Both levels went through sign-off in run 44 and were signed off: each verdict
-is PASS, with 29 checks passed and none failed, the lock of limits compared
-among them. The other five checks (frozen, rebuilt, levels, faults and
-record) do not apply to this block; ``signoff run --release`` on each level
-of that build gave PASS with 30 checks passed. The project's own checks passed on both
-final layouts but one: utilization 59.55% (base) and 65.79% (revision), the
-accumulate path within one cycle, the SRAM delay pins tied high, nothing on
-TopMetal2, 16 of 16 chains shift, the reset simulation of each final
-netlist, and each final netlist was proved equal to the RTL. The pins of the
-two levels compared equal (251 pins, no difference). The layout's last
-slacks agreed with sign-off's on both levels, and the read paths of the
-memories kept at least 1.19 ns of setup slack at the slow corner. The check
-of every pin of the clock network passed on the base and failed on the
-revision at one pin (see below).
+Both levels went through sign-off in run 51 and were signed off. Each verdict
+is PASS, with 29 checks passed and none failed, the lock of limits among them.
+The other five checks (frozen, rebuilt, levels, faults and record) do not
+apply to this block, and ``signoff run --release`` on each level of that build
+gave PASS with 30 checks passed. The project's own checks passed on both final
+layouts:
+
+.. list-table:: The project's checks on the final layouts of run 51
+   :header-rows: 1
+
+   * - Check
+     - ``merbabu_tf``
+     - ``merbabu_tf_strip``
+   * - Utilization
+     - 59.78%
+     - 65.99%
+   * - Accumulate path within one cycle
+     - 256 of 256 write-data pins
+     - 256 of 256 write-data pins
+   * - SRAM delay pins tied high
+     - 32 of 32
+     - 32 of 32
+   * - Shapes on TopMetal2
+     - none
+     - none
+   * - Scan chains that shift
+     - 16 of 16
+     - 16 of 16
+   * - Reset simulation of the final netlist
+     - 276 checks passed
+     - 276 checks passed
+   * - Gate copies against their originals
+     - passed
+     - passed
+   * - Final netlist against the RTL
+     - proved equal
+     - proved equal
+   * - Layout's last slacks against sign-off's
+     - agreed
+     - agreed
+   * - Read paths of the memories, worst setup slack at the slow corner
+     - +1.335 ns
+     - +1.066 ns
+   * - Clock nets below a tap that cross a band
+     - none
+     - none
+   * - Slew at every pin of the clock network, 3 corners, 2 modes
+     - none over 150 ps
+     - none over 150 ps
+
+The pins of the two levels compared equal (251 pins, no difference).
 
 These figures rest on an estimate or on a single corner:
 
@@ -869,18 +959,16 @@ These figures rest on an estimate or on a single corner:
 
 Note these limits of the views and of sign-off:
 
-- The ``clk`` tree is less even than in release 1.0. The register skew is
-  0.89 ns (base) and 1.63 ns (revision) at the slow corner, against 0.38 and
-  0.47 ns. The budgets count from the mean, and sign-off timed every port
-  path from the real arrival of its register, so the ports meet their
-  budgets.
+- The ``clk`` registers spread over 0.425 ns (base) and 0.458 ns (revision)
+  at the slow corner. The budgets count from the mean, and sign-off timed
+  every port path from the real arrival of its register, so the ports meet
+  their budgets.
 - The constraints limit the slew at every pin of the clock network to 150 ps.
-  Sign-off's slew check found no pin over its limit. The project's check of
-  every pin of the clock network found none over it in the base, whose worst
-  is 147.5 ps at the slow corner, and one in the revision: the input of the
-  tree buffer ``clkslew_45`` at 153.9 ps at the slow corner, in both modes;
-  the typical and fast corners pass. The SRAM clock pins reach 96.2 ps on
-  both levels, against 319 ps and 256 ps in release 1.0.
+  Sign-off's slew check, which reads the registers' clock pins at the typical
+  corner, found none over it. The project's check of every pin of the clock
+  network found none over it on either level. The worst is 147.4 ps (base)
+  and 148.9 ps (revision) at the slow corner, both at the input of a tree
+  buffer, and the SRAM clock pins reach 116.0 ps and 105.2 ps.
 
 These were not checked:
 

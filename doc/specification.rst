@@ -407,8 +407,8 @@ level and its subtree's depth sets the free registers' depth. A region
 whose units are a few large gates reaches over the area of those gates'
 registers, up to about 1,500 um along the channel, which no band crosses.
 Its leaf clusters may span 200 um because no band lies inside a zone. The
-base has 24 regions (5, 11 and 4 in channels 1 to 3, 4 in the spine) and
-the revision 25.
+base has 24 regions (5, 11 and 5 in channels 1 to 3, 3 in the spine) and
+the revision 25 (5, 11 and 5, 4 in the spine).
 
 A gate whose registers lie in two channels gets one copy for each further
 channel, with the same enable and test enable, placed at the centre of the
@@ -419,7 +419,7 @@ entries' registers do along the spine's height: those stay together with
 the gate, so the FIFO is not cut. The copies are made after the first
 global placement and legalization and before
 the scan stitch, so that each copy's registers form their own chain
-segment. The base has 75 copies and the revision 62. Each copy's enable
+segment. The base has 76 copies and the revision 74 (run 51). Each copy's enable
 comes from the same register as its original's, up to a channel further
 away, and the setup repair after the tree sees that path like any other.
 The two ways of keeping a gate in one region were both tried (run 45):

@@ -37,7 +37,7 @@ Run 51 is the build of release 1.2. Sign-off's lines:
 
     SIGNOFF PASS merbabu_tf: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS merbabu_tf_strip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-    note: not a full proof: 1 of 56090 compare points rest on 20000 random cycles (g_pair[6].g_lane[0].u_lane.distance_squared[16])
+    note: not a full proof: 2 of 56090 compare points rest on 20000 random cycles (g_pair[4].g_lane[0].u_lane.distance_squared[16], g_pair[7].g_lane[1].u_lane.distance_squared[16])
 
 The project's checks on the final layouts and sign-off's parasitics:
 
@@ -182,7 +182,9 @@ Power
 -----
 
 The tool's tree costs less than release 1.1's (12.32 against 14.23 mW on the
-base, by ``checks/power_groups`` on sign-off's power of each instance), but
+base, by ``checks/power_groups`` of commit ``cc8bfa4`` on sign-off's power of
+each instance; the build's own report, made before that commit, counts the
+trunk, pads and taps among the other named cells), but
 the trunk, its 90 pads and the 42 taps add 3.27 mW (base) and 2.91 mW
 (revision), and the gates and their copies 1.08 mW. The registers' power is
 unchanged (10.7 mW). Three ways to cut the clock power were measured on the
@@ -218,6 +220,6 @@ had rewritten ``runs/signoff.csv`` in the build's checkout).
 
 What was not checked, by sign-off's own notes: DRC without the kit's extra
 rules and density, LVS with the SRAMs as black boxes, static IR with ideal
-supplies, glitch power left out, and 1 (base) and 2 (revision) of 56,090
+supplies, glitch power left out, and 2 (base) and 3 (revision) of 56,090
 compare points of sign-off's RTL equivalence on random cycles only; the
 project's equivalence proved every point.
