@@ -402,7 +402,7 @@ boundary falls between gate groups, and each of the peak finder's gates
 hangs whole on one region. The size follows from slew and fanout. The taps
 of 700 registers stand about 400 um apart along a channel, and a region
 needs at least four levels of buffers at a fanout of 8, plus the gate.
-Built, a register lies 6 to 11 cells below its tap, because a gate adds a
+Built, a register lies 5 to 11 cells below its tap, because a gate adds a
 level and its subtree's depth sets the free registers' depth. A region
 whose units are a few large gates reaches over the area of those gates'
 registers, up to about 1,500 um along the channel, which no band crosses.
@@ -541,7 +541,9 @@ corner, while the trunk's wire falls to about 0.8, so regions that parted
 near the root and were padded differently part again at the fast corner.
 The clock report gives the window of the taps' and the regions' arrivals
 at the slow and the fast corner, and the hold paths that cross region
-boundaries.
+boundaries. In run 51 the regions' mean arrivals spread over 0.17 ns (base)
+and 0.21 ns (revision) at the slow corner and 0.07 and 0.15 ns at the fast
+one, and the worst hold path across a region boundary had +0.051 ns.
 
 Memory clocks
 ^^^^^^^^^^^^^
