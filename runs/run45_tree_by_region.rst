@@ -95,8 +95,8 @@ them at 58.96% and 64.85%, so the outline was derived again at 459 rows
 (60.1% and 66.0%). Sign-off was started on this layout and stopped: a
 change of the settings had made its make rebuild the layout under it.
 
-Run 46's tree stage was read against the requirements by someone who had
-no part in the plan (design review, cases 31 to 37). Its main findings:
+Run 46's tree stage was read against the requirements in an independent
+review of the plan (design review, cases 31 to 37). Its main findings:
 memory feeds of up to 1,105 um reached 166 ps at the gate, their lead fell
 to 0.285 ns at the fast corner and lane 10 needed 32 delay cells at its
 macro, the corridor's lower stretch ended in three loads at 0.138 ns, 28 of
