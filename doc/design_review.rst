@@ -6,8 +6,7 @@ requirements, in three passes: ordinary operation, limits and mode changes, and
 budgets. A second reading of the plan added cases 10 to 13. Cases 26 to 30
 were found while the clock tree by region was planned, and cases 31 to 37 by
 an independent reading of the new clock-tree section against the
-requirements, with the tree stage's figures of run 46.
-Each row gives the
+requirements, with the tree stage's figures of run 46. Each row gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. Runs named ``test=...`` are runs of the top-level
 testbench.
