@@ -233,6 +233,34 @@ any of the next. An event with no peak sends nothing.
 Up to 16 peaks can lie in one column. Sums and moments are formed for one peak
 a cycle, and the scan pauses while peaks wait, so none is lost.
 
+Lane mask
+---------
+
+Release 1.3 adds ``LANE_MASK``, so that you can silence a lane whose intercept
+memory has failed. Loading far intercepts does not serve there, because the
+stuck bits corrupt them.
+
+A masked lane's votes are 0. The lane still reads its memory and takes part in
+every update, so the rule that a cell starts at 0 for every event and the
+touched columns are the same as without the mask. Its cells, rows ``2l`` and
+``2l+1`` of lane ``l``, read 0 in the scan of every event.
+
+A peak whose 3x3 window holds a row of a masked lane is not reported. Masking
+lane ``l`` therefore drops the peaks of rows ``2l-1`` to ``2l+2`` (rows outside
+the grid do not exist), so that a track across the masked rows never leaves as
+two displaced candidates and no centroid is pulled by a row of zeros. The peak
+rule, the sums and the moments of the other cells are unchanged, and a dropped
+peak is not counted in ``CAND_COUNT`` and takes no candidate number.
+Latency, throughput and the counters follow the same rules as without a mask.
+
+A write to ``LANE_MASK`` is taken only while ``CTRL.run`` is 0, the engine is
+idle and no slot holds an event (``STATUS[19:16]`` = 0); otherwise it ends
+with ERROR and changes nothing. An open event blocks the write too, so no
+event is accumulated under two masks. A read is served at any time. ``rst_n``
+clears the mask.
+
+With ``LANE_MASK`` = 0 the engine behaves exactly as release 1.2.
+
 Latency and throughput
 ----------------------
 
@@ -295,6 +323,11 @@ addresses are served. Fields not listed read 0 and ignore writes.
      - RW
      - 0x0000_0040
      - [7:0] scale, [12:8] dist_shift
+   * - 0x0030
+     - ``LANE_MASK``
+     - RW
+     - 0
+     - [15:0] one bit for each lane, 1 = the lane casts no vote (release 1.3)
    * - 0x0040
      - ``HIT_COUNT``
      - RO
@@ -359,11 +392,14 @@ the two-cycle ERROR response, for these:
 - a write to ``ID``, ``STATUS`` or a counter;
 - any access to ``INTERCEPT``, or a write to ``WINDOW``, ``WEIGHT_CFG`` or
   ``TABLE``, unless ``CTRL.run`` is 0 and the engine is idle;
+- a write to ``LANE_MASK`` unless ``CTRL.run`` is 0, the engine is idle and
+  ``STATUS[19:16]`` is 0 (release 1.3; in release 1.2 the address is
+  unmapped);
 - any transfer while the ``clk`` domain is in reset (see below).
 
 A transfer that ends with ERROR changes nothing. Reads of ``WINDOW``,
-``WEIGHT_CFG``, ``TABLE``, ``THRESHOLD`` and the counters are served at any
-time.
+``WEIGHT_CFG``, ``TABLE``, ``THRESHOLD``, ``LANE_MASK`` and the counters are
+served at any time.
 
 Where requests meet
 -------------------
@@ -404,6 +440,24 @@ Where requests meet
        in the peak test and the sums
    * - Unmapped address or unusual transfer size
      - ERROR, nothing changes
+   * - ``LANE_MASK`` written while ``CTRL.run`` is 1 or the engine is not
+       idle (release 1.3)
+     - ERROR, the mask is unchanged
+   * - ``LANE_MASK`` written while an event is open, idle and ``CTRL.run`` = 0
+       (release 1.3)
+     - ERROR, the mask is unchanged, because ``STATUS[19:16]`` is not 0; send
+       the event's last hit and wait for its scan to end first
+   * - ``LANE_MASK`` written after the last event's scan has ended, with
+       ``CTRL.run`` = 0 (release 1.3)
+     - OKAY; every event whose first hit is taken after the write is
+       accumulated and scanned under the new mask
+   * - Peak next to a masked lane's rows (release 1.3)
+     - not reported; the scan, the counters and the other peaks are as
+       without the mask
+   * - ``rst_n`` with a mask set (release 1.3)
+     - the mask returns to 0 with the other ``clk`` registers; a ``LANE_MASK``
+       transfer in the first cycles after the reset follows the rule for any
+       transfer after ``rst_n`` below
 
 Resets
 ------
@@ -418,7 +472,8 @@ Resets
      - 5 ``hclk`` cycles with both clocks running
      - clears all ``clk`` state seen at the ports and in the registers: FIFO,
        pipelines, slots and touched bits, counters, ``CTRL``, ``THRESHOLD``,
-       ``WINDOW``, ``WEIGHT_CFG`` and ``TABLE`` return to their reset values.
+       ``WINDOW``, ``WEIGHT_CFG``, ``TABLE`` and ``LANE_MASK`` return to their
+       reset values.
        Registers that only carry data behind a valid flag keep no reset. The intercept memories become
        undefined. ``hit_ready`` and ``cand_valid`` are low.
    * - ``hresetn`` alone

@@ -874,3 +874,209 @@ document, and writes the test cases in ``tests/cases/``. The self-checking
 testbench (``tb/``) runs them against the RTL and the netlists, measures the
 latency and throughput figures, and runs the reset and register tests. The
 design review table lists the findings that each test covers.
+
+Release 1.3: lane mask
+----------------------
+
+Release 1.3 adds ``LANE_MASK``, so that a lane whose intercept memory has
+failed can be silenced (Merbabu-TF interface, sections "Lane mask" and "Register
+map"). It is made as a functional ECO on the routed, signed-off databases of
+release 1.2 of both levels. Release 1.2's RTL, model, testbench and scripts stay
+as they are, so make still rebuilds its two levels, which are the ECO's start
+and stay signed off. The change to the RTL, the reference model and the
+testbench is a set of patches under ``eco/`` that make applies to a copy under
+``build/eco/src``. The ECO levels are ``merbabu_tf_eco1`` and
+``merbabu_tf_strip_eco1``.
+
+The change
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - ``csr``
+     - the 16-bit mask word, behind a clock gate of its own like the other
+       settings; its write enable; a read term; the ERROR rule of a mask write
+   * - ``lane``
+     - the scale factor register of L7 loads 0 in a masked lane
+   * - ``peak_finder``
+     - the peak register of each row is cleared where the row's 3x3 window
+       holds a row of a masked lane
+   * - ``merbabu_tf``
+     - the mask bits to each lane and the word to the peak finder
+
+A masked lane's factor is 0, so its product at L8 and its vote at L9 are 0. The
+mask acts ahead of a register of the lane's own pipeline and never in the
+bank's accumulate stage A2, so the one-cycle accumulate loop gains no gate. The
+lane still reads its memory and still takes part in every update, so the
+first-touch flags and the touched columns are unchanged.
+
+Row ``r`` sees rows ``r-1`` to ``r+1``, whose lanes are ``(r-1)/2`` to
+``(r+1)/2``. So rows ``2l-1`` and ``2l`` are dropped when lane ``l-1`` or lane
+``l`` is masked, and rows 0 and 31 see lanes 0 and 15 alone. The term clears the
+peak register's next value in both of its branches. Because a mask write needs
+an empty engine with no event in a slot, the mask cannot change during a scan,
+so a held peak is never cleared by it.
+
+A mask write needs ``CTRL.run`` = 0, ``idle`` and no slot holding an event.
+The slot flags are the OR of each slot's 64 touched bits, which the
+``STATUS`` read already forms. A write that fails the rule ends with ERROR,
+like any refused write, and changes nothing.
+
+The patch and its cut points
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched copy is synthesized with the unchanged synthesis script, and that
+netlist is the ECO configuration's synthesized netlist, against which
+sign-off's equivalence compares the ECO layout. The layout is not rebuilt from
+it: gate and net names differ between two syntheses, and a cone copied back
+to registers would bring the read data's multiplexer and the scale nets with
+it. The ECO script instead adds the patch to the start database, cut at nets
+that the start netlist already has:
+
+- the D net of each register whose next state changes (the 128 factor bits,
+  the 32 peak registers, ``resp_rdata[15:0]`` and ``resp_error``), which keeps
+  the start logic and gains one gate in front of the register's D pin;
+- the outputs of the registers that the new terms read (``req_addr``,
+  ``req_wdata[15:0]``, ``req_valid``, ``req_write``, ``run``, ``idle``,
+  ``wait_count``, ``intercept_waiting``);
+- the four slot flags, which a search of the start netlist finds: it
+  simulates every gate whose inputs come only from one slot's touched bits, on
+  patterns that set none, one or a sparse random set of them, and takes a net
+  whose values are their OR, or its complement;
+- the reset and scan enable nets of the threshold register and the clock leaf
+  of its gate.
+
+A register that resets to 1 holds its complement in the netlist, because the
+kit's flip-flops reset to 0, so its output is inverted before use (``idle``).
+Equivalence of each ECO netlist with the patched RTL shows that every cut net
+carries the term that the patch assumes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Where
+   * - mask word: 16 flip-flops, clock gate, two leaf buffers, reset and scan
+       enable buffers
+     - 21
+     - beside ``resp_rdata[0]``
+   * - address decode of 0x0030
+     - 6
+     - beside the address registers
+   * - write rule and gate enable: slot flags, run and idle, the write
+     - 7 and up to 5 inverters
+     - beside the word
+   * - read term: one AND-OR gate for each of the low 16 bits, and its select
+     - 20
+     - at the response registers
+   * - error term
+     - 3
+     - at ``resp_error``
+   * - lane gates, one for each factor bit
+     - 128
+     - at the factor registers
+   * - peak terms: one gate for each row, one OR for each pair of lanes
+     - 47
+     - at the peak registers
+   * - taps of start nets
+     - about 40
+     - beside the start net's nearest pin
+   * - repair buffers on the new nets
+     - about 70
+     - along the mask nets
+
+A start net that gains a load farther than 60 um from each of its pins gets a
+buffer (a tap) beside its nearest pin, and the new loads hang on the tap's
+net. Start nets are never repaired, so none of them gains a long wire.
+
+Placement, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every start cell is locked before the first edit and stays locked until the
+database is written. Each new cell starts near its loads, and the legalizer
+places it in a free site. The fill gives way only where a new cell lands: the
+filler cells are taken out, the new cells are legalized, and each start filler
+that no new cell overlaps goes back with its own name and place. The gaps left
+around the new cells are filled again.
+
+The mask word's clock gate hangs on the clock leaf that drives the threshold
+register's gate, in the register file's tree, which had five sinks. Two leaf
+buffers of eight flip-flops each keep the kit's fanout limit, as elsewhere in
+the tree, so the word's arrival matches the other gated settings. Only the
+mask bits leave the register file, as static data nets. The 16 new flip-flops
+are spliced into the chain of the register file's region, after the chained
+register-file flip-flop nearest to the word, which adds 16 to that chain's
+length. The ECO writes the new chain tables, which the shift simulation reads.
+
+Repair, routing and fill
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every start cell and start net is marked to be left alone before the repairs,
+so slew, capacitance and fanout repair reach only the new nets: the mask nets
+to the lanes and the peak finder get buffers, and the word's reset and scan
+enable are split to the fanout limit. The ECO has a script of its own,
+because the release's closing rounds (hold-buffer trim, clock-slew mending,
+repair over the whole design, unlocked legalization) change start cells. It
+leaves the hold buffers and the clock nets of the start alone.
+
+The global routes are opened before the first edit and follow it. A start net
+whose pins changed loses its wires, the new nets have none, and the
+incremental global route and the detailed router route these. Antennas are
+repaired on the new routes, the gaps are filled, and the GDS is written from
+the final database. The script then extracts the routes and times each corner
+alone, as the release's ECO does.
+
+Frozen kinds and exceptions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ECO configuration includes its level's locked limits unchanged and adds a
+``[frozen]`` table whose start is the final DEF of release 1.2 of that level.
+It keeps ports, pins, pin order, outline, placement and the clock tree. The
+clock tree's exceptions are the cells that the word adds to the tree: its
+clock gate, its two leaf buffers and its 16 flip-flops. The leaf that takes
+the gate gains a sink. Sign-off's placement check does not count filler
+cells, so the fillers that give way are listed in the patch's report only.
+
+Estimate and mask timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate below comes from the patch's structure (the table above) and a
+trial of the script on release 1.2's base database. The ECO's goals allow each
+figure a quarter more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Made of
+   * - cells added
+     - 340
+     - 232 cells of the patch, 40 taps, one inverter and about 67 repair
+       buffers on the mask nets (filler cells are not counted)
+   * - start cells removed
+     - 0
+     - the patch only adds cells and rewires D pins
+   * - start cells moved
+     - 0
+     - every start cell is locked
+   * - nets rerouted
+     - 820
+     - about 340 new nets, 224 start nets whose pins change, and about 260
+       neighbours whose routes the incremental global route and the detailed
+       router take up again around the new cells
+
+The mask nets are static: a mask write needs an empty engine, and the next
+event's first update reaches a lane's L7 register at least ten cycles later.
+They are still timed as ordinary single-cycle paths, with no exception. The
+longest run from the word to the lanes of channel 3 and to the peak finder,
+about 2.5 mm across the die, takes five repair buffers. On the trial's
+extracted routes the worst mask path at the slow corner reaches the peak
+registers with 1.63 ns of slack, and the lanes' factor registers with 1.75 ns.
+At the fast corner the worst hold slack of a path from the word is 0.18 ns, on
+the word's own shift path, and more than 4 ns on the mask paths.
+
