@@ -2,9 +2,13 @@
 
 LEVEL ?= merbabu_tf
 LEVELS := merbabu_tf merbabu_tf_strip
-ifeq ($(filter $(LEVEL),$(LEVELS)),)
-$(error LEVEL must be one of $(LEVELS))
+# Release 1.3's levels: the lane mask as an ECO on each routed level above
+ECO_LEVELS := $(addsuffix _eco1,$(LEVELS))
+ifeq ($(filter $(LEVEL),$(LEVELS) $(ECO_LEVELS)),)
+$(error LEVEL must be one of $(LEVELS) $(ECO_LEVELS))
 endif
+ECO_LEVEL := $(filter $(LEVEL),$(ECO_LEVELS))
+START := $(patsubst %_eco1,%,$(LEVEL))
 
 include tools/tools.mk
 
@@ -49,6 +53,7 @@ $(SYNTH_DIR)/inputs.md5: FORCE
 $(NETLIST): $(SYNTH_DIR)/inputs.md5
 	$(call synthesize,$(SYNTH_DIR))
 
+ifeq ($(ECO_LEVEL),)
 # Floorplan
 floorplan: $(BUILD)/floorplan/floorplan.odb
 
@@ -108,8 +113,7 @@ $(BUILD)/eco/inputs.md5: $(BUILD)/route/inputs.md5 FORCE
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.md5 | $(BUILD)/route/route.odb
 	$(call layout_stage,$(PNR_PLACE_THREADS),flow/eco.tcl,$(BUILD)/route/route.odb)
 
-# Final database and GDS
-final: $(BUILD)/final/$(LEVEL).gds
+# Final database
 
 $(BUILD)/final/inputs.md5: $(BUILD)/eco/inputs.md5 FORCE
 	$(call stamp,flow/finish.tcl flow/gds.py $(SETTINGS) $(BUILD)/eco/inputs.md5)
@@ -117,17 +121,56 @@ $(BUILD)/final/inputs.md5: $(BUILD)/eco/inputs.md5 FORCE
 $(BUILD)/final/$(LEVEL).odb: $(BUILD)/final/inputs.md5 | $(BUILD)/eco/eco.odb
 	$(call layout_stage,$(PNR_THREADS),flow/finish.tcl,$(BUILD)/eco/eco.odb)
 
+ROUTED := $(BUILD)/eco
+CHAINS := $(BUILD)/place/scan_chains.txt
+PICTURES := $(BUILD)/floorplan.png $(BUILD)/picture.png $(BUILD)/trunk.png
+PICTURE_MARK :=
+HOLD_STAGES := --stage place=$(BUILD)/place/place.def --stage tree=$(BUILD)/cts/cts.def \
+  --stage route=$(BUILD)/route/route.def --stage eco=$(BUILD)/eco/eco.def
+else
+# Lane-mask ECO on the start level's final database
+# The start level must be built first (make final LEVEL=$(START)). The
+# script patches, places, repairs and routes only the new cells and nets,
+# so it is one stage.
+START_BUILD := build/$(START)
+
+$(BUILD)/lane_mask_eco/inputs.md5: FORCE
+	@test -f $(START_BUILD)/final/inputs.md5 || { echo "eco: build $(START) first (make final LEVEL=$(START))"; exit 1; }
+	$(call stamp,flow/lane_mask_eco.tcl flow/eco_cut_points.py checks/netlist.py flow/extract.tcl flow/corner_timing.tcl \
+	  flow/endpoint_slacks.tcl $(SETTINGS) $(wildcard constraints/*.sdc) tools/tools.mk $(START_BUILD)/final/inputs.md5)
+
+$(BUILD)/lane_mask_eco/$(LEVEL).odb: export CUT_POINTS = $(BUILD)/lane_mask_eco/cut_points.txt
+$(BUILD)/lane_mask_eco/$(LEVEL).odb: export SCAN_ORDER = $(START_BUILD)/place/scan_chains_order.txt
+$(BUILD)/lane_mask_eco/$(LEVEL).odb: export SCAN_CHAINS = $(START_BUILD)/place/scan_chains.txt
+$(BUILD)/lane_mask_eco/$(LEVEL).odb: $(BUILD)/lane_mask_eco/inputs.md5
+	python3 flow/eco_cut_points.py $(START_BUILD)/final/$(START).v --out $(CUT_POINTS)
+	$(call layout_stage,$(PNR_PLACE_THREADS),flow/lane_mask_eco.tcl,$(START_BUILD)/final/$(START).odb)
+
+$(BUILD)/final/$(LEVEL).odb: $(BUILD)/lane_mask_eco/$(LEVEL).odb
+	mkdir -p $(@D)
+	cp $(BUILD)/lane_mask_eco/$(LEVEL).odb $(BUILD)/lane_mask_eco/$(LEVEL).def $(BUILD)/lane_mask_eco/$(LEVEL).v $(@D)/
+
+ROUTED := $(BUILD)/lane_mask_eco
+CHAINS := $(BUILD)/lane_mask_eco/scan_chains.txt
+PICTURES := $(BUILD)/picture.png $(BUILD)/trunk.png
+PICTURE_MARK := --mark '^(eco_mask_|u_csr\.(lane_mask|u_mask_clock_gate))'
+HOLD_STAGES := --stage start=$(START_BUILD)/final/$(START).def
+endif
+
+# GDS of the final database
+final: $(BUILD)/final/$(LEVEL).gds
+
 $(BUILD)/final/$(LEVEL).gds: $(BUILD)/final/$(LEVEL).odb
 	$(call merge_gds,$(BUILD)/final/$(LEVEL).def,$@)
 
 # Pictures of the floorplan and the final layout
-pictures: $(BUILD)/floorplan.png $(BUILD)/picture.png $(BUILD)/trunk.png
+pictures: $(PICTURES)
 
 $(BUILD)/floorplan.png: $(BUILD)/floorplan/floorplan.odb flow/picture.py
 	$(call draw,$(BUILD)/floorplan/floorplan.def,$@)
 
 $(BUILD)/picture.png: $(BUILD)/final/$(LEVEL).odb flow/picture.py
-	$(call draw,$(BUILD)/final/$(LEVEL).def,$@)
+	$(call draw,$(BUILD)/final/$(LEVEL).def,$@ $(PICTURE_MARK))
 
 $(BUILD)/trunk.png: $(BUILD)/final/$(LEVEL).odb flow/picture.py
 	$(call draw,$(BUILD)/final/$(LEVEL).def,$@ --trunk)
@@ -162,12 +205,18 @@ early: $(BUILD)/place/place.odb
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place/place.def --out build/signoff/$(LEVEL).early
 
 # Router violations and slack after the ECO against the open items
-route-result: $(BUILD)/eco/eco.odb
-	checks/route_result $(LEVEL) $(BUILD)/eco
+route-result: $(BUILD)/final/$(LEVEL).odb
+	checks/route_result $(LEVEL) $(ROUTED)
 
 # Final netlist against the RTL
+ifeq ($(ECO_LEVEL),)
 equivalence: $(BUILD)/final/$(LEVEL).gds
 	$(call prove_equal,$(BUILD)/final/$(LEVEL).v,$(SYNTH_DIR)/stages,build/equivalence/$(LEVEL))
+else
+# An ECO level is proved against the patched RTL, from the patched copy
+equivalence: $(BUILD)/final/$(LEVEL).gds $(ECO_NETLIST)
+	cd $(ECO_SRC) && $(call prove_equal,$(CURDIR)/$(BUILD)/final/$(LEVEL).v,$(CURDIR)/$(ECO_SYNTH_DIR)/stages,$(CURDIR)/build/equivalence/$(LEVEL))
+endif
 
 # The project's own checks on a finished level
 # Utilization must lie within one point of its target. The outline is sized
@@ -176,6 +225,8 @@ equivalence: $(BUILD)/final/$(LEVEL).gds
 # would pass an outline that no longer follows from the measured area.
 UTILIZATION_merbabu_tf := 60
 UTILIZATION_merbabu_tf_strip := 66
+UTILIZATION_merbabu_tf_eco1 := 60
+UTILIZATION_merbabu_tf_strip_eco1 := 66
 UTILIZATION_TOLERANCE := 1
 
 own-checks: $(BUILD)/final/$(LEVEL).gds
@@ -183,7 +234,7 @@ own-checks: $(BUILD)/final/$(LEVEL).gds
 	checks/accumulate_path $(BUILD)/final/$(LEVEL).v
 	checks/dly_ties $(BUILD)/final/$(LEVEL).v
 	checks/topmetal2 $(BUILD)/final/$(LEVEL).gds
-	checks/scan_shift $(BUILD)/final/$(LEVEL).v $(BUILD)/place/scan_chains.txt --out build/checks/$(LEVEL)/scan
+	checks/scan_shift $(BUILD)/final/$(LEVEL).v $(CHAINS) --out build/checks/$(LEVEL)/scan
 	checks/reset_sim --netlist $(BUILD)/final/$(LEVEL).v --out build/checks/$(LEVEL)/reset
 
 # Sign-off of one level, in full, with its figures recorded
@@ -192,7 +243,7 @@ signoff-level: $(BUILD)/final/$(LEVEL).gds $(BUILD)/picture.png
 
 # The ECO's last endpoint slacks against sign-off's
 correlation:
-	checks/timing_correlation $(BUILD)/eco/endpoint_slacks.tsv build/signoff/$(LEVEL)
+	checks/timing_correlation $(ROUTED)/endpoint_slacks.tsv build/signoff/$(LEVEL)
 
 # Clock arrivals, hold buffers, read paths and clock-network slews of a signed-off level
 # The slew check comes last, so that the reports are written when it fails.
@@ -202,8 +253,7 @@ CLOCK_SESSIONS := 2
 clock-reports:
 	checks/clock_report $(BUILD)/final/$(LEVEL).def build/signoff/$(LEVEL)/parasitics --out $(CLOCK_CHECKS)/clock
 	checks/hold_buffers $(BUILD)/final/$(LEVEL).def build/signoff/$(LEVEL)/parasitics/fast_1p32V_m40C.spef \
-	  --stage place=$(BUILD)/place/place.def --stage tree=$(BUILD)/cts/cts.def \
-	  --stage route=$(BUILD)/route/route.def --stage eco=$(BUILD)/eco/eco.def --out $(CLOCK_CHECKS)/hold
+	  $(HOLD_STAGES) --out $(CLOCK_CHECKS)/hold
 	checks/read_paths $(BUILD)/final/$(LEVEL).def build/signoff/$(LEVEL)/parasitics --out $(CLOCK_CHECKS)/read_paths
 	mkdir -p $(CLOCK_CHECKS); checks/power_groups build/signoff/$(LEVEL)/power/instances.tsv > $(CLOCK_CHECKS)/power_groups.txt; \
 	  status=$$?; cat $(CLOCK_CHECKS)/power_groups.txt; exit $$status
@@ -239,7 +289,6 @@ $(addprefix judge-,$(LEVELS)): judge-%:
 CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 FINAL := $(BUILD)/final
 SIGNED := build/signoff/$(LEVEL)
-CHAINS := $(BUILD)/place/scan_chains.txt
 HANDOFF := $(BUILD)/handoff
 VIEW_MODES := func shift
 
@@ -289,6 +338,41 @@ ci:
 .PHONY: $(addprefix ci-,$(LEVELS))
 $(addprefix ci-,$(LEVELS)): ci-%:
 	ECO_ROUNDS=$(CI_ECO_ROUNDS) $(MAKE) -j 1 final early check-floorplan route-result equivalence LEVEL=$*
+
+# Release 1.3: the lane mask as an ECO on release 1.2's routed levels
+# The patches in eco/ apply to a copy of the sources under build/eco/src, so
+# rtl/, model/ and tb/ keep release 1.2 and make still rebuilds its levels.
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl model tb tests constraints tools checks design.json
+
+.PHONY: eco-source eco-synth eco-model eco-bench eco-function
+
+eco-source: $(ECO_SRC)/applied
+
+$(ECO_SRC)/inputs.md5: FORCE
+	$(call stamp,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort))
+
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs.md5
+	rm -rf $(ECO_SRC)/copy; mkdir -p $(ECO_SRC)/copy
+	cp -r $(ECO_COPIED) $(ECO_SRC)/copy/
+	for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -p1 -s -d $(ECO_SRC)/copy < $$patch || exit 1; done
+	cd $(ECO_SRC)/copy && python3 model/make_cases.py
+	rm -rf $(addprefix $(ECO_SRC)/,$(ECO_COPIED))
+	mv $(ECO_SRC)/copy/* $(ECO_SRC)/; rmdir $(ECO_SRC)/copy
+	touch $@
+
+# Synthesis of the patched copy with the unchanged script
+ECO_SYNTH_DIR := build/eco/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/merbabu_tf.v
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_SRC)/applied
+	cd $(ECO_SRC) && $(call synthesize,../synth)
+
+eco-model: $(ECO_SRC)/applied
+	cd $(ECO_SRC) && python3 model/make_cases.py --check && python3 model/test_model.py
 
 clean:
 	rm -rf $(BUILD)

@@ -9,8 +9,14 @@ import klayout.db as db
 import klayout.lay as lay
 
 flow_dir = os.path.dirname(os.path.abspath(__file__))
-arguments = [word for word in sys.argv[1:] if word != "--trunk"]
-trunk_only = "--trunk" in sys.argv[1:]
+words = sys.argv[1:]
+mark = None
+if "--mark" in words:
+    at = words.index("--mark")
+    mark = re.compile(words[at + 1])
+    del words[at:at + 2]
+arguments = [word for word in words if word != "--trunk"]
+trunk_only = "--trunk" in words
 def_file, png_file = arguments[:2]
 image_width = int(arguments[2]) if len(arguments) > 2 else 1600
 
@@ -34,6 +40,7 @@ styles = {
     "clock_wires": (0x1c2f80, 0x1c2f80),
     "clock_cells": (0x000000, 0x000000),
     "pins": (0x000000, 0x000000),
+    "marked": (0xe00000, 0xe00000),
 }
 
 
@@ -163,6 +170,7 @@ regions = [
     ("centroid", r"^u_centroid\."),
     ("bus", r"^u_(bridge|csr)\."),
 ]
+marked = 0
 for inst in top.each_inst():
     if inst.cell.name not in sizes or re.match(r"sg13g2_(fill|decap)", inst.cell.name):
         continue
@@ -176,6 +184,12 @@ for inst in top.each_inst():
     else:
         kind = next((region for region, pattern in regions if re.search(pattern, name)), "cells")
     canvas.shapes(layers[kind]).insert(sizes[inst.cell.name].transformed(inst.dcplx_trans))
+
+    # Mark the cells asked for, enlarged so that each shows at the picture's scale
+    if mark is not None and mark.search(name):
+        box = sizes[inst.cell.name].transformed(inst.dcplx_trans)
+        canvas.shapes(layers["marked"]).insert(box.enlarged(6.0, 6.0))
+        marked += 1
 
 # Draw the sketch
 view = lay.LayoutView()
@@ -192,5 +206,7 @@ for name, (fill, frame) in styles.items():
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 view.zoom_fit()
+if mark is not None:
+    print(f"picture: {marked} cells marked")
 view.save_image(png_file, image_width, round(image_width * 11 / 16))
 print(f"picture: wrote {png_file}")

@@ -1,0 +1,20 @@
+# Merbabu-TF release 1.3, base floorplan: the lane mask as an ECO on release 1.2
+include = ["signoff/merbabu_tf.limits.toml", "signoff/merbabu_tf_common.toml"]
+design = "eco/design.json"
+patience = 4
+
+# The layout folders can be moved for trial runs with -D layout=... and -D start=...
+[vars]
+layout = "build/merbabu_tf_eco1"
+start = "build/merbabu_tf"
+
+[files]
+synth = "build/eco/synth/merbabu_tf.v"
+def = "$layout/final/merbabu_tf_eco1.def"
+gds = "$layout/final/merbabu_tf_eco1.gds"
+
+[frozen]
+start = "$start/final/merbabu_tf.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_csr.u_mask_clock_gate.u_cell", "eco_mask_clock_leaf_*", "u_csr.lane_mask*"]
+reason = "the mask word's clock gate, its two leaf buffers and its 16 flip-flops join the register file's tree; the leaf that drives the threshold register's gate takes the new gate as a sixth sink"
