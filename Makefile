@@ -267,19 +267,30 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) -j 2 $(addprefix build-,$(LEVELS))
 	checks/pin_compare build/merbabu_tf/final/merbabu_tf.def build/merbabu_tf_strip/final/merbabu_tf_strip.def
-	$(MAKE) -j 2 -k $(addprefix judge-,$(LEVELS))
+	$(MAKE) eco-model eco-synth
+	checks/reset_sim --rtl build/eco/src/rtl --out build/checks/eco_rtl/reset
+	$(MAKE) -j 2 $(addprefix build-,$(ECO_LEVELS))
+	checks/pin_compare build/merbabu_tf_eco1/final/merbabu_tf_eco1.def build/merbabu_tf_strip_eco1/final/merbabu_tf_strip_eco1.def
+	status=0; \
+	$(MAKE) -j 2 -k $(addprefix judge-,$(LEVELS)) || status=1; \
+	$(MAKE) -j 2 -k $(addprefix judge-,$(ECO_LEVELS)) || status=1; \
+	exit $$status
 
 # Build and judge the levels side by side
 # Each level's layout runs on its own threads, and a failing level leaves
 # the other's verdict standing, so the target fails after both are judged.
 # Within a level the steps run in turn, since the reports read sign-off's
 # folder and no prerequisite says so.
-.PHONY: $(addprefix build-,$(LEVELS)) $(addprefix judge-,$(LEVELS))
-$(addprefix build-,$(LEVELS)): build-%:
+.PHONY: $(addprefix build-,$(LEVELS) $(ECO_LEVELS)) $(addprefix judge-,$(LEVELS) $(ECO_LEVELS))
+$(addprefix build-,$(LEVELS) $(ECO_LEVELS)): build-%:
 	$(MAKE) -j 1 final pictures own-checks equivalence LEVEL=$*
 
 $(addprefix judge-,$(LEVELS)): judge-%:
 	$(MAKE) -j 1 signoff-level correlation clock-reports LEVEL=$*
+
+# An ECO level is judged after its start, against which it is held
+$(addprefix judge-,$(ECO_LEVELS)): judge-%:
+	$(MAKE) -j 1 signoff-level correlation clock-reports eco-delta LEVEL=$*
 
 # Hand-off views of a signed-off level
 # FINAL and SIGNED name the final database and the sign-off folder that
@@ -331,13 +342,20 @@ handoff:
 CI_ECO_ROUNDS := 3
 
 ci:
-	$(MAKE) model function bridge checks-faults
+	$(MAKE) model function bridge checks-faults eco-model eco-function
 	$(MAKE) -j 2 $(addprefix ci-,$(LEVELS))
 	checks/pin_compare build/merbabu_tf/final/merbabu_tf.def build/merbabu_tf_strip/final/merbabu_tf_strip.def
+	$(MAKE) eco-synth
+	$(MAKE) -j 2 $(addprefix ci-,$(ECO_LEVELS))
+	checks/pin_compare build/merbabu_tf_eco1/final/merbabu_tf_eco1.def build/merbabu_tf_strip_eco1/final/merbabu_tf_strip_eco1.def
 
-.PHONY: $(addprefix ci-,$(LEVELS))
+.PHONY: $(addprefix ci-,$(LEVELS) $(ECO_LEVELS))
 $(addprefix ci-,$(LEVELS)): ci-%:
 	ECO_ROUNDS=$(CI_ECO_ROUNDS) $(MAKE) -j 1 final early check-floorplan route-result equivalence LEVEL=$*
+
+# The ECO levels go through their routes and equivalence on CI's start levels
+$(addprefix ci-,$(ECO_LEVELS)): ci-%:
+	$(MAKE) -j 1 final route-result equivalence LEVEL=$*
 
 # Release 1.3: the lane mask as an ECO on release 1.2's routed levels
 # The patches in eco/ apply to a copy of the sources under build/eco/src, so
@@ -346,7 +364,7 @@ ECO_SRC := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl model tb tests constraints tools checks design.json
 
-.PHONY: eco-source eco-synth eco-model eco-bench eco-function
+.PHONY: eco-source eco-synth eco-model eco-function eco-delta
 
 eco-source: $(ECO_SRC)/applied
 
@@ -373,6 +391,17 @@ $(ECO_NETLIST): $(ECO_SRC)/applied
 
 eco-model: $(ECO_SRC)/applied
 	cd $(ECO_SRC) && python3 model/make_cases.py --check && python3 model/test_model.py
+
+# Testbench, coverage and mutants on the patched copy
+eco-function: $(ECO_SRC)/applied
+	signoff run signoff/merbabu_tf_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
+
+# An ECO level's clock, power and routes against its start level's
+eco-delta:
+	checks/eco_delta --start-def build/$(START)/final/$(START).def --eco-def $(BUILD)/final/$(LEVEL).def \
+	  --start-signoff build/signoff/$(START) --eco-signoff build/signoff/$(LEVEL) \
+	  --start-clock build/checks/$(START)/clock/clock_report.tsv --eco-clock build/checks/$(LEVEL)/clock/clock_report.tsv \
+	  --out build/checks/$(LEVEL)/eco_delta
 
 clean:
 	rm -rf $(BUILD)

@@ -18,3 +18,20 @@ start = "$start/final/merbabu_tf_strip.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_csr.u_mask_clock_gate.u_cell", "eco_mask_clock_leaf_*", "u_csr.lane_mask*"]
 reason = "the mask word's clock gate, its two leaf buffers and its 16 flip-flops join the register file's tree; the leaf that drives the threshold register's gate takes the new gate as a sixth sink"
+
+# The ECO's bounds: the specification's estimate plus a quarter
+[[goal]]
+figure = "cells_added"
+max = 425
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1025
