@@ -386,7 +386,11 @@ ECO_NETLIST := $(ECO_SYNTH_DIR)/merbabu_tf.v
 
 eco-synth: $(ECO_NETLIST)
 
+# The folder is emptied first, because equivalence holds the stages' date
+# against the patched copy's, and a synthesis that rewrites them in place
+# leaves the folder's date as it was.
 $(ECO_NETLIST): $(ECO_SRC)/applied
+	rm -rf $(ECO_SYNTH_DIR)
 	cd $(ECO_SRC) && $(call synthesize,../synth)
 
 eco-model: $(ECO_SRC)/applied

@@ -259,7 +259,8 @@ with ERROR and changes nothing. An open event blocks the write too, so no
 event is accumulated under two masks. A read is served at any time. ``rst_n``
 clears the mask.
 
-With ``LANE_MASK`` = 0 the engine behaves exactly as release 1.2.
+With ``LANE_MASK`` = 0 the engine behaves as release 1.2, apart from the
+register itself: release 1.2 answers every transfer to 0x0030 with ERROR.
 
 Latency and throughput
 ----------------------

@@ -949,8 +949,15 @@ that the start netlist already has:
 - the reset and scan enable nets of the threshold register and the clock leaf
   of its gate.
 
-A register that resets to 1 holds its complement in the netlist, because the
-kit's flip-flops reset to 0, so its output is inverted before use (``idle``).
+Every start net that the patch reads gets a buffer beside its driver (a
+tap), and the new loads hang on the tap's net. Start nets are never repaired,
+and a load wired straight onto a register's output, or a tap at a net's far
+end, slowed a read path of the revision by 0.3 ns in a trial.
+
+A register that resets to 1 but sits on a cell with a reset pin and no set
+pin holds its complement, and its output is inverted before use (``idle``).
+The script decides this from the register's cell and fails on a cell that has
+neither pin.
 Equivalence of each ECO netlist with the patched RTL shows that every cut net
 carries the term that the patch assumes.
 
@@ -963,12 +970,13 @@ carries the term that the patch assumes.
    * - mask word: 16 flip-flops, clock gate, two leaf buffers, reset and scan
        enable buffers
      - 21
-     - beside ``resp_rdata[0]``
+     - beside the threshold register's clock gate
    * - address decode of 0x0030
      - 6
      - beside the address registers
    * - write rule and gate enable: slot flags, run and idle, the write
-     - 7 and up to 5 inverters
+     - 6, and an inverter for each register or slot flag read in its
+       complement (two in the trials)
      - beside the word
    * - read term: one AND-OR gate for each of the low 16 bits, and its select
      - 20
@@ -982,46 +990,56 @@ carries the term that the patch assumes.
    * - peak terms: one gate for each row, one OR for each pair of lanes
      - 47
      - at the peak registers
-   * - taps of start nets
-     - about 40
-     - beside the start net's nearest pin
+   * - taps of start nets, and a buffer into the word's shift path
+     - 46
+     - beside each start net's driver
    * - repair buffers on the new nets
      - about 70
      - along the mask nets
-
-A start net that gains a load farther than 60 um from each of its pins gets a
-buffer (a tap) beside its nearest pin, and the new loads hang on the tap's
-net. Start nets are never repaired, so none of them gains a long wire.
 
 Placement, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every start cell is locked before the first edit and stays locked until the
-database is written. Each new cell starts near its loads, and the legalizer
-places it in a free site. The fill gives way only where a new cell lands: the
-filler cells are taken out, the new cells are legalized, and each start filler
-that no new cell overlaps goes back with its own name and place. The gaps left
-around the new cells are filled again.
+database is written. The fill marks the free sites: abutting fillers are
+merged into free runs, and each new cell takes the nearest run that fits it,
+next to its load. A trial that left this to the legalizer scattered the
+word's flip-flops over 175 um, because only narrow gaps lay near the word.
+The fill gives way only where a new cell lands: the filler cells are taken
+out, the new cells are legalized, and each start filler that no new cell
+overlaps goes back with its own name and place. The gaps left around the new
+cells are filled again.
 
-The mask word's clock gate hangs on the clock leaf that drives the threshold
-register's gate, in the register file's tree, which had five sinks. Two leaf
+The word sits beside the threshold register's clock gate and hangs its own
+gate on that gate's clock leaf, in the register file's tree. The leaf had
+five sinks in the base and one in the revision. The script stops if the word
+would lie more than 100 um from the leaf's driver. Two leaf
 buffers of eight flip-flops each keep the kit's fanout limit, as elsewhere in
 the tree, so the word's arrival matches the other gated settings. Only the
 mask bits leave the register file, as static data nets. The 16 new flip-flops
 are spliced into the chain of the register file's region, after the chained
 register-file flip-flop nearest to the word, which adds 16 to that chain's
-length. The ECO writes the new chain tables, which the shift simulation reads.
+length. A buffer of its own carries the shift path into the word, so that
+hold repair can pad it without touching the start's net. The ECO writes the
+new chain tables, which the shift simulation reads.
 
 Repair, routing and fill
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every start cell and start net is marked to be left alone before the repairs,
-so slew, capacitance and fanout repair reach only the new nets: the mask nets
-to the lanes and the peak finder get buffers, and the word's reset and scan
-enable are split to the fanout limit. The ECO has a script of its own,
+Every start cell and start net, and every tap, is marked to be left alone
+before the repairs, so the repairs reach only the new nets. Slew,
+capacitance and fanout repair buffer the mask nets to the lanes and the peak
+finder and split the word's reset and scan enable to the fanout limit. Setup
+repair then sizes and buffers the new paths for delay, because slew repair
+alone strung small buffers along the mask nets and a trial on the revision
+missed setup by 2 ns on them. Hold repair pads the word's shift path. The
+marks are taken off again before the database is written. The ECO has a
+script of its own,
 because the release's closing rounds (hold-buffer trim, clock-slew mending,
 repair over the whole design, unlocked legalization) change start cells. It
-leaves the hold buffers and the clock nets of the start alone.
+leaves the hold buffers and the clock cells of the start alone. The routers
+do take up the routes of some start nets near the new cells again, clock
+nets among them, and ``checks/eco_delta`` lists them for each level.
 
 The global routes are opened before the first edit and follow it. A start net
 whose pins changed loses its wires, the new nets have none, and the
@@ -1044,39 +1062,50 @@ cells, so the fillers that give way are listed in the patch's report only.
 Estimate and mask timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The estimate below comes from the patch's structure (the table above) and a
-trial of the script on release 1.2's base database. The ECO's goals allow each
-figure a quarter more.
+The estimate below comes from the patch's structure (the table above) and
+trials of the script on release 1.2's databases of both levels. Each ECO
+configuration's goals allow its level's figures a quarter more, and the cells
+added stay within 600.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Estimate
+     - Base
+     - Revision
      - Made of
    * - cells added
-     - 340
-     - 232 cells of the patch, 40 taps, one inverter and about 67 repair
-       buffers on the mask nets (filler cells are not counted)
+     - 356
+     - 380
+     - 231 cells of the patch, 46 taps and the shift buffer, the inverters of
+       complemented terms, and the repairs' buffers on the new nets (filler
+       cells are not counted)
    * - start cells removed
+     - 0
      - 0
      - the patch only adds cells and rewires D pins
    * - start cells moved
      - 0
+     - 0
      - every start cell is locked
    * - nets rerouted
-     - 820
-     - about 340 new nets, 224 start nets whose pins change, and about 260
-       neighbours whose routes the incremental global route and the detailed
-       router take up again around the new cells
+     - 800
+     - 964
+     - the new nets, 224 start nets whose pins change, and the neighbours
+       whose routes the incremental global route and the detailed router take
+       up again around the new cells
 
 The mask nets are static: a mask write needs an empty engine, and the next
 event's first update reaches a lane's L7 register at least ten cycles later.
-They are still timed as ordinary single-cycle paths, with no exception. The
-longest run from the word to the lanes of channel 3 and to the peak finder,
-about 2.5 mm across the die, takes five repair buffers. On the trial's
-extracted routes the worst mask path at the slow corner reaches the peak
-registers with 1.63 ns of slack, and the lanes' factor registers with 1.75 ns.
-At the fast corner the worst hold slack of a path from the word is 0.18 ns, on
-the word's own shift path, and more than 4 ns on the mask paths.
+They are still timed as ordinary single-cycle paths, with no exception. On
+the trials' extracted routes the worst mask path at the slow corner keeps
+2.32 ns of slack on the base and 1.65 ns on the revision, both to a peak
+register, and 2.64 and 2.53 ns to the lanes' factor registers. At the fast
+corner the worst hold slack of a path from the word is 0.23 and 0.22 ns, on
+the word's own shift path, 0.26 and 0.23 ns to a factor register and 0.58
+and 0.56 ns to a peak register.
 
+The gates in front of the D pins cost the start paths into them setup
+slack. The worst is a read-data register, which keeps 0.51 ns on the base
+(0.72 ns in release 1.2) and 0.24 ns on the revision (0.56 ns), where the
+AND-OR gate adds about 0.26 ns.

@@ -73,8 +73,81 @@ proc location_of {inst} {
     return [list [expr {double($x) / $::units}] [expr {double($y) / $::units}]]
 }
 
+# Collect the free runs of each row
+# The fill marks the free sites. Runs of abutting fillers are merged, and
+# each new cell takes the nearest run that fits it, so a flip-flop is not
+# pushed far away by the legalizer where only narrow gaps lie near its load.
+set start_fill {}
+set runs [dict create]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+        lassign [$inst getLocation] x y
+        lappend start_fill [list [$inst getName] [$master getName] [list $x $y] [$inst getOrient]]
+        dict lappend runs $y [list $x [expr {$x + [$master getWidth]}] [$inst getOrient]]
+    }
+}
+dict for {y row} $runs {
+    set merged {}
+    foreach run [lsort -integer -index 0 $row] {
+        lassign $run x0 x1 orient
+        if {[llength $merged] > 0 && [lindex $merged end 1] == $x0} {
+            lset merged end 1 $x1
+        } else {
+            lappend merged [list $x0 $x1 $orient]
+        }
+    }
+    dict set runs $y $merged
+}
+set row_height [[$db findMaster sg13g2_fill_1] getHeight]
+set search_rows 80
+
+# Put a cell into the nearest free run that fits it
+proc place_in_gap {inst x y} {
+    set width [[$inst getMaster] getWidth]
+    set best ""
+    for {set step 0} {$step <= $::search_rows} {incr step} {
+        foreach row_y [lsort -unique [list [expr {$y - $step * $::row_height}] [expr {$y + $step * $::row_height}]]] {
+            set row_y [expr {$row_y - (($row_y - [lindex [dict keys $::runs] 0]) % $::row_height)}]
+            if {![dict exists $::runs $row_y]} continue
+            set index 0
+            foreach run [dict get $::runs $row_y] {
+                lassign $run x0 x1 orient
+                if {$x1 - $x0 >= $width} {
+                    set place [expr {min(max($x, $x0), $x1 - $width)}]
+                    set place [expr {$x0 + (($place - $x0) / 480) * 480}]
+                    set cost [expr {abs($place - $x) + abs($row_y - $y)}]
+                    if {$best eq "" || $cost < [lindex $best 0]} {
+                        set best [list $cost $row_y $index $place $orient]
+                    }
+                }
+                incr index
+            }
+        }
+        if {$best ne "" && [lindex $best 0] < $step * $::row_height} break
+    }
+    if {$best eq ""} {
+        error "eco: no free run fits [$inst getName] near $x $y"
+    }
+    lassign $best cost row_y index place orient
+    $inst setOrient $orient
+    $inst setLocation $place $row_y
+    $inst setPlacementStatus PLACED
+
+    # Take the cell's sites out of the run
+    set row [dict get $::runs $row_y]
+    lassign [lindex $row $index] x0 x1 orient
+    set pieces {}
+    if {$place > $x0} {
+        lappend pieces [list $x0 $place $orient]
+    }
+    if {$place + $width < $x1} {
+        lappend pieces [list [expr {$place + $width}] $x1 $orient]
+    }
+    dict set ::runs $row_y [lreplace $row $index $index {*}$pieces]
+}
+
 # Make a cell with its input nets and a new output net
-# Each new cell starts at a point near its load and is legalized below.
 set added {}
 proc new_cell {master name point inputs output} {
     set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
@@ -82,8 +155,7 @@ proc new_cell {master name point inputs output} {
         error "eco: cannot make $name ($master)"
     }
     lassign $point x y
-    $inst setLocation [expr {round($x * $::units)}] [expr {round($y * $::units)}]
-    $inst setPlacementStatus PLACED
+    place_in_gap $inst [expr {round($x * $::units)}] [expr {round($y * $::units)}]
     foreach {pin net} $inputs {
         [$inst findITerm $pin] connect $net
     }
@@ -100,33 +172,23 @@ proc new_cell {master name point inputs output} {
     return $net
 }
 
-# Tap a start net for a far load
-# A start net that gains a load farther than the reach from each of its
-# pins gets a buffer beside its nearest pin, and the new loads hang on the
+# Tap each start net that the patch reads
+# The net gets a buffer beside its driver, and the new loads hang on the
 # buffer's net, which the repairs below may buffer further. Start nets are
-# never repaired, so none of them gains a long wire.
-set tap_reach 60.0
+# never repaired, and a load wired straight onto one, or a tap beside its
+# far end, cost a read path of the revision 0.3 ns.
 set taps [dict create]
-proc tap {net point} {
+proc tap {net} {
     set name [$net getName]
     if {[dict exists $::taps $name]} {
         return [dict get $::taps $name]
     }
-    lassign $point x y
-    set nearest ""
-    foreach iterm [$net getITerms] {
-        lassign [location_of [$iterm getInst]] px py
-        set distance [expr {abs($px - $x) + abs($py - $y)}]
-        if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-            set nearest [list $distance $px $py]
-        }
-    }
-    lassign $nearest distance px py
-    if {$distance <= $::tap_reach} {
-        return $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        error "eco: the start net $name has no driver"
     }
     set index [dict size $::taps]
-    set tapped [new_cell sg13g2_buf_2 eco_mask_tap_$index [list $px $py] [list A $net] eco_mask_tap_${index}_y]
+    set tapped [new_cell sg13g2_buf_1 eco_mask_tap_$index [location_of [$driver getInst]] [list A $net] eco_mask_tap_${index}_y]
     dict set ::taps $name $tapped
     return $tapped
 }
@@ -135,12 +197,17 @@ proc output_of {name {point ""}} {
         set point $::word_point
     }
     set inst [register $name]
-    set net [tap [[$inst findITerm Q] getNet] $point]
+    set net [tap [[$inst findITerm Q] getNet]]
 
-    # Invert a register that resets to 1
-    # The kit's flip-flops reset to 0, so synthesis keeps such a register's
-    # complement and inverts it at both ends.
-    if {[regexp {\$_DFFE?_[NP][NP]1[NP]?_$} [$inst getName]]} {
+    # Invert a register that resets to 1 on a cell that only resets
+    # Synthesis then keeps the register's complement and inverts it at both
+    # ends. A cell with a set pin holds the register itself.
+    set resets_to_one [regexp {\$_DFFE?_[NP][NP]1[NP]?_$} [$inst getName]]
+    set has_set [expr {[$inst findITerm SET_B] ne "NULL"}]
+    if {$resets_to_one && !$has_set && [$inst findITerm RESET_B] eq "NULL"} {
+        error "eco: cannot tell the polarity of $name on [[$inst getMaster] getName]"
+    }
+    if {$resets_to_one && !$has_set} {
         set index [incr ::inverted]
         set net [new_cell sg13g2_inv_1 eco_mask_value_$index $point [list A $net] eco_mask_value_${index}_y]
     }
@@ -173,18 +240,23 @@ while {[gets $table line] >= 0} {
 }
 close $table
 
-# Place the mask word beside the response register
-# The word reaches the read term there, the lanes in both channels and the
-# peak finder, so it sits where the register file's tree already runs.
-set response [register u_csr.resp_rdata\[0\]]
-set word_point [location_of $response]
+# Place the mask word beside the threshold register's clock gate
+# The word takes that gate's clock leaf, reset and scan enable, so it sits
+# where the register file's tree already runs. From there its bits reach the
+# read term, the lanes in both channels and the peak finder as data.
 set threshold_gate [$block findInst u_csr.u_threshold_clock_gate.u_cell]
 if {$threshold_gate eq "NULL"} {
     error "eco: no clock gate of the threshold register"
 }
+set word_point [location_of $threshold_gate]
 set clock_leaf [[$threshold_gate findITerm CLK] getNet]
-set scan_enable [tap [[$threshold_gate findITerm SCE] getNet] $word_point]
-set reset [tap [[[register u_csr.threshold\[0\]] findITerm RESET_B] getNet] $word_point]
+lassign [location_of [[$clock_leaf getFirstOutput] getInst]] leaf_x leaf_y
+set leaf_distance [expr {abs($leaf_x - [lindex $word_point 0]) + abs($leaf_y - [lindex $word_point 1])}]
+if {$leaf_distance > 100.0} {
+    error "eco: the word would lie [format %.0f $leaf_distance] um from its clock leaf's driver"
+}
+set scan_enable [tap [[$threshold_gate findITerm SCE] getNet]]
+set reset [tap [[[register u_csr.threshold\[0\]] findITerm RESET_B] getNet]]
 puts "eco: mask word near $word_point, clock from [$clock_leaf getName], reset from [$reset getName]"
 
 # Decode the address beside its registers
@@ -221,7 +293,7 @@ foreach term {slot_busy_0 slot_busy_1 slot_busy_2 slot_busy_3} pin {A B C D} {
     if {$net eq "NULL"} {
         error "eco: no net $name for $term"
     }
-    set net [tap $net $word_point]
+    set net [tap $net]
     if {$polarity eq "inverted"} {
         set net [new_cell sg13g2_inv_1 eco_mask_${term}_true $word_point [list A $net] eco_mask_${term}_true_y]
     }
@@ -287,6 +359,11 @@ set before_scan [[$block findInst [escaped $splice_before]] findITerm SCD]
 set scan_in [$before_scan getNet]
 $before_scan disconnect
 lappend rewired "$splice_before/SCD"
+
+# Buffer the shift path into the word
+# The start's shift net is left alone, so the new shift path gets a net of
+# its own that hold repair may pad.
+set scan_in [new_cell sg13g2_buf_1 eco_mask_scan_in $word_point [list A $scan_in] eco_mask_scan_in_y]
 for {set bit 0} {$bit < 16} {incr bit} {
     set flop [$block findInst [escaped u_csr.lane_mask\[$bit\]\$_DFF_PP0_]]
     [$flop findITerm SCD] connect $scan_in
@@ -386,13 +463,6 @@ global_connect
 # The fill gives way where a new cell lands: it is taken out, the new cells
 # are legalized, and each filler that no new cell overlaps goes back under
 # its own name and place.
-set start_fill {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE_SPACER"} {
-        lappend start_fill [list [$inst getName] [$master getName] [$inst getLocation] [$inst getOrient]]
-    }
-}
 proc legalize_new_cells {} {
     foreach inst [$::block getInsts] {
         if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
@@ -443,22 +513,44 @@ report_moved legalization
 # Every start cell and net is left as it is, so the repairs reach only what
 # the patch added: the long mask nets get buffers, and the word's reset and
 # scan enable are split to the fanout limit.
+set held {}
 foreach inst [$block getInsts] {
-    if {[dict exists $start_cells [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+    if {[dict exists $start_cells [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER" && ![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
+        lappend held $inst
     }
 }
-set start_nets 0
 foreach net [$block getNets] {
-    if {![string match eco_mask_* [$net getName]] && ![string match u_csr.lane_mask* [$net getName]]} {
+    if {![$net isSpecial] && ![$net isDoNotTouch] && ![string match eco_mask_* [$net getName]] && ![string match u_csr.lane_mask* [$net getName]]} {
         $net setDoNotTouch 1
-        incr start_nets
+        lappend held $net
     }
 }
-puts "eco: $start_nets start nets left as they are"
+
+# Hold the taps too, or the repairs take them out and hang their loads on the start net again
+foreach inst [$block getInsts] {
+    if {[string match eco_mask_tap_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+puts "eco: [llength $held] start cells and nets, and the taps, left as they are"
 estimate_parasitics -placement
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin {*}$repair_tool_options
+
+# Repair the new paths' timing
+# The slew repair alone strings small buffers along a mask net, and a mask
+# path across the revision then missed setup by 2 ns; timing repair sizes
+# and buffers the new nets for delay.
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 report_moved repair
+
+# Free them again, so that the database keeps no marks of the ECO
+# The supply nets were never held, since a held net takes no global connection.
+foreach object $held {
+    $object setDoNotTouch 0
+}
 set given_way [legalize_new_cells]
 report_moved "the second legalization"
 

@@ -22,7 +22,7 @@ reason = "the mask word's clock gate, its two leaf buffers and its 16 flip-flops
 # The ECO's bounds: the specification's estimate plus a quarter
 [[goal]]
 figure = "cells_added"
-max = 425
+max = 445
 
 [[goal]]
 figure = "cells_removed"
@@ -34,4 +34,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1025
+max = 1000
