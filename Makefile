@@ -290,7 +290,7 @@ $(addprefix judge-,$(LEVELS)): judge-%:
 
 # An ECO level is judged after its start, against which it is held
 $(addprefix judge-,$(ECO_LEVELS)): judge-%:
-	$(MAKE) -j 1 signoff-level correlation clock-reports eco-delta LEVEL=$*
+	$(MAKE) -j 1 signoff-level correlation clock-reports eco-delta frozen-except LEVEL=$*
 
 # Hand-off views of a signed-off level
 # FINAL and SIGNED name the final database and the sign-off folder that
@@ -364,7 +364,7 @@ ECO_SRC := build/eco/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := rtl model tb tests constraints tools checks design.json
 
-.PHONY: eco-source eco-synth eco-model eco-function eco-delta
+.PHONY: eco-source eco-synth eco-model eco-function eco-delta frozen-except
 
 eco-source: $(ECO_SRC)/applied
 
@@ -399,6 +399,10 @@ eco-model: $(ECO_SRC)/applied
 # Testbench, coverage and mutants on the patched copy
 eco-function: $(ECO_SRC)/applied
 	signoff run signoff/merbabu_tf_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
+
+# The frozen exceptions of an ECO level against its patch report
+frozen-except:
+	python3 flow/frozen_except.py $(ROUTED)/patch.tsv signoff/$(LEVEL).toml
 
 # An ECO level's clock, power and routes against its start level's
 eco-delta:

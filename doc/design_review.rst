@@ -364,3 +364,53 @@ not from a layout.
        lie mostly along the spine keeps them together, and the trunk takes the
        tree's rule of wider spacing
      - the specification's clock-tree section against run 48
+
+Release 1.3: the lane mask as an ECO
+------------------------------------
+
+The plan of release 1.3 (specification, section Release 1.3: lane mask) was
+read against the requirements before its patch was built, and cases 38 to 42
+were found. A reviewer with no part in the plan then read the requirements
+and that section, worked cases through it with the first trial on release
+1.2's base database, and found cases 43 to 49. Tests named ``test=...`` are
+runs of the patched testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 38
+     - Mask registers at the lanes, clocked from one leaf of the register
+       file's tree: bits 0 and 15 load lane 0 in channel 1 and lane 15 in
+       channel 3, so the leaf net runs about 3 mm across bands B to E, past
+       the 150 ps clock-pin slew, past the fanout of 8 with 16 sinks, and
+       across a band below a tap
+     - serious
+     - the word stays in ``csr`` behind a gate of its own, with two leaf
+       buffers of eight flip-flops on the register file's tree; only the mask
+       bits travel, as data
+     - the ECO levels' clock report (no clock net below a tap crosses a
+       band), clock-slew check and sign-off timing
+   * - 39
+     - The release's closing rounds (hold-buffer trim, clock-slew mending,
+       repair over the whole design, unlocked legalization) change or move
+       start cells that no exception can name ahead
+     - serious
+     - the ECO has its own script: start cells locked, only new nets
+       repaired, hold buffers and clock cells of the start left alone
+     - sign-off's frozen check on both ECO levels, with the goals on cells
+       added, removed and moved and nets rerouted
+   * - 40
+     - A cone copied back to registers takes in the read data's 16-to-1
+       multiplexer and the scale nets: several hundred cells removed and
+       about 300 long nets rerouted
+     - moderate
+     - the patch is cut at the changed registers' D nets, the read registers'
+       outputs and the slot flags; the goals bound it
+     - the frozen figures and the equivalence of each ECO netlist with the
+       patched RTL

@@ -597,18 +597,43 @@ foreach inst $locked {
 }
 
 # Write the patch's report
+# A new cell joins the clock tree when it has a clock pin or drives one.
+# The frozen exceptions are generated from this table.
+proc on_tree {inst} {
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin in {CLK GCLK}} {
+            return 1
+        }
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach load [[$iterm getNet] getITerms] {
+                if {[[$load getMTerm] getName] eq "CLK"} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
 set table [open $out_dir/patch.tsv w]
-puts $table "change\tname\tdetail"
+puts $table "change\tname\tcell\ttree"
 foreach inst [$block getInsts] {
-    if {![dict exists $start_cells [$inst getName]]} {
-        puts $table "added\t[$inst getName]\t[[$inst getMaster] getName]"
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} {
+        set kind [expr {[[$inst getMaster] getType] eq "CORE_SPACER" ? "fill" : "added"}]
+        puts $table "$kind\t[string map {\\ ""} $name]\t[[$inst getMaster] getName]\t[expr {[on_tree $inst] ? "yes" : "no"}]"
     }
 }
 foreach name $given_way {
-    puts $table "removed\t$name\tfill under a new cell"
+    puts $table "fill_removed\t$name\t\tno"
+}
+foreach inst_name [dict keys $start_cells] {
+    if {[$block findInst $inst_name] eq "NULL" && $inst_name ni $given_way} {
+        puts $table "removed\t[string map {\\ ""} $inst_name]\t\tno"
+    }
 }
 foreach pin $rewired {
-    puts $table "rewired\t$pin\tpatch"
+    puts $table "rewired\t$pin\t\tno"
 }
 close $table
 puts "eco: patch report in $out_dir/patch.tsv"

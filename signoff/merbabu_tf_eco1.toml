@@ -13,11 +13,13 @@ synth = "build/eco/synth/merbabu_tf.v"
 def = "$layout/final/merbabu_tf_eco1.def"
 gds = "$layout/final/merbabu_tf_eco1.gds"
 
+# The except and reason lines are written by flow/frozen_except.py from the
+# ECO's patch report, and make frozen-except checks them against it.
 [frozen]
 start = "$start/final/merbabu_tf.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_csr.u_mask_clock_gate.u_cell", "eco_mask_clock_leaf_*", "u_csr.lane_mask*"]
-reason = "the mask word's clock gate, its two leaf buffers and its 16 flip-flops join the register file's tree; the leaf that drives the threshold register's gate takes the new gate as a sixth sink"
+except = ["eco_mask_clock_leaf_*", "u_csr.lane_mask*", "u_csr.u_mask_clock_gate.u_cell"]
+reason = "the mask word's clock gate, its leaf buffers and its flip-flops join the register file's clock tree (eco_mask_clock_leaf_*, u_csr.lane_mask*, u_csr.u_mask_clock_gate.u_cell), and the leaf that drives the threshold register's gate takes the new gate as a sink"
 
 # The ECO's bounds: the specification's estimate plus a quarter
 [[goal]]
