@@ -414,3 +414,84 @@ runs of the patched testbench.
        outputs and the slot flags; the goals bound it
      - the frozen figures and the equivalence of each ECO netlist with the
        patched RTL
+   * - 41
+     - An open event does not prevent idle: with two hits of an event taken
+       under mask 0, the host clears ``CTRL.run``, reads idle, writes
+       ``LANE_MASK`` = 0x0008 with OKAY and sends the last two hits, so the
+       scan reads the first hits' votes in rows 6 and 7
+     - serious
+     - a mask write needs ``CTRL.run`` = 0, idle and no slot holding an
+       event (``STATUS[19:16]`` = 0), or it ends with ERROR and changes
+       nothing
+     - ``test=edges`` (eight writes refused with an event open, one refused
+       with the engine busy, each leaving the mask and the event's
+       candidates unchanged; eight writes after a scan with OKAY),
+       ``test=latency`` (41 writes swept across the end of an event)
+   * - 42
+     - A track centred between rows 6 and 7 with lane 3 masked reads 40, 400,
+       0, 0, 400, 40 in rows 4 to 9, so cells (c, 5) and (c, 8) both pass the
+       peak rule and two candidates leave near rows 4.9 and 8.1 for one track
+       at 6.5
+     - serious
+     - a peak whose 3x3 window holds a row of a masked lane is not reported,
+       so masking lane l drops the peaks of rows 2l-1 to 2l+2
+     - ``test=edges`` (the track with and without the mask, and a comb of
+       peaks on every row under several masks), ``test=event`` (eight
+       160-hit events with lane 6 masked against the model)
+   * - 43
+     - On the revision the word sat at ``resp_rdata[0]``, in the spine at
+       (193, 1281) um, while the clock leaf that it hangs on is driven from
+       (469, 926) um in channel 2: a 631 um branch, 0.158 ns of slew at the
+       new gate's clock pin on the placement estimate and 0.04 ns more
+       arrival at the threshold register's gate
+     - serious
+     - the word sits beside the threshold register's gate; the script stops
+       if it would lie more than 100 um from the leaf's driver
+     - the ECO levels' clock-slew check and clock report, sign-off's
+       electrical and clocks checks
+   * - 44
+     - The gates in front of D pins cost the start paths into them up to
+       0.33 ns of setup in the first trial (``resp_rdata[2]`` 0.721 to
+       0.447 ns), and the revision starts with 0.52 ns on its read data
+     - moderate
+     - the specification gives the worst start path through a new gate on
+       both levels; every start net that the patch reads gets a tap beside
+       its driver, which the repairs may not remove
+     - sign-off's setup on both ECO levels
+   * - 45
+     - The plan gave more than 4 ns of hold slack on the mask paths, which
+       was the fast corner's setup slack; hold is 0.26 ns to a factor
+       register and 0.50 ns to a peak register
+     - moderate
+     - the specification gives the hold slack of the paths from the word at
+       the fast corner on both levels
+     - sign-off's hold at the fast corner on both ECO levels
+   * - 46
+     - The table of the patch gave seven cells for the write rule, against
+       six that the script makes
+     - minor
+     - the table counts six and one inverter for each complemented term
+     - the patch report of each ECO level
+   * - 47
+     - The plan said that the ECO leaves the start's clock nets alone, but
+       the routers took up again the routes of 12 start clock nets near the
+       new cells
+     - minor
+     - the specification says so; the frozen check holds the tree's cells,
+       places and sinks, and ``checks/eco_delta`` lists the clock nets routed
+       anew on each level
+     - ``checks/eco_delta`` on both ECO levels
+   * - 48
+     - The plan inverted a register that resets to 1 because the kit's
+       flip-flops reset to 0, but the kit has a flip-flop with a set pin
+     - minor
+     - the script decides from the register's cell: a cell with a reset pin
+       and no set pin holds the complement, and a cell with neither stops it
+     - equivalence of each ECO netlist with the patched RTL
+   * - 49
+     - The interface said that with a mask of 0 the engine behaves exactly as
+       release 1.2, but 0x0030 now answers OKAY where release 1.2 answered
+       ERROR
+     - minor
+     - the interface excepts the register itself
+     - ``test=ahb`` of the patched testbench
