@@ -14,6 +14,13 @@ include tools/tools.mk
 
 SYNTH_DIR := build/synth
 NETLIST := $(SYNTH_DIR)/merbabu_tf.v
+
+# Release 1.3's patched copy of the sources and its synthesis
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl model tb tests constraints tools checks design.json
+ECO_SYNTH_DIR := build/eco/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/merbabu_tf.v
 BUILD := build/$(LEVEL)
 SDC := constraints/merbabu_tf.sdc
 SETTINGS := flow/settings.tcl
@@ -360,9 +367,6 @@ $(addprefix ci-,$(ECO_LEVELS)): ci-%:
 # Release 1.3: the lane mask as an ECO on release 1.2's routed levels
 # The patches in eco/ apply to a copy of the sources under build/eco/src, so
 # rtl/, model/ and tb/ keep release 1.2 and make still rebuilds its levels.
-ECO_SRC := build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl model tb tests constraints tools checks design.json
 
 .PHONY: eco-source eco-synth eco-model eco-function eco-delta frozen-except
 
@@ -381,8 +385,6 @@ $(ECO_SRC)/applied: $(ECO_SRC)/inputs.md5
 	touch $@
 
 # Synthesis of the patched copy with the unchanged script
-ECO_SYNTH_DIR := build/eco/synth
-ECO_NETLIST := $(ECO_SYNTH_DIR)/merbabu_tf.v
 
 eco-synth: $(ECO_NETLIST)
 

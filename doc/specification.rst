@@ -946,11 +946,13 @@ that the start netlist already has:
   simulates every gate whose inputs come only from one slot's touched bits, on
   patterns that set none, one or a sparse random set of them, and takes a net
   whose values are their OR, or its complement;
-- the reset and scan enable nets of the threshold register and the clock leaf
-  of its gate.
+- the register file's reset and scan enable, each from its net nearest to
+  the word that has a load to spare under the kit's fanout limit of 8, and
+  the clock leaf of the threshold register's gate.
 
 Every start net that the patch reads gets a buffer beside its driver (a
-tap), and the new loads hang on the tap's net. Start nets are never repaired,
+tap), and the new loads hang on the tap's net. The script stops if such a
+net has no load to spare under the fanout limit. Start nets are never repaired,
 and a load wired straight onto a register's output, or a tap at a net's far
 end, slowed a read path of the revision by 0.3 ns in a trial.
 
@@ -1032,8 +1034,14 @@ capacitance and fanout repair buffer the mask nets to the lanes and the peak
 finder and split the word's reset and scan enable to the fanout limit. Setup
 repair then sizes and buffers the new paths for delay, because slew repair
 alone strung small buffers along the mask nets and a trial on the revision
-missed setup by 2 ns on them. Hold repair pads the word's shift path. The
-marks are taken off again before the database is written. The ECO has a
+missed setup by 2 ns on them. Hold repair pads the word's shift path and
+the paths from the write data into the word. The repairs place their
+buffers on estimated routes, and a few landed hundreds of um from their nets,
+so each repair cell is then put into the free run nearest to the middle of
+its pins, in two passes so that chains follow their ends. The taps and the
+word's clock cells and nets stay marked too, so that no tap is taken out and
+the word's clock gets no data buffer. The marks are taken off again before
+the database is written. The ECO has a
 script of its own,
 because the release's closing rounds (hold-buffer trim, clock-slew mending,
 repair over the whole design, unlocked legalization) change start cells. It

@@ -178,6 +178,7 @@ proc new_cell {master name point inputs output} {
 # never repaired, and a load wired straight onto one, or a tap beside its
 # far end, cost a read path of the revision 0.3 ns.
 set taps [dict create]
+set fanout_limit 8
 proc tap {net} {
     set name [$net getName]
     if {[dict exists $::taps $name]} {
@@ -187,8 +188,11 @@ proc tap {net} {
     if {$driver eq "NULL"} {
         error "eco: the start net $name has no driver"
     }
+    if {[llength [$net getITerms]] > $::fanout_limit} {
+        error "eco: the start net $name has no room for a tap under the fanout limit"
+    }
     set index [dict size $::taps]
-    set tapped [new_cell sg13g2_buf_1 eco_mask_tap_$index [location_of [$driver getInst]] [list A $net] eco_mask_tap_${index}_y]
+    set tapped [new_cell sg13g2_buf_2 eco_mask_tap_$index [location_of [$driver getInst]] [list A $net] eco_mask_tap_${index}_y]
     dict set ::taps $name $tapped
     return $tapped
 }
@@ -255,8 +259,31 @@ set leaf_distance [expr {abs($leaf_x - [lindex $word_point 0]) + abs($leaf_y - [
 if {$leaf_distance > 100.0} {
     error "eco: the word would lie [format %.0f $leaf_distance] um from its clock leaf's driver"
 }
-set scan_enable [tap [[$threshold_gate findITerm SCE] getNet]]
-set reset [tap [[[register u_csr.threshold\[0\]] findITerm RESET_B] getNet]]
+# Take the reset and scan enable from register-file nets with room for a tap
+# Both reach the register file through buffer trees whose nets are often at
+# the fanout limit, so the nearest net of each with a load to spare is used.
+proc spare_net {pin} {
+    set best ""
+    foreach inst [$::block getInsts] {
+        if {![string match u_csr.* [$inst getName]] || ![dict exists $::start_cells [$inst getName]]} continue
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [llength [$net getITerms]] > $::fanout_limit} continue
+        lassign [location_of [$driver getInst]] x y
+        set distance [expr {abs($x - [lindex $::word_point 0]) + abs($y - [lindex $::word_point 1])}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
+        }
+    }
+    if {$best eq ""} {
+        error "eco: no register-file net on $pin has room for a tap"
+    }
+    return [lindex $best 1]
+}
+set scan_enable [tap [spare_net SCE]]
+set reset [tap [spare_net RESET_B]]
 puts "eco: mask word near $word_point, clock from [$clock_leaf getName], reset from [$reset getName]"
 
 # Decode the address beside its registers
@@ -527,16 +554,29 @@ foreach net [$block getNets] {
     }
 }
 
-# Hold the taps too, or the repairs take them out and hang their loads on the start net again
+# Hold the taps and the word's clock cells and nets too
+# The repairs would otherwise take a tap out and hang its loads on the start
+# net again, and buffer the word's clock as data.
 foreach inst [$block getInsts] {
-    if {[string match eco_mask_tap_* [$inst getName]]} {
+    if {[string match eco_mask_tap_* [$inst getName]] || [string match eco_mask_clock_leaf_* [$inst getName]]
+        || [$inst getName] eq "u_csr.u_mask_clock_gate.u_cell"} {
         $inst setDoNotTouch 1
         lappend held $inst
     }
 }
+foreach net [$block getNets] {
+    if {[string match eco_mask_gated_clock_y [$net getName]] || [string match eco_mask_clock_leaf_*_y [$net getName]]} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
 puts "eco: [llength $held] start cells and nets, and the taps, left as they are"
+# Repair with wide margins, because the new nets are routed round the start's
+# routes and came out up to 17% over the slew limit with the release's margins
+set patch_slew_margin 20
+set patch_cap_margin 20
 estimate_parasitics -placement
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin {*}$repair_tool_options
+repair_design -slew_margin $patch_slew_margin -cap_margin $patch_cap_margin {*}$repair_tool_options
 
 # Repair the new paths' timing
 # The slew repair alone strings small buffers along a mask net, and a mask
@@ -545,6 +585,46 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin {*}$repa
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 report_moved repair
+
+# Put each repair cell into free sites at the middle of its pins
+# The repairs place their buffers on estimated routes, and a few landed
+# hundreds of um from their nets; two passes let chains follow their ends.
+proc middle_of_pins {inst} {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        foreach other [$net getITerms] {
+            if {[$other getInst] ne $inst} {
+                lassign [[$other getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+    }
+    if {[llength $xs] == 0} {
+        return ""
+    }
+    return [list [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}] [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]]
+}
+set repair_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name] && ![string match eco_mask_* $name] && ![string match u_csr.* [string map {\\ ""} $name]]
+        && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+        lappend repair_cells $inst
+    }
+}
+foreach pass {1 2} {
+    foreach inst $repair_cells {
+        set point [middle_of_pins $inst]
+        if {$point ne ""} {
+            place_in_gap $inst {*}$point
+        }
+    }
+}
+puts "eco: [llength $repair_cells] repair cells put at the middle of their pins"
 
 # Free them again, so that the database keeps no marks of the ECO
 # The supply nets were never held, since a held net takes no global connection.
