@@ -161,7 +161,11 @@ ROUTED := $(BUILD)/lane_mask_eco
 CHAINS := $(BUILD)/lane_mask_eco/scan_chains.txt
 PICTURES := $(BUILD)/picture.png $(BUILD)/trunk.png
 PICTURE_MARK := --mark '^(eco_mask_|u_csr\.(lane_mask|u_mask_clock_gate))'
-HOLD_STAGES := --stage start=$(START_BUILD)/final/$(START).def
+# The start level's hold buffers count by the stage of the start that added
+# them; the ECO's own come last, in the final column.
+HOLD_STAGES := --stage place=$(START_BUILD)/place/place.def --stage tree=$(START_BUILD)/cts/cts.def \
+  --stage route=$(START_BUILD)/route/route.def --stage eco=$(START_BUILD)/eco/eco.def \
+  --stage start=$(START_BUILD)/final/$(START).def
 endif
 
 # GDS of the final database
