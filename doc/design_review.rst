@@ -391,9 +391,11 @@ runs of the patched testbench.
        the 150 ps clock-pin slew, past the fanout of 8 with 16 sinks, and
        across a band below a tap
      - serious
-     - the word stays in ``csr`` behind a gate of its own, with two leaf
-       buffers of eight flip-flops on the register file's tree; only the mask
-       bits travel, as data
+     - the word stays in ``csr`` behind a gate of its own on the register
+       file's tree, with a root buffer and four leaf buffers of four
+       flip-flops each, every leaf at the middle of its flip-flops (two
+       leaves of eight beside the gate reached 161 ps at the clock pins in
+       run 53); only the mask bits travel, as data
      - the ECO levels' clock report (no clock net below a tap crosses a
        band), clock-slew check and sign-off timing
    * - 39

@@ -969,9 +969,9 @@ carries the term that the patch assumes.
    * - Part
      - Cells
      - Where
-   * - mask word: 16 flip-flops, clock gate, two leaf buffers, reset and scan
-       enable buffers
-     - 21
+   * - mask word: 16 flip-flops, clock gate, a root and four leaf buffers,
+       reset and scan enable buffers
+     - 24
      - beside the threshold register's clock gate
    * - address decode of 0x0030
      - 6
@@ -1015,9 +1015,17 @@ cells are filled again.
 The word sits beside the threshold register's clock gate and hangs its own
 gate on that gate's clock leaf, in the register file's tree. The leaf had
 five sinks in the base and one in the revision. The script stops if the word
-would lie more than 100 um from the leaf's driver. Two leaf
-buffers of eight flip-flops each keep the kit's fanout limit, as elsewhere in
-the tree, so the word's arrival matches the other gated settings. Only the
+would lie more than 100 um from the leaf's driver. The gate drives one root
+buffer beside it, and the root drives four leaf buffers. The flip-flops are
+grouped four to a leaf by place (a south and a north half by y, each split
+into a west and an east quarter by x), and each leaf sits at the middle of its
+four. The word's flip-flops take whatever free runs lie near the gate, over
+up to 190 um, and the first release build, with two leaves of eight beside
+the gate, put 65 fF of wire and pins on one leaf and 160 ps of slew on its
+flip-flops' clock pins, over the clock network's limit of 150 ps; the gate
+itself reached 138 ps with two leaves as its load. The root adds one buffer
+level, which leaves the word's arrival within the spread of the other
+registers' arrivals (see the release record). Only the
 mask bits leave the register file, as static data nets. The 16 new flip-flops
 are spliced into the chain of the register file's region, after the chained
 register-file flip-flop nearest to the word, which adds 16 to that chain's
@@ -1063,7 +1071,7 @@ Each ECO configuration includes its level's locked limits unchanged and adds a
 ``[frozen]`` table whose start is the final DEF of release 1.2 of that level.
 It keeps ports, pins, pin order, outline, placement and the clock tree. The
 clock tree's exceptions are the cells that the word adds to the tree: its
-clock gate, its two leaf buffers and its 16 flip-flops. The leaf that takes
+clock gate, its root and four leaf buffers and its 16 flip-flops. The leaf that takes
 the gate gains a sink. Sign-off's placement check does not count filler
 cells, so the fillers that give way are listed in the patch's report only.
 
@@ -1085,7 +1093,7 @@ added stay within 600.
    * - cells added
      - 356
      - 380
-     - 231 cells of the patch, 46 taps and the shift buffer, the inverters of
+     - 234 cells of the patch, 46 taps and the shift buffer, the inverters of
        complemented terms, and the repairs' buffers on the new nets (filler
        cells are not counted)
    * - start cells removed

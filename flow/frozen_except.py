@@ -51,7 +51,7 @@ if not tree:
 
 # Give each exception its reason
 excepted = sorted(tree) + sorted(removed)
-reason = ("the mask word's clock gate, its leaf buffers and its flip-flops join the register file's clock tree "
+reason = ("the mask word's clock gate, its clock buffers and its flip-flops join the register file's clock tree "
           f"({', '.join(sorted(tree))}), and the leaf that drives the threshold register's gate takes the new gate as a sink")
 if removed:
     reason += f"; start cells removed by the patch: {', '.join(sorted(removed))}"

@@ -342,22 +342,56 @@ set gate_enable [new_cell sg13g2_nand2b_1 eco_mask_gate_enable $word_point \
     [list A_N $write_taken B $reset] eco_mask_gate_enable_y]
 
 # Clock the word from the register file's leaf
-# Two leaf buffers of eight flip-flops each keep the kit's fanout limit.
+# The gate drives one root buffer beside it, and the root drives four leaf
+# buffers, each placed at the middle of four flip-flops that lie together.
+# The word's flip-flops land in whatever free runs lie near the gate, over
+# up to 190 um, and in the first release build two leaves of eight beside
+# the gate drove 65 fF of wire and pins at 160 ps of slew, over the clock
+# network's 150 ps, while the gate itself reached 138 ps at two leaf loads.
 set mask_scan_enable [new_cell sg13g2_buf_2 eco_mask_scan_enable $word_point [list A $scan_enable] eco_mask_scan_enable_y]
 set mask_reset [new_cell sg13g2_buf_2 eco_mask_reset $word_point [list A $reset] eco_mask_reset_y]
 set gated [new_cell sg13g2_slgcp_1 u_csr.u_mask_clock_gate.u_cell $word_point \
     [list CLK $clock_leaf GATE $gate_enable SCE $mask_scan_enable] eco_mask_gated_clock_y]
-set leaves {}
-foreach half {0 1} {
-    lappend leaves [new_cell sg13g2_buf_4 eco_mask_clock_leaf_$half $word_point [list A $gated] eco_mask_clock_leaf_${half}_y]
-}
+set clock_root [new_cell sg13g2_buf_4 eco_mask_clock_root \
+    [location_of [$block findInst u_csr.u_mask_clock_gate.u_cell]] [list A $gated] eco_mask_clock_root_y]
 
 # Build the word
 set mask {}
 for {set bit 0} {$bit < 16} {incr bit} {
     lappend mask [new_cell sg13g2_sdfrbpq_1 [escaped u_csr.lane_mask\[$bit\]\$_DFF_PP0_] $word_point \
-        [list CLK [lindex $leaves [expr {$bit / 8}]] D [output_of u_bridge.req_wdata\[$bit\]] RESET_B $mask_reset SCE $mask_scan_enable] \
+        [list D [output_of u_bridge.req_wdata\[$bit\]] RESET_B $mask_reset SCE $mask_scan_enable] \
         [escaped u_csr.lane_mask\[$bit\]]]
+}
+
+# Group the flip-flops by place, four to a leaf
+# The word is split into a south and a north half by y, and each half into
+# a west and an east quarter by x.
+set flops {}
+for {set bit 0} {$bit < 16} {incr bit} {
+    set flop [$block findInst [escaped u_csr.lane_mask\[$bit\]\$_DFF_PP0_]]
+    lappend flops [concat [list $flop] [location_of $flop]]
+}
+set groups {}
+foreach half [list [lrange [lsort -real -index 2 $flops] 0 7] [lrange [lsort -real -index 2 $flops] 8 15]] {
+    set half [lsort -real -index 1 $half]
+    lappend groups [lrange $half 0 3] [lrange $half 4 7]
+}
+set leaf 0
+foreach group $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $group {
+        lassign $entry flop x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set leaf_net [new_cell sg13g2_buf_4 eco_mask_clock_leaf_$leaf [list [expr {$sum_x / 4}] [expr {$sum_y / 4}]] \
+        [list A $clock_root] eco_mask_clock_leaf_${leaf}_y]
+    foreach entry $group {
+        [[lindex $entry 0] findITerm CLK] connect $leaf_net
+    }
+    puts "eco: clock leaf $leaf drives [join [lmap entry $group {[lindex $entry 0] getName}] {, }]"
+    incr leaf
 }
 
 # Splice the word into the nearest chain
@@ -558,14 +592,14 @@ foreach net [$block getNets] {
 # The repairs would otherwise take a tap out and hang its loads on the start
 # net again, and buffer the word's clock as data.
 foreach inst [$block getInsts] {
-    if {[string match eco_mask_tap_* [$inst getName]] || [string match eco_mask_clock_leaf_* [$inst getName]]
+    if {[string match eco_mask_tap_* [$inst getName]] || [string match eco_mask_clock_* [$inst getName]]
         || [$inst getName] eq "u_csr.u_mask_clock_gate.u_cell"} {
         $inst setDoNotTouch 1
         lappend held $inst
     }
 }
 foreach net [$block getNets] {
-    if {[string match eco_mask_gated_clock_y [$net getName]] || [string match eco_mask_clock_leaf_*_y [$net getName]]} {
+    if {[string match eco_mask_gated_clock_y [$net getName]] || [string match eco_mask_clock_*_y [$net getName]]} {
         $net setDoNotTouch 1
         lappend held $net
     }
@@ -677,23 +711,29 @@ foreach inst $locked {
 }
 
 # Write the patch's report
-# A new cell joins the clock tree when it has a clock pin or drives one.
-# The frozen exceptions are generated from this table.
-proc on_tree {inst} {
+# A new cell joins the clock tree when it has a clock pin, or drives a clock
+# pin directly or through new buffers, as the word's root buffer does.
+proc drives_clock {inst} {
     foreach iterm [$inst getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {$pin in {CLK GCLK}} {
-            return 1
-        }
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            foreach load [[$iterm getNet] getITerms] {
-                if {[[$load getMTerm] getName] eq "CLK"} {
-                    return 1
-                }
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            set next [$load getInst]
+            if {[[$load getMTerm] getName] eq "CLK"} {
+                return 1
+            }
+            if {$next ne $inst && ![dict exists $::start_cells [$next getName]]
+                && [$next findITerm CLK] eq "NULL" && [$next findITerm GCLK] eq "NULL" && [drives_clock $next]} {
+                return 1
             }
         }
     }
     return 0
+}
+proc on_tree {inst} {
+    if {[$inst findITerm CLK] ne "NULL" || [$inst findITerm GCLK] ne "NULL"} {
+        return 1
+    }
+    return [drives_clock $inst]
 }
 set table [open $out_dir/patch.tsv w]
 puts $table "change\tname\tcell\ttree"

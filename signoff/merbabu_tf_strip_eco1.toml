@@ -18,8 +18,8 @@ gds = "$layout/final/merbabu_tf_strip_eco1.gds"
 [frozen]
 start = "$start/final/merbabu_tf_strip.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_mask_clock_leaf_*", "u_csr.lane_mask*", "u_csr.u_mask_clock_gate.u_cell"]
-reason = "the mask word's clock gate, its leaf buffers and its flip-flops join the register file's clock tree (eco_mask_clock_leaf_*, u_csr.lane_mask*, u_csr.u_mask_clock_gate.u_cell), and the leaf that drives the threshold register's gate takes the new gate as a sink"
+except = ["eco_mask_clock_leaf_*", "eco_mask_clock_root", "u_csr.lane_mask*", "u_csr.u_mask_clock_gate.u_cell"]
+reason = "the mask word's clock gate, its clock buffers and its flip-flops join the register file's clock tree (eco_mask_clock_leaf_*, eco_mask_clock_root, u_csr.lane_mask*, u_csr.u_mask_clock_gate.u_cell), and the leaf that drives the threshold register's gate takes the new gate as a sink"
 
 # The ECO's bounds: the specification's estimate plus a quarter
 [[goal]]
