@@ -143,7 +143,7 @@ START_BUILD := build/$(START)
 
 $(BUILD)/lane_mask_eco/inputs.md5: FORCE
 	@test -f $(START_BUILD)/final/inputs.md5 || { echo "eco: build $(START) first (make final LEVEL=$(START))"; exit 1; }
-	$(call stamp,flow/lane_mask_eco.tcl flow/eco_cut_points.py checks/netlist.py flow/extract.tcl flow/corner_timing.tcl \
+	$(call stamp,flow/lane_mask_eco.tcl flow/eco_cut_points.py flow/eco_electrical.tcl checks/netlist.py flow/extract.tcl flow/corner_timing.tcl \
 	  flow/endpoint_slacks.tcl $(SETTINGS) $(wildcard constraints/*.sdc) tools/tools.mk $(START_BUILD)/final/inputs.md5)
 
 $(BUILD)/lane_mask_eco/$(LEVEL).odb: export CUT_POINTS = $(BUILD)/lane_mask_eco/cut_points.txt

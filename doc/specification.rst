@@ -1046,7 +1046,10 @@ missed setup by 2 ns on them. Hold repair pads the word's shift path and
 the paths from the write data into the word. The repairs place their
 buffers on estimated routes, and a few landed hundreds of um from their nets,
 so each repair cell is then put into the free run nearest to the middle of
-its pins, in two passes so that chains follow their ends. The taps and the
+its pins, in two passes so that chains follow their ends. A move can leave a
+small driver with a long net (an ``sg13g2_inv_1`` drove 410 um at 1.16 ns of
+slew in a trial of the revision), so slew and capacitance repair run once
+more on the new nets after the moves. The taps and the
 word's clock cells and nets stay marked too, so that no tap is taken out and
 the word's clock gets no data buffer. The marks are taken off again before
 the database is written. The ECO has a
@@ -1062,7 +1065,9 @@ whose pins changed loses its wires, the new nets have none, and the
 incremental global route and the detailed router route these. Antennas are
 repaired on the new routes, the gaps are filled, and the GDS is written from
 the final database. The script then extracts the routes and times each corner
-alone, as the release's ECO does.
+alone, as the release's ECO does, and stops if the slow corner shows a slew
+or capacitance miss (``flow/eco_electrical.tcl``); fanout is left to
+sign-off, since the timer's own fanout count crashed on these layouts.
 
 Frozen kinds and exceptions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

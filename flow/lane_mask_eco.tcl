@@ -660,6 +660,15 @@ foreach pass {1 2} {
 }
 puts "eco: [llength $repair_cells] repair cells put at the middle of their pins"
 
+# Repair slew and capacitance again after the moves
+# A move can leave a small driver with a long net: in a trial of the
+# revision an sg13g2_inv_1 drove 410 um to the next repair cell at 1.16 ns of
+# slew (limit 1 ns). The start stays held, so this pass sizes or buffers only
+# the new nets.
+estimate_parasitics -placement
+repair_design -slew_margin $patch_slew_margin -cap_margin $patch_cap_margin {*}$repair_tool_options
+report_moved "the repair after the moves"
+
 # Free them again, so that the database keeps no marks of the ECO
 # The supply nets were never held, since a held net takes no global connection.
 foreach object $held {
@@ -787,6 +796,19 @@ dict for {corner scale} $corner_cap_scale {
     puts "worst slack $check $slack"
 }
 file delete $out_dir/$name.spef
+
+# Stop on a slew or capacitance miss at the slow corner
+# Sign-off's electrical check reads the same limits on its own extraction.
+set ::env(TIMING_SPEF) $out_dir/$name.slow.spef
+exec openroad -exit -no_splash -threads 4 $flow_dir/eco_electrical.tcl > $out_dir/electrical.log 2>@1
+set electrical [read [open $out_dir/electrical.log]]
+if {![regexp -line {^eco_electrical: (\d+) violations$} $electrical -> violations]} {
+    error "eco: no violation count in $out_dir/electrical.log"
+}
+puts "eco: $violations slew or capacitance misses at the slow corner"
+if {$violations > 0} {
+    error "eco: $violations slew or capacitance misses at the slow corner (see $out_dir/electrical.log)"
+}
 
 # Keep setup from the slow corner and hold from the fast one
 set endpoints [open $out_dir/endpoint_slacks.tsv w]
