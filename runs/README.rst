@@ -620,5 +620,65 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - 1.782
      - ``run51_release_build.rst``
+   * - 52
+     - both ECO levels
+     - trials of the lane-mask ECO on run 51's layouts; trial 8 passed frozen, electrical, slack and clocks
+     - +0.511 / +0.222
+     - 0
+     - +0.051 / +0.076
+     - n/a
+     - 0
+     - n/a
+     - ``run52_lane_mask_trials.rst``
+   * - 53
+     - all four
+     - build of 1.3 from ``b045224``, exit 2: SIGNOFF PASS on all four; own hold-buffer check failed on the ECO levels, then clock slew at 161.1 ps
+     - +0.511 / +0.222
+     - 0
+     - +0.051 / +0.076
+     - n/a
+     - 0
+     - 1.784 / 1.787
+     - ``run56_release13_build.rst``
+   * - 54
+     - all four
+     - build of 1.3 from ``2729e82``, stopped during its layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``run56_release13_build.rst``
+   * - 55
+     - all four
+     - build of 1.3 from ``244905f``, stopped during its layouts after an electrical failure on the revision
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``run56_release13_build.rst``
+   * - 56
+     - ``merbabu_tf_eco1``
+     - build of 1.3: ``make signoff`` from a clean checkout of ``f399a1d``, exit 0: SIGNOFF PASS on all four levels
+     - +0.489
+     - 0
+     - +0.051
+     - n/a
+     - 0
+     - 1.784
+     - ``run56_release13_build.rst``
+   * - 56
+     - ``merbabu_tf_strip_eco1``
+     - as base: SIGNOFF PASS
+     - +0.226
+     - 0
+     - +0.076
+     - n/a
+     - 0
+     - 1.786
+     - ``run56_release13_build.rst``
 
 The testbench's mutant runs are recorded in ``bench_mutants.rst``.

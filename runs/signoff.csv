@@ -15,6 +15,25 @@ merbabu_tf,setup_slack_ns,0.584082
 merbabu_tf,synth_cells,63964
 merbabu_tf,timed_endpoints,76581
 merbabu_tf,wire_length_um,6.98096e+06
+merbabu_tf_eco1,bench_event_cycles,1403
+merbabu_tf_eco1,bench_latency_cycles,82
+merbabu_tf_eco1,bench_masked_event_cycles,1418
+merbabu_tf_eco1,bench_masked_latency_cycles,82
+merbabu_tf_eco1,bench_masked_queued_latency_cycles,125
+merbabu_tf_eco1,bench_queued_latency_cycles,125
+merbabu_tf_eco1,cell_area_um2,1.78407e+06
+merbabu_tf_eco1,core_area_um2,4.53965e+06
+merbabu_tf_eco1,die_area_um2,4.63442e+06
+merbabu_tf_eco1,excepted_endpoints,7306
+merbabu_tf_eco1,exceptions,10
+merbabu_tf_eco1,hold_slack_ns,0.051439
+merbabu_tf_eco1,max_delays_ns,69.999
+merbabu_tf_eco1,period_ns,6.666
+merbabu_tf_eco1,power_mw,29.2305
+merbabu_tf_eco1,setup_slack_ns,0.488798
+merbabu_tf_eco1,synth_cells,64051
+merbabu_tf_eco1,timed_endpoints,76679
+merbabu_tf_eco1,wire_length_um,7.04834e+06
 merbabu_tf_strip,bench_event_cycles,1403
 merbabu_tf_strip,bench_latency_cycles,82
 merbabu_tf_strip,bench_queued_latency_cycles,125
@@ -31,3 +50,22 @@ merbabu_tf_strip,setup_slack_ns,0.245581
 merbabu_tf_strip,synth_cells,63964
 merbabu_tf_strip,timed_endpoints,76577
 merbabu_tf_strip,wire_length_um,7.06567e+06
+merbabu_tf_strip_eco1,bench_event_cycles,1403
+merbabu_tf_strip_eco1,bench_latency_cycles,82
+merbabu_tf_strip_eco1,bench_masked_event_cycles,1418
+merbabu_tf_strip_eco1,bench_masked_latency_cycles,82
+merbabu_tf_strip_eco1,bench_masked_queued_latency_cycles,125
+merbabu_tf_strip_eco1,bench_queued_latency_cycles,125
+merbabu_tf_strip_eco1,cell_area_um2,1.7864e+06
+merbabu_tf_strip_eco1,core_area_um2,4.26272e+06
+merbabu_tf_strip_eco1,die_area_um2,4.35536e+06
+merbabu_tf_strip_eco1,excepted_endpoints,7332
+merbabu_tf_strip_eco1,exceptions,10
+merbabu_tf_strip_eco1,hold_slack_ns,0.076402
+merbabu_tf_strip_eco1,max_delays_ns,69.999
+merbabu_tf_strip_eco1,period_ns,6.666
+merbabu_tf_strip_eco1,power_mw,29.462
+merbabu_tf_strip_eco1,setup_slack_ns,0.225554
+merbabu_tf_strip_eco1,synth_cells,64051
+merbabu_tf_strip_eco1,timed_endpoints,76675
+merbabu_tf_strip_eco1,wire_length_um,7.13564e+06
