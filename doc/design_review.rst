@@ -373,7 +373,10 @@ read against the requirements before its patch was built, and cases 38 to 42
 were found. A reviewer with no part in the plan then read the requirements
 and that section, worked cases through it with the first trial on release
 1.2's base database, and found cases 43 to 49. Tests named ``test=...`` are
-runs of the patched testbench.
+runs of the patched testbench. Run 56, the build of release 1.3, ran every
+test and check named in the last column on both ECO levels (the testbench
+within sign-off's bench, coverage, mutant and gate-level checks), and each
+passed.
 
 .. list-table::
    :header-rows: 1

@@ -9,18 +9,23 @@ yours. It comes in two floorplans with the same function and ports. The base
 which case you place the revision ``merbabu_tf_strip``. Both sets of views name
 the cell ``merbabu_tf``, so a chip reads the views of one level only.
 
-This guide describes release 1.2. Every figure in it comes from run 51, the
-release build made with ``make signoff`` from a clean checkout of commit
-``efd5a93``, with its final layouts, its sign-off and the hand-off views made
-from them, unless the text names another run. Figures of release 1.1 come from
-run 44, the release build made from commit ``a984f6e``. In run 51 both levels
-passed sign-off.
+This guide describes release 1.3, which adds the lane mask (``LANE_MASK``) as
+an ECO on release 1.2's layouts. Its levels are ``merbabu_tf_eco1`` and
+``merbabu_tf_strip_eco1``, whose views replace those of ``merbabu_tf`` and
+``merbabu_tf_strip``. What changes against release 1.2 is given first, below
+the hand-off views. Figures of release 1.3 come from run 56, the release build
+made with ``make signoff`` from a clean checkout of commit ``f399a1d``, which
+rebuilt release 1.2's levels with final DEFs byte for byte as in run 51 and
+made the ECO levels on them, and from the hand-offs of its ECO levels. Every other figure comes from run 51, the release build of
+release 1.2 (commit ``efd5a93``), unless the text names another run. Figures
+of release 1.1 come from run 44 (commit ``a984f6e``).
 
 Hand-off views
 --------------
 
-You rebuild the views of a level with ``make handoff LEVEL=merbabu_tf`` (or
-``LEVEL=merbabu_tf_strip``). The command reads the level's final database and
+You rebuild the views of a level with ``make handoff LEVEL=merbabu_tf_eco1``
+(or ``LEVEL=merbabu_tf_strip_eco1``; ``LEVEL=merbabu_tf`` and
+``LEVEL=merbabu_tf_strip`` give release 1.2's views of the same build). The command reads the level's final database and
 the sign-off folder that judged it, and writes into ``build/LEVEL/handoff/``.
 ``FINAL``, ``SIGNED`` and ``HANDOFF`` name other folders for the database, the
 sign-off and the views. The build stops if the sign-off was not made on that
@@ -120,6 +125,106 @@ in the hit link was 2.0 ps, in the candidate port 4.7 ps and at the scan ports
 3.9 ps. On run 5's base, views written without the derating of the output arcs
 failed the same check at the slow corner, with outputs up to 192 ps early for
 setup and 195 ps late for hold.
+
+Changes from release 1.2
+------------------------
+
+Release 1.3 adds one register, ``LANE_MASK`` at 0x0030, with the rules of the
+interface document's section Lane mask. Everything else that you wire or time
+against is release 1.2's: the ports, their function with ``LANE_MASK`` = 0, the
+port budgets, the modes, the outline and every pin (sign-off's frozen check
+of run 56 found 0 changes to ports, pins, pin order and outline against
+release 1.2's final layouts, and the project's pin comparison found the west,
+east and south pins of the two ECO levels identical). The change was made as
+an ECO on release 1.2's routed layouts: every start cell kept its place
+(0 moved, 0 removed), 349 cells were added to the base and 358 to the
+revision, and the routers took up
+808 and 993 nets again (sign-off's frozen figures). The cell of both sets of
+views is still ``merbabu_tf``; only the file names carry the level's name
+(``merbabu_tf_eco1``, ``merbabu_tf_strip_eco1``).
+
+What changes for you:
+
+- Software: ``LANE_MASK`` reads 0 after reset, and a write while the engine
+  runs, is busy or holds an event ends with ERROR and changes nothing. In
+  release 1.2 the address was unmapped and every access to it ended with
+  ERROR.
+- Test: the mask word's 16 flip-flops are spliced into chain 4 of each
+  level, which grows from 1,128 to 1,144 flip-flops; the other chains are
+  unchanged. Make the patterns from the new chain tables.
+- Timing views: the views are written from the ECO layouts; their arcs
+  differ from release 1.2's by the amounts in the table below.
+
+.. list-table:: Clocks, power, views and verdicts, runs 51 and 56
+   :header-rows: 1
+
+   * - Figure
+     - Level
+     - Release 1.2
+     - Release 1.3
+   * - Mean ``clk`` register insertion, slow / typical / fast (ns)
+     - ``merbabu_tf``
+     - 2.157 / 1.378 / 0.946
+     - 2.158 / 1.378 / 0.946
+   * - Mean ``clk`` register insertion, slow / typical / fast (ns)
+     - ``merbabu_tf_strip``
+     - 2.075 / 1.331 / 0.917
+     - 2.076 / 1.332 / 0.917
+   * - Mean ``hclk`` register insertion, slow / typical / fast (ns)
+     - ``merbabu_tf``
+     - 0.829 / 0.554 / 0.394
+     - 0.833 / 0.556 / 0.395
+   * - Mean ``hclk`` register insertion, slow / typical / fast (ns)
+     - ``merbabu_tf_strip``
+     - 0.820 / 0.546 / 0.386
+     - 0.820 / 0.547 / 0.386
+   * - ``clk`` register skew, slow (ns)
+     - base, revision
+     - 0.425, 0.458
+     - 0.425, 0.469
+   * - Port registers' largest distance from the mean, slow (ns)
+     - base, revision
+     - 0.13, 0.18
+     - 0.13, 0.18
+   * - Worst slew at any pin of the clock network, slow (ps)
+     - base, revision
+     - 147.4, 148.9
+     - 149.4, 148.9
+   * - Power, typical corner, workload, mask 0 (mW)
+     - base, revision
+     - 29.20, 29.43
+     - 29.23, 29.46
+   * - of which clock network (mW)
+     - base, revision
+     - 16.68, 16.87
+     - 16.70, 16.89
+   * - Worst static drop ``VDD`` / ``VSS`` (mV)
+     - base, revision
+     - 1.22 / 1.37, 1.62 / 1.75
+     - 1.22 / 1.37, 1.62 / 1.75
+   * - Largest difference of the Liberty views from flat timing, slow (ps)
+     - base, revision
+     - 11.1, 9.5
+     - 11.1, 9.5
+   * - Scan chain 4 (flip-flops)
+     - both
+     - 1,128
+     - 1,144
+   * - Sign-off verdict
+     - base, revision
+     - PASS, PASS
+     - PASS, PASS (frozen passed)
+
+The insertion delays and the register skew come from the hand-offs, the
+power and the verdicts from sign-off, the slews from ``checks/clock_slew``
+and the Liberty differences from the hand-offs' checks, each on the final
+layouts and sign-off parasitics of its run.
+
+The mean arrival of ``clk`` and ``hclk`` at the block's registers moves by at
+most 4 ps at any corner, so a chip tree balanced for release 1.2 needs no
+change. The Liberty views of both modes passed the check against flat timing
+at every corner on both ECO levels, with the same largest differences as
+release 1.2's.
 
 Changes from release 1.1
 ------------------------
