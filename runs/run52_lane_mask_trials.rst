@@ -112,5 +112,7 @@ Trial 8, the script of the release build, on release 1.2's levels:
      - proved
      - proved
 
-What was not checked in the trials: trial 8 was not judged in full. The
-release build is.
+What was not checked in the trials: trial 8 was not judged in full, nor by
+the project's clock checks. Run 53 judged its script in full and found the
+word's clock pins at 161.1 ps, over the clock network's limit of 150 ps
+(``runs/run56_release13_build.rst``).
