@@ -72,6 +72,19 @@ Sign-off's lines, and its frozen figures on the ECO levels:
       cells_added 358 (at most 475), cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 993 (at most 1205)
     note: clock_tree: frozen.except allows 19 changes
 
+``signoff run --release`` on each level of run 56's build, two at a time,
+each into its own folder:
+
+::
+
+    SIGNOFF PASS merbabu_tf_strip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS merbabu_tf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS merbabu_tf_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    SIGNOFF PASS merbabu_tf_strip_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+``make handoff`` on both ECO levels of that build exited with 0; its Liberty
+views of both modes passed the check against flat timing at every corner.
+
 Release 1.2's levels came out with final DEFs byte for byte as in runs 51
 and 53 (the GDS files differ only in the date in their headers), and their
 figures are run 51's. The project's checks on the ECO levels (base, then revision):
