@@ -85,6 +85,11 @@ each into its own folder:
 ``make handoff`` on both ECO levels of that build exited with 0; its Liberty
 views of both modes passed the check against flat timing at every corner.
 
+CI (``.ci/run``, empty home folder) on a fresh clone of ``a1597d7``, the
+release commit with this run's first records, exited with 0 after 2,286 s,
+while two of the ``--release`` runs shared the machine; its time alone was
+not measured.
+
 Release 1.2's levels came out with final DEFs byte for byte as in runs 51
 and 53 (the GDS files differ only in the date in their headers), and their
 figures are run 51's. The project's checks on the ECO levels (base, then revision):
