@@ -2,25 +2,14 @@
 
 LEVEL ?= merbabu_tf
 LEVELS := merbabu_tf merbabu_tf_strip
-# Release 1.3's levels: the lane mask as an ECO on each routed level above
-ECO_LEVELS := $(addsuffix _eco1,$(LEVELS))
-ifeq ($(filter $(LEVEL),$(LEVELS) $(ECO_LEVELS)),)
-$(error LEVEL must be one of $(LEVELS) $(ECO_LEVELS))
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
 endif
-ECO_LEVEL := $(filter $(LEVEL),$(ECO_LEVELS))
-START := $(patsubst %_eco1,%,$(LEVEL))
 
 include tools/tools.mk
 
 SYNTH_DIR := build/synth
 NETLIST := $(SYNTH_DIR)/merbabu_tf.v
-
-# Release 1.3's patched copy of the sources and its synthesis
-ECO_SRC := build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl model tb tests constraints tools checks design.json
-ECO_SYNTH_DIR := build/eco/synth
-ECO_NETLIST := $(ECO_SYNTH_DIR)/merbabu_tf.v
 BUILD := build/$(LEVEL)
 SDC := constraints/merbabu_tf.sdc
 SETTINGS := flow/settings.tcl
@@ -60,7 +49,6 @@ $(SYNTH_DIR)/inputs.md5: FORCE
 $(NETLIST): $(SYNTH_DIR)/inputs.md5
 	$(call synthesize,$(SYNTH_DIR))
 
-ifeq ($(ECO_LEVEL),)
 # Floorplan
 floorplan: $(BUILD)/floorplan/floorplan.odb
 
@@ -134,39 +122,6 @@ PICTURES := $(BUILD)/floorplan.png $(BUILD)/picture.png $(BUILD)/trunk.png
 PICTURE_MARK :=
 HOLD_STAGES := --stage place=$(BUILD)/place/place.def --stage tree=$(BUILD)/cts/cts.def \
   --stage route=$(BUILD)/route/route.def --stage eco=$(BUILD)/eco/eco.def
-else
-# Lane-mask ECO on the start level's final database
-# The start level must be built first (make final LEVEL=$(START)). The
-# script patches, places, repairs and routes only the new cells and nets,
-# so it is one stage.
-START_BUILD := build/$(START)
-
-$(BUILD)/lane_mask_eco/inputs.md5: FORCE
-	@test -f $(START_BUILD)/final/inputs.md5 || { echo "eco: build $(START) first (make final LEVEL=$(START))"; exit 1; }
-	$(call stamp,flow/lane_mask_eco.tcl flow/eco_cut_points.py flow/eco_electrical.tcl checks/netlist.py flow/extract.tcl flow/corner_timing.tcl \
-	  flow/endpoint_slacks.tcl $(SETTINGS) $(wildcard constraints/*.sdc) tools/tools.mk $(START_BUILD)/final/inputs.md5)
-
-$(BUILD)/lane_mask_eco/$(LEVEL).odb: export CUT_POINTS = $(BUILD)/lane_mask_eco/cut_points.txt
-$(BUILD)/lane_mask_eco/$(LEVEL).odb: export SCAN_ORDER = $(START_BUILD)/place/scan_chains_order.txt
-$(BUILD)/lane_mask_eco/$(LEVEL).odb: export SCAN_CHAINS = $(START_BUILD)/place/scan_chains.txt
-$(BUILD)/lane_mask_eco/$(LEVEL).odb: $(BUILD)/lane_mask_eco/inputs.md5
-	python3 flow/eco_cut_points.py $(START_BUILD)/final/$(START).v --out $(CUT_POINTS)
-	$(call layout_stage,$(PNR_PLACE_THREADS),flow/lane_mask_eco.tcl,$(START_BUILD)/final/$(START).odb)
-
-$(BUILD)/final/$(LEVEL).odb: $(BUILD)/lane_mask_eco/$(LEVEL).odb
-	mkdir -p $(@D)
-	cp $(BUILD)/lane_mask_eco/$(LEVEL).odb $(BUILD)/lane_mask_eco/$(LEVEL).def $(BUILD)/lane_mask_eco/$(LEVEL).v $(@D)/
-
-ROUTED := $(BUILD)/lane_mask_eco
-CHAINS := $(BUILD)/lane_mask_eco/scan_chains.txt
-PICTURES := $(BUILD)/picture.png $(BUILD)/trunk.png
-PICTURE_MARK := --mark '^(eco_mask_|u_csr\.(lane_mask|u_mask_clock_gate))'
-# The start level's hold buffers count by the stage of the start that added
-# them; the ECO's own come last, in the final column.
-HOLD_STAGES := --stage place=$(START_BUILD)/place/place.def --stage tree=$(START_BUILD)/cts/cts.def \
-  --stage route=$(START_BUILD)/route/route.def --stage eco=$(START_BUILD)/eco/eco.def \
-  --stage start=$(START_BUILD)/final/$(START).def
-endif
 
 # GDS of the final database
 final: $(BUILD)/final/$(LEVEL).gds
@@ -220,14 +175,8 @@ route-result: $(BUILD)/final/$(LEVEL).odb
 	checks/route_result $(LEVEL) $(ROUTED)
 
 # Final netlist against the RTL
-ifeq ($(ECO_LEVEL),)
 equivalence: $(BUILD)/final/$(LEVEL).gds
 	$(call prove_equal,$(BUILD)/final/$(LEVEL).v,$(SYNTH_DIR)/stages,build/equivalence/$(LEVEL))
-else
-# An ECO level is proved against the patched RTL, from the patched copy
-equivalence: $(BUILD)/final/$(LEVEL).gds $(ECO_NETLIST)
-	cd $(ECO_SRC) && $(call prove_equal,$(CURDIR)/$(BUILD)/final/$(LEVEL).v,$(CURDIR)/$(ECO_SYNTH_DIR)/stages,$(CURDIR)/build/equivalence/$(LEVEL))
-endif
 
 # The project's own checks on a finished level
 # Utilization must lie within one point of its target. The outline is sized
@@ -236,8 +185,6 @@ endif
 # would pass an outline that no longer follows from the measured area.
 UTILIZATION_merbabu_tf := 60
 UTILIZATION_merbabu_tf_strip := 66
-UTILIZATION_merbabu_tf_eco1 := 60
-UTILIZATION_merbabu_tf_strip_eco1 := 66
 UTILIZATION_TOLERANCE := 1
 
 own-checks: $(BUILD)/final/$(LEVEL).gds
@@ -278,13 +225,8 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) -j 2 $(addprefix build-,$(LEVELS))
 	checks/pin_compare build/merbabu_tf/final/merbabu_tf.def build/merbabu_tf_strip/final/merbabu_tf_strip.def
-	$(MAKE) eco-model eco-synth
-	checks/reset_sim --rtl build/eco/src/rtl --out build/checks/eco_rtl/reset
-	$(MAKE) -j 2 $(addprefix build-,$(ECO_LEVELS))
-	checks/pin_compare build/merbabu_tf_eco1/final/merbabu_tf_eco1.def build/merbabu_tf_strip_eco1/final/merbabu_tf_strip_eco1.def
 	status=0; \
 	$(MAKE) -j 2 -k $(addprefix judge-,$(LEVELS)) || status=1; \
-	$(MAKE) -j 2 -k $(addprefix judge-,$(ECO_LEVELS)) || status=1; \
 	exit $$status
 
 # Build and judge the levels side by side
@@ -292,16 +234,12 @@ signoff:
 # the other's verdict standing, so the target fails after both are judged.
 # Within a level the steps run in turn, since the reports read sign-off's
 # folder and no prerequisite says so.
-.PHONY: $(addprefix build-,$(LEVELS) $(ECO_LEVELS)) $(addprefix judge-,$(LEVELS) $(ECO_LEVELS))
-$(addprefix build-,$(LEVELS) $(ECO_LEVELS)): build-%:
+.PHONY: $(addprefix build-,$(LEVELS)) $(addprefix judge-,$(LEVELS))
+$(addprefix build-,$(LEVELS)): build-%:
 	$(MAKE) -j 1 final pictures own-checks equivalence LEVEL=$*
 
 $(addprefix judge-,$(LEVELS)): judge-%:
 	$(MAKE) -j 1 signoff-level correlation clock-reports LEVEL=$*
-
-# An ECO level is judged after its start, against which it is held
-$(addprefix judge-,$(ECO_LEVELS)): judge-%:
-	$(MAKE) -j 1 signoff-level correlation clock-reports eco-delta frozen-except LEVEL=$*
 
 # Hand-off views of a signed-off level
 # FINAL and SIGNED name the final database and the sign-off folder that
@@ -353,69 +291,13 @@ handoff:
 CI_ECO_ROUNDS := 3
 
 ci:
-	$(MAKE) model function bridge checks-faults eco-model eco-function
+	$(MAKE) model function bridge checks-faults
 	$(MAKE) -j 2 $(addprefix ci-,$(LEVELS))
 	checks/pin_compare build/merbabu_tf/final/merbabu_tf.def build/merbabu_tf_strip/final/merbabu_tf_strip.def
-	$(MAKE) eco-synth
-	$(MAKE) -j 2 $(addprefix ci-,$(ECO_LEVELS))
-	checks/pin_compare build/merbabu_tf_eco1/final/merbabu_tf_eco1.def build/merbabu_tf_strip_eco1/final/merbabu_tf_strip_eco1.def
 
-.PHONY: $(addprefix ci-,$(LEVELS) $(ECO_LEVELS))
+.PHONY: $(addprefix ci-,$(LEVELS))
 $(addprefix ci-,$(LEVELS)): ci-%:
 	ECO_ROUNDS=$(CI_ECO_ROUNDS) $(MAKE) -j 1 final early check-floorplan route-result equivalence LEVEL=$*
-
-# The ECO levels go through their routes and equivalence on CI's start levels
-$(addprefix ci-,$(ECO_LEVELS)): ci-%:
-	$(MAKE) -j 1 final route-result equivalence LEVEL=$*
-
-# Release 1.3: the lane mask as an ECO on release 1.2's routed levels
-# The patches in eco/ apply to a copy of the sources under build/eco/src, so
-# rtl/, model/ and tb/ keep release 1.2 and make still rebuilds its levels.
-
-.PHONY: eco-source eco-synth eco-model eco-function eco-delta frozen-except
-
-eco-source: $(ECO_SRC)/applied
-
-$(ECO_SRC)/inputs.md5: FORCE
-	$(call stamp,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort))
-
-$(ECO_SRC)/applied: $(ECO_SRC)/inputs.md5
-	rm -rf $(ECO_SRC)/copy; mkdir -p $(ECO_SRC)/copy
-	cp -r $(ECO_COPIED) $(ECO_SRC)/copy/
-	for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -p1 -s -d $(ECO_SRC)/copy < $$patch || exit 1; done
-	cd $(ECO_SRC)/copy && python3 model/make_cases.py
-	rm -rf $(addprefix $(ECO_SRC)/,$(ECO_COPIED))
-	mv $(ECO_SRC)/copy/* $(ECO_SRC)/; rmdir $(ECO_SRC)/copy
-	touch $@
-
-# Synthesis of the patched copy with the unchanged script
-
-eco-synth: $(ECO_NETLIST)
-
-# The folder is emptied first, because equivalence holds the stages' date
-# against the patched copy's, and a synthesis that rewrites them in place
-# leaves the folder's date as it was.
-$(ECO_NETLIST): $(ECO_SRC)/applied
-	rm -rf $(ECO_SYNTH_DIR)
-	cd $(ECO_SRC) && $(call synthesize,../synth)
-
-eco-model: $(ECO_SRC)/applied
-	cd $(ECO_SRC) && python3 model/make_cases.py --check && python3 model/test_model.py
-
-# Testbench, coverage and mutants on the patched copy
-eco-function: $(ECO_SRC)/applied
-	signoff run signoff/merbabu_tf_eco1.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
-
-# The frozen exceptions of an ECO level against its patch report
-frozen-except:
-	python3 flow/frozen_except.py $(ROUTED)/patch.tsv signoff/$(LEVEL).toml
-
-# An ECO level's clock, power and routes against its start level's
-eco-delta:
-	checks/eco_delta --start-def build/$(START)/final/$(START).def --eco-def $(BUILD)/final/$(LEVEL).def \
-	  --start-signoff build/signoff/$(START) --eco-signoff build/signoff/$(LEVEL) \
-	  --start-clock build/checks/$(START)/clock/clock_report.tsv --eco-clock build/checks/$(LEVEL)/clock/clock_report.tsv \
-	  --out build/checks/$(LEVEL)/eco_delta
 
 clean:
 	rm -rf $(BUILD)

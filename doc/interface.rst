@@ -236,9 +236,11 @@ a cycle, and the scan pauses while peaks wait, so none is lost.
 Lane mask
 ---------
 
-Release 1.3 adds ``LANE_MASK``, so that you can silence a lane whose intercept
-memory has failed. Loading far intercepts does not serve there, because the
-stuck bits corrupt them.
+``LANE_MASK`` silences a lane whose intercept memory has failed. Loading far
+intercepts does not serve there, because the stuck bits corrupt them.
+History: the register came with release 1.3, made as a functional ECO on
+release 1.2's layouts, and is part of the RTL from release 1.4 on; its
+function is the same in both.
 
 A masked lane's votes are 0. The lane still reads its memory and takes part in
 every update, so the rule that a cell starts at 0 for every event and the
@@ -328,7 +330,7 @@ addresses are served. Fields not listed read 0 and ignore writes.
      - ``LANE_MASK``
      - RW
      - 0
-     - [15:0] one bit for each lane, 1 = the lane casts no vote (release 1.3)
+     - [15:0] one bit for each lane, 1 = the lane casts no vote (since release 1.3)
    * - 0x0040
      - ``HIT_COUNT``
      - RO
@@ -394,7 +396,7 @@ the two-cycle ERROR response, for these:
 - any access to ``INTERCEPT``, or a write to ``WINDOW``, ``WEIGHT_CFG`` or
   ``TABLE``, unless ``CTRL.run`` is 0 and the engine is idle;
 - a write to ``LANE_MASK`` unless ``CTRL.run`` is 0, the engine is idle and
-  ``STATUS[19:16]`` is 0 (release 1.3; in release 1.2 the address is
+  ``STATUS[19:16]`` is 0 (since release 1.3; in release 1.2 the address is
   unmapped);
 - any transfer while the ``clk`` domain is in reset (see below).
 
@@ -442,20 +444,20 @@ Where requests meet
    * - Unmapped address or unusual transfer size
      - ERROR, nothing changes
    * - ``LANE_MASK`` written while ``CTRL.run`` is 1 or the engine is not
-       idle (release 1.3)
+       idle (since release 1.3)
      - ERROR, the mask is unchanged
    * - ``LANE_MASK`` written while an event is open, idle and ``CTRL.run`` = 0
-       (release 1.3)
+       (since release 1.3)
      - ERROR, the mask is unchanged, because ``STATUS[19:16]`` is not 0; send
        the event's last hit and wait for its scan to end first
    * - ``LANE_MASK`` written after the last event's scan has ended, with
-       ``CTRL.run`` = 0 (release 1.3)
+       ``CTRL.run`` = 0 (since release 1.3)
      - OKAY; every event whose first hit is taken after the write is
        accumulated and scanned under the new mask
-   * - Peak next to a masked lane's rows (release 1.3)
+   * - Peak next to a masked lane's rows (since release 1.3)
      - not reported; the scan, the counters and the other peaks are as
        without the mask
-   * - ``rst_n`` with a mask set (release 1.3)
+   * - ``rst_n`` with a mask set (since release 1.3)
      - the mask returns to 0 with the other ``clk`` registers; a ``LANE_MASK``
        transfer in the first cycles after the reset follows the rule for any
        transfer after ``rst_n`` below

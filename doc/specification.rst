@@ -875,18 +875,15 @@ testbench (``tb/``) runs them against the RTL and the netlists, measures the
 latency and throughput figures, and runs the reset and register tests. The
 design review table lists the findings that each test covers.
 
-Release 1.3: lane mask
-----------------------
+Lane mask
+---------
 
-Release 1.3 adds ``LANE_MASK``, so that a lane whose intercept memory has
-failed can be silenced (Merbabu-TF interface, sections "Lane mask" and "Register
-map"). It is made as a functional ECO on the routed, signed-off databases of
-release 1.2 of both levels. Release 1.2's RTL, model, testbench and scripts stay
-as they are, so make still rebuilds its two levels, which are the ECO's start
-and stay signed off. The change to the RTL, the reference model and the
-testbench is a set of patches under ``eco/`` that make applies to a copy under
-``build/eco/src``. The ECO levels are ``merbabu_tf_eco1`` and
-``merbabu_tf_strip_eco1``.
+``LANE_MASK`` silences a lane whose intercept memory has failed (Merbabu-TF
+interface, sections "Lane mask" and "Register map"). History: release 1.3 made
+it as a functional ECO on the routed, signed-off databases of release 1.2 of
+both levels; release 1.4 merges the same change into the RTL, the reference
+model and the testbench, and implements both levels again from it. The
+function is release 1.3's, unchanged.
 
 The change
 ~~~~~~~~~~
@@ -925,208 +922,15 @@ The slot flags are the OR of each slot's 64 touched bits, which the
 ``STATUS`` read already forms. A write that fails the rule ends with ERROR,
 like any refused write, and changes nothing.
 
-The patch and its cut points
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The mask word is a settings register of the register file like the others:
+its 16 flip-flops sit behind a clock gate of their own in the register
+file's region of the clock tree, and they are scan flip-flops on that
+region's chain. Only the mask bits leave the register file, as static data
+nets to the lanes and the peak finder.
 
-The patched copy is synthesized with the unchanged synthesis script, and that
-netlist is the ECO configuration's synthesized netlist, against which
-sign-off's equivalence compares the ECO layout. The layout is not rebuilt from
-it: gate and net names differ between two syntheses, and a cone copied back
-to registers would bring the read data's multiplexer and the scale nets with
-it. The ECO script instead adds the patch to the start database, cut at nets
-that the start netlist already has:
-
-- the D net of each register whose next state changes (the 128 factor bits,
-  the 32 peak registers, ``resp_rdata[15:0]`` and ``resp_error``), which keeps
-  the start logic and gains one gate in front of the register's D pin;
-- the outputs of the registers that the new terms read (``req_addr``,
-  ``req_wdata[15:0]``, ``req_valid``, ``req_write``, ``run``, ``idle``,
-  ``wait_count``, ``intercept_waiting``);
-- the four slot flags, which a search of the start netlist finds: it
-  simulates every gate whose inputs come only from one slot's touched bits, on
-  patterns that set none, one or a sparse random set of them, and takes a net
-  whose values are their OR, or its complement;
-- the register file's reset and scan enable, each from its net nearest to
-  the word that has a load to spare under the kit's fanout limit of 8, and
-  the clock leaf of the threshold register's gate.
-
-Every start net that the patch reads gets a buffer beside its driver (a
-tap), and the new loads hang on the tap's net. The script stops if such a
-net has no load to spare under the fanout limit. Start nets are never repaired,
-and a load wired straight onto a register's output, or a tap at a net's far
-end, slowed a read path of the revision by 0.3 ns in a trial.
-
-A register that resets to 1 but sits on a cell with a reset pin and no set
-pin holds its complement, and its output is inverted before use (``idle``).
-The script decides this from the register's cell and fails on a cell that has
-neither pin.
-Equivalence of each ECO netlist with the patched RTL shows that every cut net
-carries the term that the patch assumes.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - Cells
-     - Where
-   * - mask word: 16 flip-flops, clock gate, a root and four leaf buffers,
-       reset and scan enable buffers
-     - 24
-     - beside the threshold register's clock gate
-   * - address decode of 0x0030
-     - 6
-     - beside the address registers
-   * - write rule and gate enable: slot flags, run and idle, the write
-     - 6, and an inverter for each register or slot flag read in its
-       complement (two in the trials)
-     - beside the word
-   * - read term: one AND-OR gate for each of the low 16 bits, and its select
-     - 20
-     - at the response registers
-   * - error term
-     - 3
-     - at ``resp_error``
-   * - lane gates, one for each factor bit
-     - 128
-     - at the factor registers
-   * - peak terms: one gate for each row, one OR for each pair of lanes
-     - 47
-     - at the peak registers
-   * - taps of start nets, and a buffer into the word's shift path
-     - 46
-     - beside each start net's driver
-   * - repair buffers on the new nets
-     - about 70
-     - along the mask nets
-
-Placement, clock and scan
-~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Every start cell is locked before the first edit and stays locked until the
-database is written. The fill marks the free sites: abutting fillers are
-merged into free runs, and each new cell takes the nearest run that fits it,
-next to its load. A trial that left this to the legalizer scattered the
-word's flip-flops over 175 um, because only narrow gaps lay near the word.
-The fill gives way only where a new cell lands: the filler cells are taken
-out, the new cells are legalized, and each start filler that no new cell
-overlaps goes back with its own name and place. The gaps left around the new
-cells are filled again.
-
-The word sits beside the threshold register's clock gate and hangs its own
-gate on that gate's clock leaf, in the register file's tree. The leaf had
-five sinks in the base and one in the revision. The script stops if the word
-would lie more than 100 um from the leaf's driver. The gate drives one root
-buffer beside it, and the root drives four leaf buffers. The flip-flops are
-grouped four to a leaf by place (a south and a north half by y, each split
-into a west and an east quarter by x), and each leaf sits at the middle of its
-four. The word's flip-flops take whatever free runs lie near the gate, over
-up to 190 um, and the first release build, with two leaves of eight beside
-the gate, put 65 fF of wire and pins on one leaf and 160 ps of slew on its
-flip-flops' clock pins, over the clock network's limit of 150 ps; the gate
-itself reached 138 ps with two leaves as its load. The root adds one buffer
-level, which leaves the word's arrival within the spread of the other
-registers' arrivals (see the release record). Only the
-mask bits leave the register file, as static data nets. The 16 new flip-flops
-are spliced into the chain of the register file's region, after the chained
-register-file flip-flop nearest to the word, which adds 16 to that chain's
-length. A buffer of its own carries the shift path into the word, so that
-hold repair can pad it without touching the start's net. The ECO writes the
-new chain tables, which the shift simulation reads.
-
-Repair, routing and fill
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Every start cell and start net, and every tap, is marked to be left alone
-before the repairs, so the repairs reach only the new nets. Slew,
-capacitance and fanout repair buffer the mask nets to the lanes and the peak
-finder and split the word's reset and scan enable to the fanout limit. Setup
-repair then sizes and buffers the new paths for delay, because slew repair
-alone strung small buffers along the mask nets and a trial on the revision
-missed setup by 2 ns on them. Hold repair pads the word's shift path and
-the paths from the write data into the word. The repairs place their
-buffers on estimated routes, and a few landed hundreds of um from their nets,
-so each repair cell is then put into the free run nearest to the middle of
-its pins, in two passes so that chains follow their ends. A move can leave a
-small driver with a long net (an ``sg13g2_inv_1`` drove 410 um at 1.16 ns of
-slew in a trial of the revision), so slew and capacitance repair run once
-more on the new nets after the moves. The taps and the
-word's clock cells and nets stay marked too, so that no tap is taken out and
-the word's clock gets no data buffer. The marks are taken off again before
-the database is written. The ECO has a
-script of its own,
-because the release's closing rounds (hold-buffer trim, clock-slew mending,
-repair over the whole design, unlocked legalization) change start cells. It
-leaves the hold buffers and the clock cells of the start alone. The routers
-do take up the routes of some start nets near the new cells again, clock
-nets among them, and ``checks/eco_delta`` lists them for each level.
-
-The global routes are opened before the first edit and follow it. A start net
-whose pins changed loses its wires, the new nets have none, and the
-incremental global route and the detailed router route these. Antennas are
-repaired on the new routes, the gaps are filled, and the GDS is written from
-the final database. The script then extracts the routes and times each corner
-alone, as the release's ECO does, and stops if the slow corner shows a slew
-or capacitance miss (``flow/eco_electrical.tcl``); fanout is left to
-sign-off, since the timer's own fanout count crashed on these layouts.
-
-Frozen kinds and exceptions
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Each ECO configuration includes its level's locked limits unchanged and adds a
-``[frozen]`` table whose start is the final DEF of release 1.2 of that level.
-It keeps ports, pins, pin order, outline, placement and the clock tree. The
-clock tree's exceptions are the cells that the word adds to the tree: its
-clock gate, its root and four leaf buffers and its 16 flip-flops. The leaf that takes
-the gate gains a sink. Sign-off's placement check does not count filler
-cells, so the fillers that give way are listed in the patch's report only.
-
-Estimate and mask timing
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-The estimate below comes from the patch's structure (the table above) and
-trials of the script on release 1.2's databases of both levels. Each ECO
-configuration's goals allow its level's figures a quarter more, and the cells
-added stay within 600.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Base
-     - Revision
-     - Made of
-   * - cells added
-     - 356
-     - 380
-     - 234 cells of the patch, 46 taps and the shift buffer, the inverters of
-       complemented terms, and the repairs' buffers on the new nets (filler
-       cells are not counted)
-   * - start cells removed
-     - 0
-     - 0
-     - the patch only adds cells and rewires D pins
-   * - start cells moved
-     - 0
-     - 0
-     - every start cell is locked
-   * - nets rerouted
-     - 800
-     - 964
-     - the new nets, 224 start nets whose pins change, and the neighbours
-       whose routes the incremental global route and the detailed router take
-       up again around the new cells
+Mask paths
+~~~~~~~~~~
 
 The mask nets are static: a mask write needs an empty engine, and the next
 event's first update reaches a lane's L7 register at least ten cycles later.
-They are still timed as ordinary single-cycle paths, with no exception. On
-the trials' extracted routes the worst mask path at the slow corner keeps
-2.32 ns of slack on the base and 1.65 ns on the revision, both to a peak
-register, and 2.64 and 2.53 ns to the lanes' factor registers. At the fast
-corner the worst hold slack of a path from the word is 0.23 and 0.22 ns, on
-the word's own shift path, 0.26 and 0.23 ns to a factor register and 0.58
-and 0.56 ns to a peak register.
-
-The gates in front of the D pins cost the start paths into them setup
-slack. The worst is a read-data register, which keeps 0.51 ns on the base
-(0.72 ns in release 1.2) and 0.24 ns on the revision (0.56 ns), where the
-AND-OR gate adds about 0.26 ns.
+They are timed as ordinary single-cycle paths, with no exception.

@@ -2,6 +2,7 @@
 # Test case generator
 
 import argparse
+import copy
 import difflib
 import math
 import random
@@ -20,6 +21,7 @@ WAIT_IDLE = 0xFFFF
 FLAG_LATENCY = 1 << 16
 FLAG_QUEUED = 1 << 17
 FLAG_WORKLOAD = 1 << 18
+MASK_SHIFT = 32
 
 # A hit offered 7 + g idle cycles after the previous transfer finds the FIFO
 # empty and is issued g cycles after the previous hit's last update.
@@ -40,11 +42,13 @@ class Case:
         self.table = [0] * model.TABLE_SIZE
         self.table_order = list(range(model.TABLE_SIZE))
         self.intercept = None
+        self.lane_mask = 0
         self.stream = []
         self.events = []
+        self.masks = []
         self.check = None
 
-    def add_event(self, hits, tag, gaps=None, flags=0, keep_tags=False):
+    def add_event(self, hits, tag, gaps=None, flags=0, keep_tags=False, mask=None):
         gaps = gaps or [0] * len(hits)
         assert len(gaps) == len(hits)
         for position, (gap, hit) in enumerate(zip(gaps, hits)):
@@ -53,6 +57,11 @@ class Case:
                 hit.tag = tag
             self.stream.append((gap, hit))
         self.events.append(flags)
+        self.masks.append(self.lane_mask if mask is None else mask)
+
+    def mask_every_event(self, mask):
+        self.lane_mask = mask
+        self.masks = [mask] * len(self.events)
 
     def register_writes(self):
         writes = []
@@ -61,6 +70,8 @@ class Case:
         for layer, (scale, dist_shift) in enumerate(self.weights):
             writes.append((model.WEIGHT_CFG + 4 * layer, dist_shift << 8 | scale))
         writes.append((model.THRESHOLD, self.threshold))
+        if self.masks and self.masks[0]:
+            writes.append((model.LANE_MASK, self.masks[0]))
         assert sorted(self.table_order) == list(range(model.TABLE_SIZE))
         for k in self.table_order:
             writes.append((model.TABLE + 4 * k, self.table[k]))
@@ -575,8 +586,197 @@ def case_table_order(lanes):
     return case
 
 
+# Cases with lanes masked
+
+def unmasked(case, config):
+    """The model's engine for the case's hits with no lane masked."""
+    plain = copy.copy(config)
+    plain.lane_mask = 0
+    engine = model.Engine(plain)
+    for _, hit in case.stream:
+        engine.accept(hit.encode())
+    return engine
+
+
+def dropped_peaks(engine):
+    return sum(len(event.dropped) for event in engine.events)
+
+
+def case_workload_masked(lanes):
+    case = case_workload(lanes)
+    case.name = "workload_masked"
+    case.purpose = "The eight events of workload with lane 6 masked"
+    case.mask_every_event(1 << 6)
+
+    def check(engine):
+        assert dropped_peaks(engine), "masking lane 6 drops no peak of the workload"
+    case.check = check
+    return case
+
+
+def case_latency_masked(lanes):
+    case = case_latency(lanes)
+    case.name = "latency_masked"
+    case.purpose = "The events of latency with lanes 0 and 15 masked, which leaves every candidate as it was"
+    case.mask_every_event(1 << 0 | 1 << 15)
+    single_track = case.check
+
+    def check(engine):
+        single_track(engine)
+        assert engine.candidates == unmasked(case, engine.config).candidates, "the mask changes a latency candidate"
+    case.check = check
+    return case
+
+
+def case_saturation_masked(lanes):
+    case = case_saturation(lanes)
+    case.name = "saturation_masked"
+    case.purpose = "The events of saturation with lane 5 masked, which holds the saturated 2x2 plateau"
+    case.mask_every_event(1 << 5)
+
+    def check(engine):
+        plain = unmasked(case, engine.config)
+        saturated = engine.counters[model.SAT_COUNT]
+        assert 0 < saturated < plain.counters[model.SAT_COUNT], "the mask leaves SAT_COUNT as it was"
+        print(f"case {case.name}: SAT_COUNT {saturated}, {plain.counters[model.SAT_COUNT]} without the mask", flush=True)
+    case.check = check
+    return case
+
+
+FAILED_LANE = 9
+
+# z bit 9 of every word in the failed lane's memory reads 0
+STUCK_BITS = 1 << 25
+
+
+def case_masked(lanes):
+    purpose = (f"Multi-event traffic over columns 4 to 12 with lane {FAILED_LANE} masked, "
+               "its intercepts corrupted by a stuck bit")
+    case = Case("masked", purpose, lanes)
+    geometry = Geometry(case.rows)
+    geometry.configure(case)
+    case.threshold = 400
+    case.lane_mask = 1 << FAILED_LANE
+    rng = random.Random(1010)
+
+    healthy = case.intercept
+
+    def intercept(lane, layer, row_bit, column):
+        word = healthy(lane, layer, row_bit, column)
+        return word & ~STUCK_BITS if lane == FAILED_LANE else word
+    case.intercept = intercept
+
+    # Every other event has a track on the failed lane's rows, whose peak the mask drops
+    for number, tracks in enumerate((4, 10, 2, 12, 6, 3, 9)):
+        fixed = [(rng.uniform(4.5, 11.5), rng.uniform(17.5, 19.5))] if number % 2 == 0 else []
+        hits = []
+        for column, row in place_tracks(rng, tracks, (3.5, 12.5), case.rows, pairs=1, fixed=fixed):
+            hits += geometry.track(rng, column, row)
+        rng.shuffle(hits)
+        case.add_event(hits, tag=0xA00 + number)
+
+    def check(engine):
+        plain = unmasked(case, engine.config)
+        changed = sum(a != b for a, b in zip(plain.candidates, engine.candidates))
+        changed += abs(len(plain.candidates) - len(engine.candidates))
+        assert dropped_peaks(engine) and changed, "the mask changes nothing in the traffic"
+        print(f"case {case.name}: the mask drops {dropped_peaks(engine)} peaks; "
+              f"without it {changed} candidates differ", flush=True)
+    case.check = check
+    return case
+
+
+MASK_TRACK_BASE = 9
+MASK_COMB_BASE = 20
+
+
+def case_lane_mask(lanes):
+    purpose = ("A track across lane 3 with and without the mask, and a comb with a peak on every row under masks "
+               "at the grid edges, on adjacent lanes and on every lane")
+    case = Case("lane_mask", purpose, lanes)
+    case.windows = [(0, 5)] * model.LAYERS
+    case.weights = [(64, 6)] * model.LAYERS
+    case.threshold = 256
+    levels = [250, 125, 100, 50, 30, 20, 10, 5]
+    case.table = levels + [0] * (model.TABLE_SIZE - len(levels))
+    z_hit = 30000
+
+    def u_hit(base):
+        return (base << 5) + 16
+
+    # Votes of one hit. Four hits, one on each layer, give the track 40, 400,
+    # 1000, 1000, 400 and 40 on rows 4 to 9 of column 10 and half of that in
+    # columns 9 and 11. The comb has peaks of 400 on the even rows of column
+    # 20 and on the odd rows of column 22, with lower shoulders between.
+    votes = {}
+    for row, vote in zip(range(4, 10), (10, 100, 250, 250, 100, 10)):
+        votes[(10, row)] = vote
+        votes[(9, row)] = votes[(11, row)] = vote // 2
+    for row in range(case.rows):
+        votes[(20, row)] = 10 if row % 2 else 100
+        votes[(21, row)] = 20
+        votes[(22, row)] = 100 if row % 2 else 5
+        if row % 4 == 0:
+            votes[(23, row)] = 30
+
+    def intercept(lane, layer, row_bit, column):
+        row = 2 * lane + row_bit
+        vote = votes.get((column, row), 0)
+        du, dz = level_offset(case.table.index(vote) if vote else model.TABLE_SIZE - 1, 6)
+        if (column + row) % 2:
+            du = -du
+        if row % 3 == 0:
+            dz = -dz
+        base = MASK_TRACK_BASE if column < MASK_COMB_BASE else MASK_COMB_BASE
+        return model.intercept_word(u_hit(base) + du, z_hit + dz)
+    case.intercept = intercept
+
+    def bundle(base):
+        return [Hit(u=u_hit(base), z=z_hit, layer=layer, tag=0) for layer in range(model.LAYERS)]
+
+    # hits that open the comb's window and vote nowhere
+    def nulls(count):
+        return [Hit(u=u_hit(MASK_COMB_BASE), z=FAR_Z, layer=n % model.LAYERS, tag=0) for n in range(count)]
+
+    lane = {l: 1 << l for l in range(lanes)}
+    events = [
+        (bundle(MASK_TRACK_BASE), 0),
+        (bundle(MASK_TRACK_BASE), lane[3]),
+        (bundle(MASK_TRACK_BASE), 0),
+        (bundle(MASK_COMB_BASE), 0),
+        (bundle(MASK_COMB_BASE), lane[0]),
+        (bundle(MASK_COMB_BASE), lane[15]),
+        (bundle(MASK_TRACK_BASE) + bundle(MASK_COMB_BASE), lane[3] | lane[4] | lane[10]),
+        (bundle(MASK_COMB_BASE), 0xFFFF),
+        (nulls(20) + bundle(MASK_COMB_BASE), 0x5555),
+        (bundle(MASK_TRACK_BASE), 0),
+    ]
+    for number, (hits, mask) in enumerate(events):
+        case.add_event(hits, tag=0xB00 + number, mask=mask)
+
+    def check(engine):
+        track, masked_track = engine.events[0], engine.events[1]
+        assert [peak[:2] for peak in track.peaks] == [(10, 6)], track.peaks
+        assert masked_track.peaks == [] and masked_track.dropped == [(10, 5), (10, 8)], masked_track.dropped
+
+        # Without the rule the masked track would leave as two displaced candidates
+        bare = copy.deepcopy(masked_track)
+        bare.peaks, bare.candidates, bare.dropped = [], [], []
+        model.scan(bare, case.threshold)
+        rows = [row + y / 128 for _, row, _, y, _ in bare.peaks]
+        assert len(rows) == 2 and abs(rows[0] - 4.9) < 0.05 and abs(rows[1] - 8.1) < 0.05, rows
+        print(f"case {case.name}: lane 3 masked, the track would leave candidates at rows "
+              f"{rows[0]:.2f} and {rows[1]:.2f} without the rule", flush=True)
+
+        counts = [len(event.candidates) for event in engine.events]
+        assert counts == [1, 0, 1, 32, 29, 29, 22, 0, 1, 1], counts
+    case.check = check
+    return case
+
+
 BUILDERS = [case_workload, case_latency, case_overlap, case_many_peaks,
-            case_saturation, case_edges, case_stalls, case_ahb, case_table_order]
+            case_saturation, case_edges, case_stalls, case_ahb, case_table_order,
+            case_masked, case_lane_mask, case_workload_masked, case_latency_masked, case_saturation_masked]
 
 
 # File writing and reading
@@ -606,7 +806,7 @@ def generate(case):
         word = case.intercept(lane, index >> 6, index >> 5 & 1, index & 0x1F)
         writes.append((model.intercept_address(lane, index), word))
 
-    engine = model.run_case(writes, [hit.encode() for _, hit in case.stream], case.lanes)
+    engine = model.run_case(writes, [hit.encode() for _, hit in case.stream], case.lanes, case.masks)
     assert len(engine.events) == len(case.events), f"{case.name}: an event is left open"
     assert not engine.open
     for event in engine.events:
@@ -614,7 +814,8 @@ def generate(case):
     if case.check:
         case.check(engine)
 
-    events = [flags | len(event.candidates) for flags, event in zip(case.events, engine.events)]
+    events = [mask << MASK_SHIFT | flags | len(event.candidates)
+              for flags, mask, event in zip(case.events, case.masks, engine.events)]
     expect = [engine.counters[model.HIT_COUNT], engine.counters[model.EVENT_COUNT],
               engine.counters[model.CAND_COUNT], engine.counters[model.SAT_COUNT],
               sum(event.voted_cells() for event in engine.events)]
@@ -632,7 +833,8 @@ def replay(folder, lanes):
     """Run the model on the files as written and compare with their expectations."""
     writes = [(word >> 32, word & 0xFFFF_FFFF) for word in read_hex(folder / "config.hex")]
     hits = [word & (1 << 48) - 1 for word in read_hex(folder / "hits.hex")]
-    engine = model.run_case(writes, hits, lanes)
+    masks = [word >> MASK_SHIFT & 0xFFFF for word in read_hex(folder / "events.hex")]
+    engine = model.run_case(writes, hits, lanes, masks)
     expect = read_hex(folder / "expect.hex")
     problems = []
     if engine.candidates != read_hex(folder / "cands.hex"):
@@ -685,7 +887,8 @@ def readme(summaries):
         "     - an expected ``cand_data``, in order",
         "   * - ``events.hex``",
         "     - one per event: [15:0] candidates, [16] single-track latency event,",
-        "       [17] queued event, [18] 160-hit workload event",
+        "       [17] queued event, [18] 160-hit workload event, [47:32] the",
+        "       ``LANE_MASK`` under which the event is accumulated and scanned",
         "   * - ``expect.hex``",
         "     - ``HIT_COUNT``, ``EVENT_COUNT``, ``CAND_COUNT`` and ``SAT_COUNT`` at the",
         "       end, then the number of cells that end an event with a non-zero sum,",
@@ -693,8 +896,15 @@ def readme(summaries):
         "",
         "The writes cover ``WINDOW``, ``WEIGHT_CFG``, ``THRESHOLD``, all of ``TABLE``",
         "and exactly the ``INTERCEPT`` entries that some hit of the case reads. The",
-        "other intercepts are left unwritten to keep the simulation short. The cases",
-        "are drawn for 16 lanes (32 rows).",
+        "other intercepts are left unwritten to keep the simulation short. A masked",
+        "lane still reads its intercepts, so its entries are written too. When the",
+        "first event has a lane mask, ``LANE_MASK`` is written after ``THRESHOLD``.",
+        "The cases are drawn for 16 lanes (32 rows).",
+        "",
+        "When an event's mask differs from the one before, you must let the scan of",
+        "the event ahead end, clear ``CTRL.run``, wait for ``STATUS.idle``, write",
+        "``LANE_MASK`` and set ``CTRL.run`` again before its first hit. The cases",
+        "without a mask have the same files as in release 1.2.",
         "",
         "Cases",
         "-----",
@@ -752,6 +962,39 @@ def readme(summaries):
         "the sum of some candidate, and the generator checks this for each lane pair",
         "with the model. The testbench runs this case as",
         "``+test=reset_both +case=table_order``, after its sweep of both resets.",
+        "",
+        "Masked cases",
+        "------------",
+        "",
+        "A masked lane votes 0, and a peak whose 3x3 window holds a row of a masked",
+        "lane leaves no candidate. The generator checks each masked case against the",
+        "same hits with no lane masked, so that the mask is seen to matter.",
+        "",
+        "In ``lane_mask`` four hits, one on each layer, give the track 40, 400, 1000,",
+        "1000, 400 and 40 on rows 4 to 9 of column 10 and half of that in columns 9",
+        "and 11, at a threshold of 256. Without a mask it leaves one candidate at row",
+        "6. With lane 3 masked, rows 6 and 7 read 0, and the peaks at rows 5 and 8,",
+        "which would leave as candidates near rows 4.9 and 8.1, are dropped. The",
+        "comb has a peak of 400 on every even row of column 20 and every odd row of",
+        "column 22, so that a masked lane ``l`` drops exactly rows ``2l-1`` to",
+        "``2l+2`` and keeps the rows beside them. The track comes first without a",
+        "mask, then with lane 3 masked, then without again. The comb follows with",
+        "no mask, lane 0, lane 15, lanes 3, 4 and 10 (beside the track), all lanes",
+        "and the even lanes, and the track ends the case without a mask. The comb",
+        "under the even lanes opens with 20 hits that vote nowhere, so that its",
+        "hits can queue in the engine.",
+        "",
+        "In ``masked`` each event has 2 to 12 tracks, and lane 9 is masked. Bit 9 of",
+        "every z in lane 9's memory reads 0, so without the mask that lane votes for",
+        "tracks some rows away and changes their candidates. Every other event has",
+        "a track on rows 18 and 19, whose peak the mask drops.",
+        "",
+        "``workload_masked``, ``latency_masked`` and ``saturation_masked`` hold the",
+        "hits and settings of ``workload``, ``latency`` and ``saturation`` with lane",
+        "6, lanes 0 and 15, and lane 5 masked. The masked lanes of",
+        "``latency_masked`` lie far from every track, so its candidates are those",
+        "of ``latency``. Lane 5 holds the saturated 2x2 plateau of ``saturation``,",
+        "so masking it lowers ``SAT_COUNT``.",
         "",
         "Timing estimates",
         "----------------",

@@ -18,6 +18,7 @@ STATUS = 0x0008
 THRESHOLD = 0x000C
 WINDOW = 0x0010
 WEIGHT_CFG = 0x0020
+LANE_MASK = 0x0030
 HIT_COUNT = 0x0040
 EVENT_COUNT = 0x0044
 CAND_COUNT = 0x0048
@@ -85,6 +86,7 @@ class Config:
         self.window = [RESET_WINDOW] * LAYERS
         self.weight_cfg = [RESET_WEIGHT_CFG] * LAYERS
         self.table = [0] * TABLE_SIZE
+        self.lane_mask = 0
         self.intercept = {}
 
     # field views
@@ -100,8 +102,11 @@ class Config:
     def dist_shift(self, layer):
         return self.weight_cfg[layer] >> 8 & 0x1F
 
+    def masked(self, lane):
+        return bool(self.lane_mask >> lane & 1)
+
     def writable(self, address):
-        if address == THRESHOLD:
+        if address in (THRESHOLD, LANE_MASK):
             return True
         if WINDOW <= address < WINDOW + 4 * LAYERS:
             return True
@@ -117,6 +122,8 @@ class Config:
         data &= 0xFFFF_FFFF
         if address == THRESHOLD:
             self.threshold = data & 0xFFFF
+        elif address == LANE_MASK:
+            self.lane_mask = data & ((1 << self.lanes) - 1)
         elif address < WEIGHT_CFG:
             self.window[(address - WINDOW) // 4] = data & 0x000F_FFFF
         elif address < HIT_COUNT:
@@ -130,6 +137,8 @@ class Config:
     def read(self, address):
         if address == THRESHOLD:
             return self.threshold
+        if address == LANE_MASK:
+            return self.lane_mask
         if WINDOW <= address < WEIGHT_CFG:
             return self.window[(address - WINDOW) // 4]
         if WEIGHT_CFG <= address < HIT_COUNT:
@@ -154,6 +163,10 @@ class Config:
         word = self.intercept.get((lane, index))
         if word is None:
             raise UndefinedIntercept(f"lane {lane} index 0x{index:02x} is read but was never written")
+
+        # A masked lane still reads its word, so the word must be defined.
+        if self.masked(lane):
+            return 0
         du = hit.u - (word & 0xFFFF)
         dz = hit.z - (word >> 16)
         au = min(abs(du), MAGNITUDE_MAX)
@@ -179,6 +192,8 @@ class Event:
     sums: list
     peaks: list = field(default_factory=list)
     candidates: list = field(default_factory=list)
+    # peaks next to a masked lane's rows, which leave no candidate
+    dropped: list = field(default_factory=list)
     saturated_updates: int = 0
     # updates in which a sum reached 65535 without any sum overflowing
     borderline_updates: int = 0
@@ -227,11 +242,20 @@ def centroid(event, column, row):
     return total, divide(x_moment, total), divide(y_moment, total)
 
 
-def scan(event, threshold):
+def masked_rows(lane_mask, rows):
+    return {row for row in range(rows) if lane_mask >> (row // 2) & 1}
+
+
+def scan(event, threshold, lane_mask=0):
     """Find the peaks column by column, then row by row, and format them."""
+    rows = len(event.sums[0])
+    silent = masked_rows(lane_mask, rows)
     for column in event.touched:
-        for row in range(len(event.sums[column])):
+        for row in range(rows):
             if not is_peak(event, column, row, threshold):
+                continue
+            if silent & {row - 1, row, row + 1}:
+                event.dropped.append((column, row))
                 continue
             total, x, y = centroid(event, column, row)
             number = len(event.peaks)
@@ -273,6 +297,10 @@ class Engine:
     def clear_counters(self):
         self.counters = dict.fromkeys(COUNTERS, 0)
 
+    def slots(self):
+        """STATUS[19:16]: an open event holds the slot after the last finished event's."""
+        return 1 << len(self.events) % 4 if self.open else 0
+
     def accept(self, word):
         """Take one hit off the link; return the finished event or None."""
         hit = Hit.decode(word)
@@ -308,7 +336,7 @@ class Engine:
                     elif borderline:
                         event.borderline_updates += 1
         event.touched = sorted(touched)
-        scan(event, config.threshold)
+        scan(event, config.threshold, config.lane_mask)
 
         self.count(SAT_COUNT, event.saturated_updates)
         self.count(EVENT_COUNT)
@@ -344,6 +372,8 @@ class Registers:
             return "ERROR", 0
         if write and settings and not stopped:
             return "ERROR", 0
+        if write and address == LANE_MASK and self.engine.slots():
+            return "ERROR", 0
 
         if write:
             if address == CTRL:
@@ -359,20 +389,28 @@ class Registers:
         if address == CTRL:
             return "OKAY", self.run
         if address == STATUS:
-            return "OKAY", self.run | int(idle) << 1
+            return "OKAY", self.engine.slots() << 16 | self.run | int(idle) << 1
         if address in COUNTERS:
             return "OKAY", self.engine.counters[address]
         return "OKAY", config.read(address)
 
 
-def run_case(writes, hits, lanes=LANES):
-    """Apply (address, data) writes from reset, then send the hit words."""
+def run_case(writes, hits, lanes=LANES, masks=None):
+    """Apply (address, data) writes from reset, then send the hit words.
+
+    masks, if given, holds the LANE_MASK of each event, written before the
+    event's first hit.
+    """
     config = Config(lanes)
     for address, data in writes:
         config.write(address, data)
     engine = Engine(config)
+    number = 0
     for word in hits:
-        engine.accept(word)
+        if masks is not None and not engine.open:
+            config.write(LANE_MASK, masks[number])
+        if engine.accept(word):
+            number += 1
     return engine
 
 

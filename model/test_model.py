@@ -202,7 +202,7 @@ def register_responses():
     assert registers.transfer(model.WINDOW + 8, False) == ("OKAY", 0x000B_0000)
     assert registers.transfer(model.ID, True, 1)[0] == "ERROR"
     assert registers.transfer(model.HIT_COUNT, True, 1)[0] == "ERROR"
-    assert registers.transfer(0x0030, False)[0] == "ERROR"
+    assert registers.transfer(0x0034, False)[0] == "ERROR"
     assert registers.transfer(model.THRESHOLD + 2, False)[0] == "ERROR"
     assert registers.transfer(model.THRESHOLD, False, size=1)[0] == "ERROR"
     assert registers.transfer(model.THRESHOLD, False, in_reset=True)[0] == "ERROR"
@@ -225,6 +225,102 @@ def register_responses():
     assert registers.transfer(model.CTRL, True, 3) == ("OKAY", 0)
     assert registers.transfer(model.CTRL, False) == ("OKAY", 1)
     assert registers.transfer(model.HIT_COUNT, False) == ("OKAY", 0)
+
+
+@check
+def masked_lane_votes_zero():
+    engine = single_cell_engine()
+    engine.config.write(model.LANE_MASK, 1)
+    for n in range(66):
+        engine.accept(Hit(u=100, z=100, layer=0, tag=1, last=n == 65).encode())
+
+    # lane 0 holds the only voting word, so nothing adds up and nothing saturates
+    event = engine.events[0]
+    assert event.sums[0][0] == 0
+    assert event.touched == [0, 1, 2, 3]
+    assert engine.counters[model.SAT_COUNT] == 0
+    assert engine.counters[model.CAND_COUNT] == 0
+
+    # the masked lane still reads its words
+    del engine.config.intercept[(0, model.intercept_index(0, 1, 3))]
+    try:
+        engine.accept(Hit(u=100, z=100, layer=0, tag=2, last=True).encode())
+    except model.UndefinedIntercept:
+        pass
+    else:
+        raise AssertionError("a masked lane's unwritten word went unnoticed")
+
+
+def track_between_rows_6_and_7(column=10):
+    cells = {}
+    for row, value in zip(range(4, 10), (40, 400, 1000, 1000, 400, 40)):
+        cells[(column, row)] = value
+        cells[(column - 1, row)] = cells[(column + 1, row)] = value // 2
+    return cells
+
+
+@check
+def track_across_masked_lane():
+    # without a mask: one peak, the first of the two equal cells
+    assert peaks(track_between_rows_6_and_7(), threshold=256) == [(10, 6)]
+
+    # lane 3 masked: rows 6 and 7 read 0
+    cells = {cell: v for cell, v in track_between_rows_6_and_7().items() if cell[1] not in (6, 7)}
+    event = grid(cells)
+    model.scan(event, 256)
+    assert [(c, r, y) for c, r, _, y, _ in event.peaks] == [(10, 5, -11), (10, 8, 11)]
+
+    # the rule drops both, and they take no candidate number
+    event = grid(cells)
+    model.scan(event, 256, lane_mask=1 << 3)
+    assert event.peaks == [] and event.candidates == []
+    assert event.dropped == [(10, 5), (10, 8)]
+
+
+@check
+def masked_rows_at_grid_edges():
+    # peaks on every even row of column 4 and every odd row of column 8
+    cells = {(4, r): 50 for r in range(0, 32, 2)}
+    cells.update({(8, r): 50 for r in range(1, 32, 2)})
+    for lane_mask, dropped in ((1, {0, 1, 2}), (1 << 15, {29, 30, 31}), (1 << 7, {13, 14, 15, 16}),
+                               (0b11 << 4, {7, 8, 9, 10, 11, 12})):
+        event = grid(cells)
+        model.scan(event, 1, lane_mask)
+        assert {row for _, row in event.dropped} == dropped, (lane_mask, event.dropped)
+        kept = [(column, row) for column, row, _, _, _ in event.peaks]
+        assert kept == sorted(cell for cell in cells if cell[1] not in dropped)
+        numbers = [model.candidate_fields(word)["number"] for word in event.candidates]
+        assert numbers == list(range(32 - len(dropped)))
+
+
+@check
+def lane_mask_register():
+    registers = model.Registers(model.Config())
+    engine = registers.engine
+    assert registers.transfer(model.LANE_MASK, False) == ("OKAY", 0)
+    assert registers.transfer(model.LANE_MASK, True, 0xFFFF_FFFF) == ("OKAY", 0)
+    assert registers.transfer(model.LANE_MASK, False) == ("OKAY", 0xFFFF)
+    assert registers.transfer(model.LANE_MASK, True, 0x0008) == ("OKAY", 0)
+
+    # refused while running or busy, read at any time
+    assert registers.transfer(model.CTRL, True, 1) == ("OKAY", 0)
+    assert registers.transfer(model.LANE_MASK, True, 0)[0] == "ERROR"
+    assert registers.transfer(model.LANE_MASK, False, idle=False) == ("OKAY", 0x0008)
+    assert registers.transfer(model.CTRL, True, 0) == ("OKAY", 0)
+    assert registers.transfer(model.LANE_MASK, True, 0, idle=False)[0] == "ERROR"
+
+    # refused while an event is open, even stopped and idle
+    engine.config.intercept.update({(lane, index): 0 for lane in range(model.LANES) for index in range(256)})
+    engine.accept(Hit(u=100, z=100, layer=0, tag=1).encode())
+    assert registers.transfer(model.STATUS, False) == ("OKAY", 0x0001_0002)
+    assert registers.transfer(model.LANE_MASK, True, 0)[0] == "ERROR"
+    assert registers.transfer(model.LANE_MASK, False) == ("OKAY", 0x0008)
+
+    # taken once the event's last hit is in
+    engine.accept(Hit(u=100, z=100, layer=0, tag=1, last=True).encode())
+    assert registers.transfer(model.STATUS, False) == ("OKAY", 0x0000_0002)
+    assert registers.transfer(model.LANE_MASK, True, 0) == ("OKAY", 0)
+    assert registers.transfer(model.LANE_MASK, False) == ("OKAY", 0)
 
 
 @check

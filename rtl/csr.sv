@@ -31,6 +31,7 @@ module csr #(
   output logic [3:0][3:0]        window_shift,
   output logic [3:0][7:0]        weight_scale,
   output logic [3:0][4:0]        dist_shift,
+  output logic [LANES-1:0]       lane_mask,
 
   output logic                   table_write,
   output logic [4:0]             table_index,
@@ -62,9 +63,11 @@ module csr #(
   logic                  select_counter;
   logic                  select_table;
   logic                  select_intercept;
+  logic                  select_mask;
   logic                  mapped;
   logic                  read_only;
   logic                  engine_free;
+  logic                  mask_free;
   logic                  request_error;
   logic                  accepted_write;
   logic                  settings_write;
@@ -72,6 +75,7 @@ module csr #(
   logic [31:0]           read_value;
   logic                  threshold_clk;
   logic                  table_clk;
+  logic                  mask_clk;
 
   logic                  intercept_accepted;
   logic                  intercept_waiting;
@@ -96,16 +100,19 @@ module csr #(
   assign select_counter = aligned && req_addr[15:5] == 11'h002 && req_addr[4:2] <= 3'd4;
   assign select_table = aligned && req_addr[15:7] == 9'h002;
   assign select_intercept = aligned && req_addr[15] && {27'd0, req_addr[14:10]} < LANES;
+  assign select_mask = req_addr == 16'h0030;
 
-  assign mapped = select_id | select_control | select_status | select_threshold | select_window | select_weight | select_counter | select_table | select_intercept;
+  assign mapped = select_id | select_control | select_status | select_threshold | select_window | select_weight | select_counter | select_table | select_intercept | select_mask;
   assign read_only = select_id | select_status | select_counter;
   assign engine_free = !run && idle;
+  assign mask_free = engine_free && slots_busy == '0;
 
   // Errors: unmapped, read-only, or settings and intercepts of a running engine
   assign request_error = !mapped
                       || (req_write && read_only)
                       || (req_write && (select_window || select_weight || select_table) && !engine_free)
-                      || (select_intercept && !engine_free);
+                      || (select_intercept && !engine_free)
+                      || (req_write && select_mask && !mask_free);
 
   assign accepted_write = req_valid && req_write && !request_error;
 
@@ -148,6 +155,8 @@ module csr #(
       endcase
     if (select_table)
       read_value = {24'd0, table_read_data};
+    if (select_mask)
+      read_value = {16'd0, lane_mask};
   end
 
   // Settings.
@@ -241,6 +250,22 @@ module csr #(
       table_index <= req_addr[6:2];
       table_data <= req_wdata[7:0];
     end
+
+  // Lane mask.
+  // Writes wait for an empty engine with no open event, so that every event
+  // is accumulated and scanned under one mask.
+  clock_gate u_mask_clock_gate (
+    .clk       (clk),
+    .enable    ((req_valid && req_write && select_mask && mask_free) || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk or negedge rst_n)
+    if (!rst_n)
+      lane_mask <= '0;
+    else
+      lane_mask <= req_wdata[LANES-1:0];
 
   // Counters, one clock gate each
   assign counter_increment = {hit_stalled, update_saturated, candidate_sent, event_done, hit_taken};

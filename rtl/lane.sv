@@ -14,6 +14,7 @@ module lane (
 
   input  logic [3:0][4:0] dist_shift,
   input  logic [3:0][7:0] scale,
+  input  logic            masked,
 
   output logic [4:0]      table_index,
   input  logic [7:0]      table_weight,
@@ -172,10 +173,12 @@ module lane (
   always_ff @(posedge gated_clk)
     table_index <= (|shifted[20:5]) ? 5'd31 : shifted[4:0];
 
-  // Table read and the layer's scale (L7)
+  // Table read and the layer's scale (L7).
+  // A masked lane scales by 0 here, ahead of the accumulate stage, so the
+  // bank's one-cycle loop is unchanged.
   always_ff @(posedge gated_clk) begin
     weight <= table_weight;
-    factor <= scale[layer_stage[6]];
+    factor <= masked ? 8'd0 : scale[layer_stage[6]];
   end
 
   // Scale in two halves (L8)

@@ -53,6 +53,7 @@ module merbabu_tf #(
   logic [3:0][3:0]        window_shift;
   logic [3:0][7:0]        weight_scale;
   logic [3:0][4:0]        dist_shift;
+  logic [LANES-1:0]       lane_mask;
   logic                   table_write;
   logic [4:0]             table_index;
   logic [7:0]             table_data;
@@ -185,6 +186,7 @@ module merbabu_tf #(
     .window_shift        (window_shift),
     .weight_scale        (weight_scale),
     .dist_shift          (dist_shift),
+    .lane_mask           (lane_mask),
     .table_write         (table_write),
     .table_index         (table_index),
     .table_data          (table_data),
@@ -310,6 +312,7 @@ module merbabu_tf #(
         .update_z        (update_z[k]),
         .dist_shift      (dist_shift),
         .scale           (weight_scale),
+        .masked          (lane_mask[2*k+j]),
         .table_index     (lane_table_index[2*k+j]),
         .table_weight    (lane_table_weight[2*k+j]),
         .host_select     (intercept_valid && intercept_lane == 4'(2*k+j)),
@@ -335,6 +338,7 @@ module merbabu_tf #(
     .scan_tag        (scan_tag),
     .scan_columns    (scan_columns),
     .threshold       (threshold),
+    .lane_mask       (lane_mask),
     .scan_ready      (scan_ready),
     .scan_last_read  (scan_last_read),
     .scan_done       (scan_done),

@@ -12,6 +12,7 @@ module peak_finder #(
   input  logic [11:0]              scan_tag,
   input  logic [31:0]              scan_columns,
   input  logic [15:0]              threshold,
+  input  logic [LANES-1:0]         lane_mask,
   output logic                     scan_ready,
   output logic                     scan_last_read,
   output logic                     scan_done,
@@ -104,6 +105,8 @@ module peak_finder #(
   logic [ROWS-1:0]       exceeds_left_level;
   logic [ROWS-1:0]       exceeds_left_upper;
   logic [ROWS-1:0]       peak_vector;
+  logic [ROWS-1:0]       masked_rows;
+  logic [ROWS-1:0]       suppressed;
 
   logic                  in_flight;
   logic                  pop;
@@ -459,6 +462,15 @@ module peak_finder #(
 
   assign lowest_peak = peaks & ~peaks_below[PREFIX_LEVELS];
 
+  // Drop peaks whose 3x3 window holds a row of a masked lane.
+  // The term sits on the peak register's next value in both branches, so a
+  // held peak would be dropped too; the mask cannot change during a scan.
+  for (genvar r = 0; r < ROWS; r++) begin : g_masked_row
+    assign masked_rows[r] = lane_mask[r/2];
+  end
+
+  assign suppressed = masked_rows | {masked_rows[ROWS-2:0], 1'b0} | {1'b0, masked_rows[ROWS-1:1]};
+
   always_ff @(posedge gated_clk or negedge rst_n)
     if (!rst_n) begin
       peaks <= '0;
@@ -466,9 +478,9 @@ module peak_finder #(
       count <= '0;
     end else begin
       if (evaluate)
-        peaks <= peak_vector;
+        peaks <= peak_vector & ~suppressed;
       else
-        peaks <= peaks & ~lowest_peak;
+        peaks <= peaks & ~lowest_peak & ~suppressed;
       select_valid <= !evaluate && peaks != '0;
       if (scan_start)
         count <= '0;

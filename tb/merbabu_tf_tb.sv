@@ -15,6 +15,13 @@ module merbabu_tf_tb;
   localparam int CANDIDATE_WAIT = 20000;
   localparam int HIT_WAIT = 20000;
 
+  // bounds of the interface specification for the masked figures, which no sign-off goal reads
+  localparam int LATENCY_LIMIT = 128;
+  localparam int EVENT_CYCLES_LIMIT = 1500;
+
+  // hits taken before the busy probe of the lane mask
+  localparam int BUSY_PROBE_HITS = 16;
+
   localparam logic [1:0] IDLE = 2'b00;
   localparam logic [1:0] BUSY = 2'b01;
   localparam logic [1:0] NONSEQ = 2'b10;
@@ -29,6 +36,7 @@ module merbabu_tf_tb;
   localparam logic [15:0] REG_THRESHOLD = 16'h000C;
   localparam logic [15:0] REG_WINDOW = 16'h0010;
   localparam logic [15:0] REG_WEIGHT_CFG = 16'h0020;
+  localparam logic [15:0] REG_LANE_MASK = 16'h0030;
   localparam logic [15:0] REG_HIT_COUNT = 16'h0040;
   localparam logic [15:0] REG_EVENT_COUNT = 16'h0044;
   localparam logic [15:0] REG_CAND_COUNT = 16'h0048;
@@ -47,6 +55,13 @@ module merbabu_tf_tb;
   localparam int THRESHOLD_BEFORE_LAST = 0;
   localparam int THRESHOLD_AFTER_LAST = 1;
   localparam int THRESHOLD_RESTORED = 2;
+
+  // cases run with lanes masked
+  localparam string MASKED_TRAFFIC_CASE = "masked";
+  localparam string LANE_MASK_CASE = "lane_mask";
+  localparam string WORKLOAD_MASKED_CASE = "workload_masked";
+  localparam string LATENCY_MASKED_CASE = "latency_masked";
+  localparam string SATURATION_MASKED_CASE = "saturation_masked";
 
   // design ports
   logic clk;
@@ -111,6 +126,7 @@ module merbabu_tf_tb;
   // run settings
   string test_name;
   string case_name;
+  string loaded_case;
   string case_dir;
   int seed;
   real clk_period;
@@ -139,6 +155,7 @@ module merbabu_tf_tb;
   int event_hit_last [EVENT_WORDS];
   int event_cand_first [EVENT_WORDS];
   int event_cand_end [EVENT_WORDS];
+  int masked_events;
 
   // register images
   logic [31:0] shadow [0:95];
@@ -165,6 +182,14 @@ module merbabu_tf_tb;
   int unsigned first_hit_edge [EVENT_WORDS];
   int unsigned last_hit_edge [EVENT_WORDS];
   int unsigned last_cand_edge [EVENT_WORDS];
+  int event_latency [EVENT_WORDS];
+
+  // lane mask changes and probes
+  bit mask_changes;
+  bit mask_probes;
+  int mask_writes;
+  int busy_probes;
+  int open_probes;
 
   // output checks
   bit outputs_checked;
@@ -192,6 +217,7 @@ module merbabu_tf_tb;
   logic op_resp [OPS];
   int op_waits [OPS];
   int unsigned op_start [OPS];
+  int unsigned op_start_clk [OPS];
   int unsigned op_end [OPS];
   int unsigned op_end_clk [OPS];
   int op_hits [OPS][2];
@@ -322,19 +348,21 @@ module merbabu_tf_tb;
     if (addr == REG_THRESHOLD) return 32'h0000_FFFF;
     if (addr >= REG_WINDOW && addr < REG_WINDOW + 16'd16) return 32'h000F_FFFF;
     if (addr >= REG_WEIGHT_CFG && addr < REG_WEIGHT_CFG + 16'd16) return 32'h0000_1FFF;
+    if (addr == REG_LANE_MASK) return 32'h0000_FFFF;
     if (addr >= REG_TABLE && addr < REG_TABLE + 16'h80) return 32'h0000_00FF;
     return 32'hFFFF_FFFF;
   endfunction
 
-  // THRESHOLD, WINDOW, WEIGHT_CFG and TABLE in order
+  // THRESHOLD, WINDOW, WEIGHT_CFG, TABLE and LANE_MASK in order
+  localparam int RW_TOTAL = 42;
+
   function automatic logic [15:0] rw_address(input int index);
     if (index == 0) return REG_THRESHOLD;
     if (index < 5) return REG_WINDOW + 16'(4 * (index - 1));
     if (index < 9) return REG_WEIGHT_CFG + 16'(4 * (index - 5));
+    if (index == RW_TOTAL - 1) return REG_LANE_MASK;
     return REG_TABLE + 16'(4 * (index - 9));
   endfunction
-
-  localparam int RW_TOTAL = 41;
 
   function automatic logic [15:0] counter_address(input int index);
     return REG_HIT_COUNT + 16'(4 * index);
@@ -364,6 +392,7 @@ module merbabu_tf_tb;
     int event_index;
     int cand_sum;
     dir = {case_dir, "/", name, "/"};
+    loaded_case = name;
     config_mem[0] = '1;
     hits_mem[0] = '1;
     cands_mem[0] = '1;
@@ -398,9 +427,22 @@ module merbabu_tf_tb;
     end
     if (event_index != event_total) fail($sformatf("hits.hex closes %0d events, events.hex lists %0d", event_index, event_total));
     if (cand_sum != cand_total) fail($sformatf("events.hex counts %0d candidates, cands.hex holds %0d", cand_sum, cand_total));
-    progress($sformatf("case %s: %0d configuration writes, %0d hits, %0d events, %0d candidates, %0d cells voted",
-                       name, config_total, hit_total, event_total, cand_total, expect_mem[5][31:0]));
+    masked_events = 0;
+    for (int e = 0; e < event_total; e++) if (event_mask(e) != '0) masked_events++;
+    progress($sformatf("case %s: %0d configuration writes, %0d hits, %0d events, %0d candidates, %0d cells voted%s",
+                       name, config_total, hit_total, event_total, cand_total, expect_mem[5][31:0],
+                       pick(masked_events > 0, $sformatf(", %0d events under a lane mask", masked_events), "")));
   endtask
+
+  // LANE_MASK under which an event is accumulated and scanned
+  function automatic logic [15:0] event_mask(input int e);
+    return events_mem[e + 1][47:32];
+  endfunction
+
+  function automatic int event_of(input int hit);
+    for (int e = 0; e < event_total; e++) if (hit <= event_hit_last[e]) return e;
+    return event_total;
+  endfunction
 
   // AHB master: operation list
   task automatic op_clear();
@@ -506,6 +548,7 @@ module merbabu_tf_tb;
         data_op = address_op;
         if (data_op >= 0) begin
           op_start[data_op] = hcycle + 1;
+          op_start_clk[data_op] = cycle;
           op_hits[data_op][0] = hits_sent;
           op_cands[data_op][0] = cand_next;
           op_stalls[data_op][0] = tb_stalls;
@@ -754,16 +797,92 @@ module merbabu_tf_tb;
     idle_cycles(20);
   endtask
 
+  // lane mask between events
+  function automatic logic [31:0] present_mask();
+    return shadow[REG_LANE_MASK[8:2]];
+  endfunction
+
+  // Stop the engine once the event ahead has been scanned, and write the next event's mask
+  task automatic change_mask(input int e);
+    logic [31:0] mask;
+    if (!mask_changes) fail($sformatf("event %0d needs LANE_MASK %h in a run that shares the bus", e, event_mask(e)));
+    mask = 32'(event_mask(e));
+    stop_engine();
+    wait_status_idle();
+    op_clear();
+    op_add(1'b0, REG_STATUS);
+    op_add(1'b1, REG_LANE_MASK, mask);
+    op_add(1'b0, REG_LANE_MASK);
+    ahb_run();
+    if (op_resp[0] || op_rdata[0][19:16] != 4'd0)
+      fail($sformatf("STATUS %h after the scan of event %0d, expected no slot in use", op_rdata[0], e - 1));
+    if (op_resp[1]) fail($sformatf("LANE_MASK write after the scan of event %0d ended with ERROR", e - 1));
+    if (op_resp[2] || op_rdata[2] !== mask) fail($sformatf("LANE_MASK reads %h after a write of %h", op_rdata[2], mask));
+    shadow_write(REG_LANE_MASK, mask);
+    mask_writes++;
+    progress($sformatf("LANE_MASK %h written for event %0d", mask, e));
+    start_engine();
+    @(negedge clk);
+  endtask
+
+  // Stop the engine with hits of the event queued and try the next event's mask
+  task automatic probe_busy(input int e);
+    stop_engine();
+    op_clear();
+    op_add(1'b1, REG_LANE_MASK, 32'(event_mask(e + 1)));
+    op_add(1'b0, REG_LANE_MASK);
+    op_add(1'b0, REG_STATUS);
+    ahb_run();
+    if (!op_resp[0]) fail($sformatf("LANE_MASK write with CTRL.run 0 and the engine busy in event %0d ended with OKAY", e));
+    if (op_resp[1] || op_rdata[1] !== present_mask())
+      fail($sformatf("LANE_MASK reads %h after a refused write, expected %h", op_rdata[1], present_mask()));
+
+    // With CTRL.run at 0 the engine only drains, so busy after the write means busy at it.
+    if (op_resp[2] || op_rdata[2][1]) fail($sformatf("the engine went idle before the end of the probe in event %0d", e));
+    busy_probes++;
+    progress($sformatf("LANE_MASK write refused with CTRL.run 0 and the engine busy (STATUS %h)", op_rdata[2]));
+    start_engine();
+    @(negedge clk);
+  endtask
+
+  // Stop the engine before the event's last hit and try the next event's mask
+  task automatic probe_open_event(input int e);
+    stop_engine();
+    wait_status_idle();
+    op_clear();
+    op_add(1'b0, REG_STATUS);
+    op_add(1'b1, REG_LANE_MASK, 32'(event_mask(e + 1)));
+    op_add(1'b0, REG_LANE_MASK);
+    ahb_run();
+    if (op_resp[0] || op_rdata[0][1:0] != 2'b10 || op_rdata[0][19:16] == 4'd0)
+      fail($sformatf("STATUS %h with event %0d open, expected idle, stopped and a slot in use", op_rdata[0], e));
+    if (!op_resp[1]) fail($sformatf("LANE_MASK write with event %0d open ended with OKAY", e));
+    if (op_resp[2] || op_rdata[2] !== present_mask())
+      fail($sformatf("LANE_MASK reads %h after a refused write, expected %h", op_rdata[2], present_mask()));
+    open_probes++;
+    progress($sformatf("LANE_MASK write refused with event %0d open (STATUS %h)", e, op_rdata[0]));
+    start_engine();
+    @(negedge clk);
+  endtask
+
   task automatic play_hits(input int first, input int last, input int idle_before = -1);
     logic [63:0] word;
+    int e;
+    e = event_of(first);
     @(negedge clk);
     for (int i = first; i <= last && !play_abort; i++) begin
       word = hits_mem[i + 1];
+      if (i == event_hit_first[e] && 32'(event_mask(e)) != present_mask()) change_mask(e);
+      if (mask_probes && e + 1 < event_total && event_mask(e + 1) != event_mask(e)) begin
+        if (i == event_hit_first[e] + BUSY_PROBE_HITS && event_hit_last[e] - i >= 4) probe_busy(e);
+        if (i == event_hit_last[e] && i > event_hit_first[e]) probe_open_event(e);
+      end
       if (word[63:48] == 16'hFFFF || i == idle_before) wait_engine_idle();
       else idle_cycles(int'(word[63:48]));
       if (stall_mode && (i < burst_first || i > burst_last) && $urandom_range(3, 0) == 0)
         idle_cycles($urandom_range(6, 1));
       if (!play_abort) send_hit(word[47:0]);
+      if (word[46]) e++;
     end
     hit_valid = 1'b0;
   endtask
@@ -784,6 +903,7 @@ module merbabu_tf_tb;
     int latency;
     last_cand_edge[e] = cycle + 1;
     latency = int'(last_cand_edge[e] - last_hit_edge[e]);
+    event_latency[e] = latency;
     if (events_mem[e + 1][16] && latency > latency_max) latency_max = latency;
     if (events_mem[e + 1][17] && latency > queued_latency_max) queued_latency_max = latency;
     if (events_mem[e + 1][18] || event_total <= 40 || e % 50 == 49)
@@ -855,13 +975,29 @@ module merbabu_tf_tb;
                        expect_mem[1][31:0], expect_mem[2][31:0], expect_mem[3][31:0], expect_mem[4][31:0], tb_stalls));
   endtask
 
+  // A run with the bus to itself lets the case change LANE_MASK between events.
   task automatic run_case();
     configure_engine();
     reset_play_state();
     start_engine();
+    mask_changes = 1'b1;
     play_hits(0, hit_total - 1);
+    mask_changes = 1'b0;
     wait_candidates_done();
     check_final_counters();
+  endtask
+
+  // both resets between the phases of a run, so that the next case starts from reset values and zero counts
+  task automatic restart_case(input string name);
+    @(negedge hclk);
+    ready_low = 1'b1;
+    cands_blocked = 1'b1;
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    rst_fall_h = hcycle;
+    release_resets(5);
+    shadow_reset();
+    load_case(name);
   endtask
 
   // workload: EVENT_COUNT read back to back marks the end of each scan
@@ -885,11 +1021,10 @@ module merbabu_tf_tb;
     scan_end_total = int'(seen);
   endtask
 
-  task automatic test_workload();
+  // the whole case back to back, with the largest intervals between scan ends and between last candidates
+  task automatic play_sustained(output int scan_interval, output int candidate_interval);
     int interval;
-    int candidate_interval;
     int previous;
-    release_resets(6);
     configure_engine();
     reset_play_state();
     start_engine();
@@ -904,10 +1039,10 @@ module merbabu_tf_tb;
     join
     check_final_counters();
     if (scan_end_total < 2 || scan_end_total >= EVENT_WORDS) fail($sformatf("%0d scan ends seen, need two or more", scan_end_total));
-    event_cycles_max = 0;
+    scan_interval = 0;
     for (int k = 2; k <= scan_end_total; k++) begin
       interval = int'(scan_end_clk[k] - scan_end_clk[k - 1]);
-      if (interval > event_cycles_max) event_cycles_max = interval;
+      if (interval > scan_interval) scan_interval = interval;
     end
     candidate_interval = 0;
     previous = -1;
@@ -918,7 +1053,13 @@ module merbabu_tf_tb;
       previous = e;
     end
     progress($sformatf("largest interval between scan ends %0d cycles, between last candidates %0d cycles",
-                       event_cycles_max, candidate_interval));
+                       scan_interval, candidate_interval));
+  endtask
+
+  task automatic test_workload();
+    int candidate_interval;
+    release_resets(6);
+    play_sustained(event_cycles_max, candidate_interval);
     $display("FIGURE event_cycles %0d", event_cycles_max);
   endtask
 
@@ -944,19 +1085,139 @@ module merbabu_tf_tb;
     progress($sformatf("event %0d: %0d hits, %0d cycles from its first hit to its last candidate", e,
                        event_hit_last[e] - event_hit_first[e] + 1, event_cycles_max));
     $display("FIGURE event_cycles %0d", event_cycles_max);
+    test_event_masked();
+  endtask
+
+  // the workload with a lane masked: its first event on an idle engine, the others back to back
+  task automatic test_event_masked();
+    int single;
+    int interval;
+    int candidate_interval;
+    int largest;
+    restart_case(WORKLOAD_MASKED_CASE);
+    if (masked_events != event_total || !events_mem[1][18]) fail("the masked workload must mask every event and open with a 160-hit event");
+    play_sustained(interval, candidate_interval);
+    single = int'(last_cand_edge[0] - first_hit_edge[0]);
+    largest = single > interval ? single : interval;
+    progress($sformatf("LANE_MASK %h: event 0 takes %0d cycles from its first hit on an idle engine to its last candidate, scans end at most %0d cycles apart",
+                       present_mask(), single, interval));
+    if (largest > EVENT_CYCLES_LIMIT) fail($sformatf("%0d cycles with a lane masked, more than %0d", largest, EVENT_CYCLES_LIMIT));
+    $display("FIGURE masked_event_cycles %0d", largest);
   endtask
 
   task automatic test_latency();
+    int plain [EVENT_WORDS];
+    int plain_total;
     release_resets(6);
     run_case();
     if (latency_max < 0) fail("the case flags no single-track latency event");
     $display("FIGURE latency_cycles %0d", latency_max);
     if (queued_latency_max >= 0) $display("FIGURE queued_latency_cycles %0d", queued_latency_max);
+
+    // Mask lanes far from every track: each event must then take the same cycles.
+    plain_total = event_total;
+    for (int e = 0; e < event_total; e++) plain[e] = event_latency[e];
+    restart_case(LATENCY_MASKED_CASE);
+    if (event_total != plain_total || masked_events != event_total) fail("the masked latency case must mask every event of the latency case");
+    latency_max = -1;
+    queued_latency_max = -1;
+    run_case();
+    for (int e = 0; e < event_total; e++)
+      if (event_latency[e] != plain[e])
+        fail($sformatf("event %0d takes %0d cycles with LANE_MASK %h and %0d without", e, event_latency[e], present_mask(), plain[e]));
+    progress($sformatf("LANE_MASK %h: all %0d events take the same cycles as without a mask", present_mask(), event_total));
+    if (latency_max > LATENCY_LIMIT) fail($sformatf("latency %0d with a lane masked, more than %0d", latency_max, LATENCY_LIMIT));
+    $display("FIGURE masked_latency_cycles %0d", latency_max);
+    if (queued_latency_max >= 0) $display("FIGURE masked_queued_latency_cycles %0d", queued_latency_max);
+    sweep_mask_write_at_event_end(0);
+  endtask
+
+  // Replay a single-track event and write LANE_MASK later each time, across the event's end. Lanes 0 and 15
+  // lie far from the track, so the write may toggle lane 15. It must be refused until the last candidate has
+  // left and the engine is idle: a taken write must end after the candidate's edge, and a refused one must
+  // start within a few cycles of it, before the idle flag can have risen.
+  // The clk period is stretched to 1.4 hclk periods, so that the response crosses back in fewer clk cycles
+  // than the candidate takes to leave after the scan, and a write taken too early ends before the candidate.
+  task automatic sweep_mask_write_at_event_end(input int e);
+    real saved_half;
+    logic [31:0] mask;
+    logic refused_now;
+    int unsigned start;
+    int unsigned finish;
+    int unsigned leave;
+    int refused;
+    int taken;
+    int latest_refused;
+    int earliest_taken;
+    refused = 0;
+    taken = 0;
+    latest_refused = -1000;
+    earliest_taken = 1000;
+    track_events = 1'b0;
+    saved_half = clk_half;
+    @(negedge clk);
+    clk_half = 0.7 * hclk_period;
+    for (int delay = 30; delay <= 70; delay++) begin
+      cand_next = event_cand_first[e];
+      cand_limit = event_cand_end[e];
+      start_engine();
+      @(negedge clk);
+      for (int i = event_hit_first[e]; i <= event_hit_last[e]; i++) send_hit(hits_mem[i + 1][47:0]);
+      hit_valid = 1'b0;
+      stop_engine();
+      repeat (delay) @(negedge clk);
+      mask = present_mask() ^ 32'h0000_8000;
+      op_clear();
+      op_add(1'b1, REG_LANE_MASK, mask);
+      ahb_run();
+      refused_now = op_resp[0];
+      start = op_start_clk[0];
+      finish = op_end_clk[0];
+      while (cand_next < cand_limit) begin
+        if (cycle - last_cand_cycle > CANDIDATE_WAIT) fail($sformatf("candidate %0d of the replayed event missing", cand_next));
+        @(negedge clk);
+      end
+      leave = last_cand_cycle;
+      wait_status_idle();
+      if (refused_now) begin
+        if (start > leave + 4) fail($sformatf("LANE_MASK write refused though it started %0d cycles after the last candidate", start - leave));
+        refused++;
+        if (int'(start - leave) > latest_refused) latest_refused = int'(start - leave);
+      end else begin
+        if (finish <= leave) fail($sformatf("LANE_MASK write taken %0d cycles before the event's last candidate left", leave - finish));
+        taken++;
+        if (int'(finish - leave) < earliest_taken) earliest_taken = int'(finish - leave);
+        shadow_write(REG_LANE_MASK, mask);
+      end
+      expect_read(REG_LANE_MASK, present_mask(), "after a write at the end of an event");
+    end
+    @(negedge clk);
+    clk_half = saved_half;
+    track_events = 1'b1;
+    if (refused == 0 || taken == 0) fail($sformatf("the LANE_MASK writes never crossed the end of the event: %0d refused, %0d taken", refused, taken));
+    progress($sformatf("LANE_MASK written across the end of event %0d: %0d refused, the last starting %0d cycles from its candidate, %0d taken, the first ending %0d cycles after it",
+                       e, refused, latest_refused, taken, earliest_taken));
   endtask
 
   task automatic test_vectors();
     release_resets(6);
     run_case();
+  endtask
+
+  // Masked cases after a vector run. In lane_mask the bench also tries each new mask early, with hits of
+  // the event ahead queued and with that event open, and both writes must end with ERROR.
+  task automatic test_masked_vectors(input string name);
+    restart_case(name);
+    mask_writes = 0;
+    busy_probes = 0;
+    open_probes = 0;
+    mask_probes = name == LANE_MASK_CASE;
+    run_case();
+    mask_probes = 1'b0;
+    if (name == LANE_MASK_CASE && (mask_writes == 0 || busy_probes == 0 || open_probes == 0))
+      fail($sformatf("case %s gave %0d mask changes, %0d busy probes and %0d open-event probes", name, mask_writes, busy_probes, open_probes));
+    progress($sformatf("case %s: %0d LANE_MASK changes between events, %0d writes refused with the engine busy, %0d with an event open",
+                       name, mask_writes, busy_probes, open_probes));
   endtask
 
   // random link stalls, a burst that fills the FIFO, and a stop in mid-stream
@@ -1128,7 +1389,7 @@ module merbabu_tf_tb;
     logic [15:0] unmapped [14];
     logic [15:0] lanes_end;
     lanes_end = REG_INTERCEPT + 16'(LANES * 16'h400);
-    unmapped = '{16'h0030, 16'h0034, 16'h003C, 16'h0054, 16'h0058, 16'h0080, 16'h00FC, 16'h0180,
+    unmapped = '{16'h0038, 16'h0034, 16'h003C, 16'h0054, 16'h0058, 16'h0080, 16'h00FC, 16'h0180,
                  16'h01FC, 16'h0400, 16'h4000, 16'h7FFC, 16'hFFFC, 16'h0200};
     if (lanes_end != 16'h0000) unmapped[13] = lanes_end;
 
@@ -1138,8 +1399,10 @@ module merbabu_tf_tb;
       op_add(1'b1, REG_THRESHOLD, 32'h0000_7777, 3'(size));
       op_add(1'b0, REG_THRESHOLD, 32'h0, 3'(size));
       op_add(1'b1, REG_TABLE + 16'd8, 32'h0000_0077, 3'(size));
+      op_add(1'b1, REG_LANE_MASK, 32'h0000_0F0F, 3'(size));
     end
     op_add(1'b1, REG_THRESHOLD + 16'd2, 32'h0000_7777);
+    op_add(1'b1, REG_LANE_MASK + 16'd2, 32'h0000_0F0F);
     op_add(1'b0, REG_ID + 16'd1);
     op_add(1'b1, REG_TABLE + 16'd10, 32'h0000_0077);
     op_add(1'b0, REG_INTERCEPT + 16'd3);
@@ -1170,6 +1433,7 @@ module merbabu_tf_tb;
       end
       op_add(1'b1, REG_TABLE, 32'h0000_00EE);
       op_add(1'b1, REG_TABLE + 16'h7C, 32'h0000_00EE);
+      op_add(1'b1, REG_LANE_MASK, ~present_mask() & 32'hFFFF);
       ahb_run();
       for (int k = 0; k < op_count; k++)
         if (op_resp[k] !== 1'b1)
@@ -1220,6 +1484,10 @@ module merbabu_tf_tb;
     for (int i = 0; i < 5; i++) op_add(1'b0, counter_address(i));
     op_add(1'b0, REG_STATUS);
     op_add(1'b0, REG_THRESHOLD, 32'h0, 3'd2, IDLE);
+    if (counter_reads % 4 == 3) begin
+      op_add(1'b0, REG_LANE_MASK);
+      op_add(1'b1, REG_LANE_MASK, ~present_mask() & 32'hFFFF);
+    end
     ahb_run();
     for (int i = 0; i < 5; i++) begin
       if (op_resp[i]) fail($sformatf("counter %h read ended with ERROR while counting", op_addr[i]));
@@ -1238,6 +1506,11 @@ module merbabu_tf_tb;
     if (op_resp[5] || !op_rdata[5][0] || op_rdata[5][13:8] > 32) fail($sformatf("STATUS %h while running", op_rdata[5]));
     if (int'(op_rdata[5][13:8]) > level_max) level_max = int'(op_rdata[5][13:8]);
     if (op_resp[6] || op_waits[6] != 0) fail("IDLE transfer while running did not get a zero-wait OKAY");
+    if (op_count > 7) begin
+      if (op_resp[7] || op_rdata[7] !== present_mask())
+        fail($sformatf("LANE_MASK reads %h while running, expected %h", op_rdata[7], present_mask()));
+      if (!op_resp[8]) fail("LANE_MASK write while running ended with OKAY");
+    end
     counter_reads++;
   endtask
 
@@ -1498,6 +1771,33 @@ module merbabu_tf_tb;
     progress($sformatf("hit offered across the release of rst_n: STALL_COUNT %0d from the third clk edge on", OFFERED));
   endtask
 
+  // LANE_MASK from the first hclk cycle after rst_n rises: ERROR within the four-cycle allowance, else served.
+  // Read first, the second read falls after the allowance and shows the cleared mask before the write.
+  task automatic check_mask_after_reset(input bit write_first, input logic [31:0] value, input string what);
+    logic [31:0] expected;
+    op_clear();
+    if (!write_first) repeat (2) op_add(1'b0, REG_LANE_MASK);
+    op_add(1'b1, REG_LANE_MASK, value);
+    repeat (5) op_add(1'b0, REG_LANE_MASK);
+    ahb_run(-1, RESET_NONE, 1'b1);
+    if (op_start[0] != rst_rise_h + 1) fail($sformatf("first transfer taken at hclk edge %0d, rst_n rose after edge %0d", op_start[0], rst_rise_h));
+    expected = 32'h0;
+    for (int k = 0; k < op_count; k++) begin
+      if (op_resp[k]) begin
+        if (op_start[k] > rst_rise_h + 4)
+          fail($sformatf("LANE_MASK %s %0d hclk cycles after %s ended with ERROR", pick(op_write[k], "write", "read"),
+                         op_start[k] - rst_rise_h, what));
+      end else if (op_write[k]) begin
+        expected = value & 32'hFFFF;
+      end else if (op_rdata[k] !== expected) begin
+        fail($sformatf("LANE_MASK reads %h %0d hclk cycles after %s, expected %h", op_rdata[k], op_start[k] - rst_rise_h, what, expected));
+      end
+    end
+    shadow_write(REG_LANE_MASK, expected);
+    progress($sformatf("LANE_MASK %s first after %s: %s, and %h at the end", pick(write_first, "written", "read"), what,
+                       pick(op_resp[0], "ERROR", "OKAY"), expected));
+  endtask
+
   task automatic test_reset_clk();
     logic [15:0] probe;
     logic [31:0] value;
@@ -1505,7 +1805,7 @@ module merbabu_tf_tb;
     configure_engine();
     reset_play_state();
     start_engine();
-    probe = pick_probe();
+    probe = present_mask() != '0 ? REG_LANE_MASK : pick_probe();
     poll_stop = 1'b0;
     fork
       play_hits(0, hit_total - 1);
@@ -1528,11 +1828,13 @@ module merbabu_tf_tb;
         // Hold it for twice the minimum, so that for any seed the polling takes some transfer in the part of
         // the reset that must answer ERROR.
         #(10.0 * hclk_period);
+
+        // Withdraw the hit on offer, so that no stall is counted after the reset.
+        play_abort = 1'b1;
         rst_n = 1'b1;
         rst_rise_h = hcycle;
         progress("rst_n released");
         repeat (24) @(negedge hclk);
-        play_abort = 1'b1;
         poll_stop = 1'b1;
       end
     join
@@ -1608,6 +1910,21 @@ module merbabu_tf_tb;
     if (op_resp[8] || op_resp[9] || op_rdata[9] !== 32'h0DEF) fail("write and read after the rst_n allowance not served");
     progress($sformatf("first transfer after rst_n: %s; served from the fifth hclk cycle on", pick(op_resp[0], "ERROR", "OKAY")));
     ahb_write(REG_THRESHOLD, 32'h100);
+
+    // rst_n with lanes masked, then LANE_MASK from the first hclk cycle after it, written first and read first
+    for (int order = 0; order < 2; order++) begin
+      ahb_write(REG_LANE_MASK, 32'h0000_8421);
+      @(negedge hclk);
+      #(hclk_period * (0.05 + 0.4 * $urandom_range(1000, 0) / 1000.0));
+      rst_n = 1'b0;
+      rst_fall_h = hcycle;
+      #(5.0 * hclk_period);
+      rst_n = 1'b1;
+      rst_rise_h = hcycle;
+      check_mask_after_reset(order == 0, 32'h0000_1248, "rst_n");
+      ahb_write(REG_LANE_MASK, 32'h0);
+    end
+    reset_in_traffic(1'b0);
 
     // reload and rerun
     shadow_reset();
@@ -1726,6 +2043,44 @@ module merbabu_tf_tb;
     progress($sformatf("hresetn swept over %0d cycles of an INTERCEPT read and write with clk slowed", span + 2));
   endtask
 
+  // hresetn over a LANE_MASK write, then LANE_MASK in the first address phase after it
+  task automatic check_mask_after_hresetn(input bit running);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] next_value;
+    logic [31:0] value;
+    int unsigned released;
+    old_value = present_mask();
+    new_value = ~old_value & 32'hFFFF;
+    next_value = old_value ^ 32'h0000_0101;
+    op_clear();
+    op_add(1'b1, REG_LANE_MASK, new_value);
+    ahb_run(3, RESET_AHB);
+    repeat (4) @(negedge hclk);
+    hresetn = 1'b1;
+    released = hcycle;
+    op_clear();
+    op_add(1'b0, REG_LANE_MASK);
+    op_add(1'b1, REG_LANE_MASK, next_value);
+    op_add(1'b0, REG_LANE_MASK);
+    ahb_run(-1, RESET_NONE, 1'b1);
+    if (op_start[0] != released + 1) fail($sformatf("first transfer after hresetn taken at hclk edge %0d, not %0d", op_start[0], released + 1));
+
+    // A running engine refuses both writes, a stopped one may have taken the abandoned write.
+    if (op_resp[0] || (op_rdata[0] !== old_value && (running || op_rdata[0] !== new_value)))
+      fail($sformatf("LANE_MASK reads %h (%s) in the first address phase after hresetn, expected %h%s", op_rdata[0],
+                     pick(op_resp[0], "ERROR", "OKAY"), old_value, pick(running, "", $sformatf(" or %h", new_value))));
+    if (op_resp[1] !== running)
+      fail($sformatf("LANE_MASK write after hresetn with the engine %s ended with %s", pick(running, "running", "stopped"),
+                     pick(op_resp[1], "ERROR", "OKAY")));
+    value = running ? old_value : next_value;
+    if (op_resp[2] || op_rdata[2] !== value) fail($sformatf("LANE_MASK reads %h after hresetn, expected %h", op_rdata[2], value));
+    progress($sformatf("hresetn over a LANE_MASK write with the engine %s: LANE_MASK read %h in the first address phase, the next write %s",
+                       pick(running, "running", "stopped"), op_rdata[0], pick(running, "refused", "taken")));
+    shadow_write(REG_LANE_MASK, value);
+    if (!running) ahb_write(REG_LANE_MASK, old_value);
+  endtask
+
   task automatic test_reset_ahb();
     int span;
     release_resets(6);
@@ -1747,6 +2102,7 @@ module merbabu_tf_tb;
       begin
         sweep_hresetn(1'b0, span, 1'b0);
         sweep_hresetn(1'b1, span, 1'b0);
+        check_mask_after_hresetn(1'b1);
         if (cand_next >= cand_limit) fail("the traffic ended before the hresetn sweep did, so choose a longer case");
         progress($sformatf("sweep done with %0d of %0d hits sent and %0d of %0d candidates seen", hits_sent, hit_total,
                            cand_next, cand_limit));
@@ -1758,7 +2114,50 @@ module merbabu_tf_tb;
     stop_engine();
     wait_status_idle();
     sweep_hresetn(1'b1, span, 1'b1);
+    check_mask_after_hresetn(1'b0);
     sweep_hresetn_slow_clk();
+  endtask
+
+  // rst_n, alone or with hresetn, in mid-traffic with a lane masked, then LANE_MASK from the first hclk cycle
+  // after the release. Both resets abandon a LANE_MASK read.
+  task automatic reset_in_traffic(input bit both);
+    string what;
+    what = both ? "both resets" : "rst_n";
+    configure_engine();
+    reset_play_state();
+    start_engine();
+    if (present_mask() == '0) fail($sformatf("case %s masks no lane", loaded_case));
+    fork
+      play_hits(0, hit_total - 1);
+      begin
+        while (!(cand_next >= 1 && hits_sent >= 4)) begin
+          if (hits_sent >= hit_total) fail("the case ends before traffic is flowing");
+          @(negedge clk);
+        end
+        expect_read(REG_LANE_MASK, present_mask(), "while the traffic flows");
+        if (hits_sent >= hit_total) fail($sformatf("the case has no hits left for %s", what));
+        if (both) begin
+          op_clear();
+          op_add(1'b0, REG_LANE_MASK);
+          ahb_run(2, RESET_BOTH);
+        end else begin
+          @(negedge hclk);
+          rst_n = 1'b0;
+          rst_fall_h = hcycle;
+          ready_low = 1'b1;
+        end
+        cands_blocked = 1'b1;
+        play_abort = 1'b1;
+        progress($sformatf("%s asserted after %0d hits and %0d candidates", what, hits_sent, cand_next));
+        repeat (5) @(negedge hclk);
+        hresetn = 1'b1;
+        rst_n = 1'b1;
+        rst_rise_h = hcycle;
+        check_mask_after_reset(1'b0, 32'h0000_0A5A, what);
+      end
+    join
+    ahb_write(REG_LANE_MASK, 32'h0);
+    check_reset_values($sformatf("after %s in mid-traffic", what));
   endtask
 
   // both resets, swept over the cycles of a transfer, then a full case
@@ -1803,6 +2202,9 @@ module merbabu_tf_tb;
       end
     end
     progress($sformatf("both resets swept over %0d cycles of a read and of a write", span + 2));
+    load_case(MASKED_TRAFFIC_CASE);
+    reset_in_traffic(1'b1);
+    load_case(case_name);
     run_case();
   endtask
 
@@ -1826,6 +2228,8 @@ module merbabu_tf_tb;
     rst_fall_h = 0;
     rst_rise_h = 0;
     reset_asserted = 1'b0;
+    mask_changes = 1'b0;
+    mask_probes = 1'b0;
     shadow_reset();
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -1838,8 +2242,8 @@ module merbabu_tf_tb;
     if (!$value$plusargs("case=%s", case_name)) begin
       case (test_name)
         "event": case_name = "workload";
-        "reset_clk": case_name = "overlap";
-        "reset_ahb": case_name = "workload";
+        "reset_clk": case_name = MASKED_TRAFFIC_CASE;
+        "reset_ahb": case_name = WORKLOAD_MASKED_CASE;
         "reset_both": case_name = "edges";
         default: case_name = test_name;
       endcase
@@ -1852,7 +2256,15 @@ module merbabu_tf_tb;
       "workload": test_workload();
       "event": test_event();
       "latency": test_latency();
-      "overlap", "many_peaks", "saturation", "edges": test_vectors();
+      "overlap", "many_peaks": test_vectors();
+      "saturation": begin
+        test_vectors();
+        test_masked_vectors(SATURATION_MASKED_CASE);
+      end
+      "edges": begin
+        test_vectors();
+        test_masked_vectors(LANE_MASK_CASE);
+      end
       "stalls": test_stalls();
       "ahb": test_ahb();
       "reset_clk": test_reset_clk();
