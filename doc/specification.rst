@@ -934,3 +934,189 @@ Mask paths
 The mask nets are static: a mask write needs an empty engine, and the next
 event's first update reaches a lane's L7 register at least ten cycles later.
 They are timed as ordinary single-cycle paths, with no exception.
+
+Spare cells
+-----------
+
+From release 1.4 the base layers of both levels hold groups of spare cells,
+so that a later fix can be made in the metal layers alone. A spare group is a
+cluster of cells with every input tied and every output open. The groups are
+placed and routed with the design, stay unused in it, and are listed for the
+chip's ECO work in the hand-off (``spares.tsv``).
+
+The changes that the groups serve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mix follows from the changes that a metal-only ECO on this block can be,
+each traced to where it lands:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - What it needs, near where
+   * - a few gates and a state bit in a lane, a bank or the peak finder (a
+       gating term, a changed compare, a condition held one cycle)
+     - two- and three-input gates, inverters, a multiplexer, an XOR for a
+       compare, and a flip-flop with a clock that can be enabled, within a
+       few hundred um of any cell, in the channels where the lanes, banks
+       and peak finder sit
+   * - a new gated control register beside the register file, such as
+       release 1.3's mask word (16 flip-flops behind a clock gate of their
+       own, an address decode and 16 terms into the read data)
+     - 16 flip-flops behind one clock gate whose clock is already in the
+       tree, the gates of a 16-bit address decode and one AND-OR term for
+       each bit, all beside the register file
+   * - a hold fix (the hold slack of both levels is about +0.05 ns)
+     - a delay cell near any register
+   * - a new net of a few millimetres (release 1.3 needed about 117 buffers
+       on nets of up to 3.8 mm from the register file to the lanes)
+     - a strong buffer every few hundred um along the spine and the
+       corridor, which carry the vertical traffic, and one in every group
+
+The clock tree cannot take a new sink in metal: nearly every leaf lies
+behind another unit's clock gate, the leaves already have the kit's fanout
+of 8, and the clock pins read 147 to 149 ps against the limit of 150 ps. A
+spare flip-flop therefore comes with a spare clock gate whose clock input is
+already a sink of its region's tree; a metal change that uses them rewires
+only the gate's enable and the flip-flops' data.
+
+Groups
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Area
+   * - general (``g``): channels
+     - 2 each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_2``; 1
+       each of ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_a21oi_1``,
+       ``sg13g2_o21ai_1``, ``sg13g2_xor2_1``, ``sg13g2_mux2_1``,
+       ``sg13g2_buf_4`` and ``sg13g2_dlygate4sd3_1``; 2 ``sg13g2_sdfrbpq_1``
+       behind 1 ``sg13g2_slgcp_1``; 5 ``sg13g2_tielo`` and 1 free
+       ``sg13g2_tiehi`` (23 cells)
+     - 353.8 um2
+   * - strong (``s``): spine and corridor
+     - as the general group with two ``sg13g2_buf_8`` in place of the
+       ``sg13g2_buf_4`` (24 cells)
+     - 386.5 um2
+   * - register (``reg``): beside the register file, once
+     - 16 ``sg13g2_sdfrbpq_1`` behind 1 ``sg13g2_slgcp_1``, whose clock output
+       drives two ``sg13g2_buf_8`` of 8 flip-flops each; 4 ``sg13g2_nor4_1``,
+       1 ``sg13g2_nand4_1`` and 4 ``sg13g2_inv_2`` for an address decode;
+       2 ``sg13g2_and2_1`` for a write enable; 16 ``sg13g2_a21o_1`` that each
+       fold a bit into the read data; 18 ``sg13g2_tielo`` and 1 free
+       ``sg13g2_tiehi`` (65 cells)
+     - 1,536.8 um2
+
+A group's gates take 27 inputs, its flip-flops 8 (data, scan data, scan
+enable and reset of each) and its clock gate 2 (enable and test enable), so
+37 inputs hang on five tie-low cells of at most 8 loads each, the kit's
+fanout limit. The register group's 142 tied inputs take 18. Tie-low serves
+every input: the flip-flops' resets are held active and their data, scan
+data and scan enable low, the clock gate's enable and test enable are low,
+so its clock output stays low and no spare toggles. The tie-high cell of
+each group drives nothing, so that an ECO can hold an unused input or an
+inactive reset high without a new cell.
+
+Budget and placement
+~~~~~~~~~~~~~~~~~~~~
+
+Spare area is at most 0.6 point of utilization on each level: 17,866 um2 of
+the base's free area of 2,977,696 um2 and 16,205 um2 of the revision's
+2,700,768 um2 (free area as in "Floorplan", from the release 1.2 outlines,
+which release 1.4 keeps). That allows the register group and about 44 other
+groups on the base and 40 on the revision. Utilization, counted without the
+spares and with them, stays within one point of 60% and 66%.
+
+The groups are placed by zone (see "Clock tree"), from the placed cells
+after the scan stitch:
+
+- channels: general groups along each channel's middle line, 20 um north
+  of it so that the clock trunk's line stays clear, at equal steps of at
+  most 250 um from the spine's east edge to the core's east edge;
+- spine: strong groups along its middle line, at equal steps of at most
+  175 um over the height where cells lie;
+- corridor: a strong group at the middle of each of its two stretches across
+  the bands (B and C, D and E);
+- register group: at the legal place nearest to the mean place of the
+  register file's settings registers (``u_csr``);
+- then, while a placed cell lies more than 330 um (Manhattan) from every
+  group's centre, a general group at the place that brings the most such
+  cells within reach. The 20 um below the rule's 350 um leave room for the
+  cells that the tree and the repairs add later. The flow stops if the
+  groups would pass the budget.
+
+No group stands in an SRAM's pin front, the strip of the channel 40 um deep
+along a macro's pin edge where its read registers and the banks' write
+logic sit; a group that would is moved out of it along the channel's
+height. A group's cells are put on legal sites in abutted rows, four rows
+for a general or strong group (a box of about 25 by 15 um) and eight for the
+register group (about 50 by 30 um), before the legalization that follows
+the stitch, and are fixed there (``FIRM``): the legalizer moves the other
+cells off them. Every standard cell of the final layout then lies within
+350 um of a group's centre.
+
+Clocking
+~~~~~~~~
+
+Each group's clock gate takes ``clk`` as one of the design's clock loads
+before the tree is built, so the tree stage sorts it into the region of its
+place like any other gate, and it becomes a sink of that region's tree. Its
+clock output drives the group's two flip-flops directly (the register
+group's through its two ``sg13g2_buf_8``), and it stays out of the flow's
+list of gates whose nets get trees of their own, so the spares add no tree
+buffers below their gates. Nor are the spare flip-flops counted in the
+regions' arrivals that set the pads. A spare gate's clock pin costs about
+3 uW at the typical corner, about 0.15 mW for all groups; it is counted in
+sign-off's clock-network power.
+
+Names, scan and equivalence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare cell is named ``spare_<group>_<cell>_<n>`` (``spare_g17_nand2_0``,
+``spare_s3_buf_8_1``, ``spare_reg_sdfrbpq_15``) and every net between spares
+``spare_<group>_<kind>_<n>``, so that a later ``[frozen]`` table lists the
+spares used with one pattern. Spare gates are marked dont_touch, so that no
+repair sizes, buffers or removes them. The spare flip-flops are left free,
+as the tree builder requires, and the spare check holds them instead.
+
+The groups are inserted after the scan stitch, so no spare flip-flop is on a
+chain. The chain check leaves out cells named ``spare_`` and reports how
+many; the full-scan figure counts the functional flip-flops only.
+
+Sign-off's equivalence needs no entry for the spares. The project's own
+prover refuses a register that nothing reads, so it removes the spare cells
+from its copy of each netlist, as it merges gate copies, after checking that
+no spare output is connected; a netlist with a spare output connected fails
+it. A real dead register still fails.
+
+The spare check
+~~~~~~~~~~~~~~~
+
+``checks/spares`` reads a layout's DEF and the flow's list of spares
+(written at placement) and passes only if:
+
+- every group of the list is complete: each cell there, of its listed
+  master, and no ``spare_`` cell outside the list;
+- every spare input is tied to a tie cell of its own group (the register
+  group's leaf buffers and flip-flop clocks excepted, see below), and no tie
+  drives more than 8 loads;
+- every spare output is open, the ties' and the clock path's excepted, and
+  the free tie-high drives nothing;
+- no spare has moved or changed master since its first legalization, and
+  every spare is ``FIRM``;
+- each spare flip-flop's clock comes only from its group's clock gate (in
+  the register group through one of its two buffers), and that gate's clock
+  input from the design's clock tree;
+- no spare flip-flop lies on a scan chain of the stitch's table;
+- each group's cells lie within a box of 30 um (60 um for the register
+  group), no group stands in a pin front, and every standard cell lies
+  within 350 um of a group's centre;
+- the spare area stays within 0.6 point of utilization.
+
+It runs in CI on the placed design and in ``make signoff`` on the final
+DEFs, and it is seen to fail on layouts with a spare missing, one moved and
+one connected.
