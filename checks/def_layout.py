@@ -12,7 +12,7 @@ class LayoutError(Exception):
     pass
 
 
-# Read macro classes and sizes, and site sizes
+# Read macro classes, sizes and pins, and site sizes
 def read_lef(paths):
     macros = {}
     sites = {}
@@ -21,12 +21,33 @@ def read_lef(paths):
             raise LayoutError(f"missing LEF {path}")
         kind = None
         name = None
+        pin = None
+        layer = None
         with open(path) as handle:
             for line in handle:
                 words = line.replace(";", " ").split()
                 if not words:
                     continue
-                if words[0] == "PROPERTYDEFINITIONS":
+                if pin is not None:
+                    if words[0] == "END" and len(words) > 1 and words[1] == pin["name"]:
+                        pin = None
+                    elif words[0] in ("DIRECTION", "USE") and len(words) > 1:
+                        pin[words[0].lower()] = words[1]
+                    elif words[0] == "LAYER" and len(words) > 1:
+                        layer = words[1]
+                    elif words[0] == "RECT":
+                        numbers = [float(word) for word in words[1:] if re.match(r"-?[\d.]+$", word)]
+                        if words[1] == "MASK":
+                            numbers = numbers[1:]
+                        if len(numbers) != 4:
+                            raise LayoutError(f"cannot read a rectangle of pin {pin['name']} of {name} in {path}: {line.strip()}")
+                        pin["shapes"].append((layer, tuple(numbers)))
+                    continue
+                if words[0] == "PIN" and kind == "MACRO" and name and len(words) > 1:
+                    pin = {"name": words[1], "direction": "", "use": "SIGNAL", "shapes": []}
+                    macros[name]["pins"][words[1]] = pin
+                    layer = None
+                elif words[0] == "PROPERTYDEFINITIONS":
                     kind = "PROPERTIES"
                 elif kind == "PROPERTIES":
                     if words[:2] == ["END", "PROPERTYDEFINITIONS"]:
@@ -34,7 +55,7 @@ def read_lef(paths):
                 elif words[0] in ("MACRO", "SITE") and len(words) > 1 and kind != "MACRO":
                     kind, name = words[0], words[1]
                     if kind == "MACRO":
-                        macros[name] = {"class": "", "size": None}
+                        macros[name] = {"class": "", "size": None, "pins": {}}
                     else:
                         sites[name] = None
                 elif words[0] == "CLASS" and kind == "MACRO" and name:
@@ -64,6 +85,10 @@ def statements(handle, first_line):
     raise LayoutError(f"section '{first_line.strip()}' has no END")
 
 
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+NET_STOP = re.compile(r"(?:^|\s)[+;]")
+
+
 def unescape(name):
     return name.replace("\\", "")
 
@@ -85,7 +110,7 @@ def orient_rect(rect, orient):
 
 
 class Def:
-    def __init__(self, path, read_components=True):
+    def __init__(self, path, read_components=True, read_nets=False):
         if not os.path.exists(path):
             raise LayoutError(f"missing DEF {path}")
         self.path = path
@@ -94,7 +119,9 @@ class Def:
         self.die = None
         self.rows = []
         self.components = []
+        self.status = {}
         self.pins = []
+        self.nets = {}
         with open(path) as handle:
             for line in handle:
                 words = line.split()
@@ -118,6 +145,8 @@ class Def:
                 elif key == "PINS":
                     for statement in statements(handle, line):
                         self.pin(statement)
+                elif key == "NETS" and read_nets:
+                    self.read_nets(handle, line)
                 elif key in ("NETS", "SPECIALNETS") or (key == "COMPONENTS" and not read_components):
                     for _ in statements(handle, line):
                         pass
@@ -136,8 +165,9 @@ class Def:
         if not match:
             raise LayoutError(f"cannot read component: {statement[:120]}")
         name, master = match.groups()
-        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
+        place = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
         location = (int(place.group(2)), int(place.group(3)), place.group(4)) if place else None
+        self.status[unescape(name)] = place.group(1) if place else "UNPLACED"
         self.components.append((unescape(name), master, location))
 
     def pin(self, statement):
@@ -147,6 +177,7 @@ class Def:
         name = unescape(match.group(1))
         use = re.search(r"\+\s+USE\s+(\S+)", statement)
         direction = re.search(r"\+\s+DIRECTION\s+(\S+)", statement)
+        net = re.search(r"\+\s+NET\s+(\S+)", statement)
         ports = []
         for port in re.split(r"\+\s+PORT\b", statement):
             layers = re.findall(r"\+\s+LAYER\s+(\S+)(?:\s+MASK\s+\d+)?(?:\s+SPACING\s+\d+|\s+DESIGNRULEWIDTH\s+\d+)?\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", port)
@@ -163,8 +194,32 @@ class Def:
             "name": name,
             "use": use.group(1) if use else "SIGNAL",
             "direction": direction.group(1) if direction else "",
+            "net": unescape(net.group(1)) if net else name,
             "shapes": ports,
         })
+
+    # Read each net's connections and pass over its wiring
+    # Routed nets run to many lines, so only the lines before the first '+'
+    # are split, and the wiring is skipped up to the ';' that ends the net.
+    def read_nets(self, handle, first_line):
+        connections = None
+        for line in handle:
+            stripped = line.strip()
+            if stripped.startswith("END NETS") or stripped == "END":
+                return
+            if stripped.startswith("- "):
+                words = stripped.split(None, 2)
+                connections = []
+                self.nets[unescape(words[1])] = connections
+                stripped = words[2] if len(words) > 2 else ""
+            elif connections is None:
+                continue
+            stop = NET_STOP.search(stripped)
+            head = stripped[:stop.start()] if stop else stripped
+            connections.extend((unescape(cell), pin) for cell, pin in CONNECTION.findall(head))
+            if stop:
+                connections = None
+        raise LayoutError(f"section '{first_line.strip()}' has no END")
 
     # Core area as the bounding box of the rows, as the placer takes it
     def core(self, sites):
