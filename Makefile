@@ -76,7 +76,7 @@ $(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.md5 | $(BUILD)/scan/scan.odb
 place: $(BUILD)/place/place.odb
 
 $(BUILD)/place/inputs.md5: $(BUILD)/pdn/inputs.md5 FORCE
-	$(call stamp,flow/place.tcl flow/scan_stitch.tcl flow/gate_copies.tcl flow/clock_zones.tcl $(SETTINGS) $(wildcard constraints/*.sdc) $(BUILD)/pdn/inputs.md5)
+	$(call stamp,flow/place.tcl flow/scan_stitch.tcl flow/gate_copies.tcl flow/spares.tcl flow/clock_zones.tcl $(SETTINGS) $(wildcard constraints/*.sdc) $(BUILD)/pdn/inputs.md5)
 
 $(BUILD)/place/place.odb: $(BUILD)/place/inputs.md5 | $(BUILD)/pdn/pdn.odb
 	$(call layout_stage,$(PNR_PLACE_THREADS),flow/place.tcl,$(BUILD)/pdn/pdn.odb)
@@ -119,7 +119,8 @@ $(BUILD)/final/$(LEVEL).odb: $(BUILD)/final/inputs.md5 | $(BUILD)/eco/eco.odb
 ROUTED := $(BUILD)/eco
 CHAINS := $(BUILD)/place/scan_chains.txt
 PICTURES := $(BUILD)/floorplan.png $(BUILD)/picture.png $(BUILD)/trunk.png
-PICTURE_MARK :=
+PICTURE_MARK := --mark '^spare_'
+SPARES := $(BUILD)/place/spares.tsv
 HOLD_STAGES := --stage place=$(BUILD)/place/place.def --stage tree=$(BUILD)/cts/cts.def \
   --stage route=$(BUILD)/route/route.def --stage eco=$(BUILD)/eco/eco.def
 
@@ -146,7 +147,7 @@ check-floorplan: $(BUILD)/place/place.odb
 	LEVEL=$(LEVEL) IN_DB=$< $(call place_and_route,$(PNR_THREADS),flow/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
 
 # Reference model and generated cases
-.PHONY: model bench function bridge checks-faults early route-result equivalence own-checks signoff-level correlation clock-reports signoff ci handoff
+.PHONY: model bench function bridge checks-faults early spares-placed spares-final route-result equivalence own-checks signoff-level correlation clock-reports signoff ci handoff
 
 model:
 	python3 model/make_cases.py --check
@@ -170,6 +171,13 @@ checks-faults:
 early: $(BUILD)/place/place.odb
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place/place.def --out build/signoff/$(LEVEL).early
 
+# Spare groups of the placed and the final layout
+spares-placed: $(BUILD)/place/place.odb
+	checks/spares $(BUILD)/place/place.def $(SPARES) $(CHAINS) --out build/checks/$(LEVEL)/spares_placed
+
+spares-final: $(BUILD)/final/$(LEVEL).odb
+	checks/spares $(BUILD)/final/$(LEVEL).def $(SPARES) $(CHAINS) --out build/checks/$(LEVEL)/spares
+
 # Router violations and slack after the ECO against the open items
 route-result: $(BUILD)/final/$(LEVEL).odb
 	checks/route_result $(LEVEL) $(ROUTED)
@@ -189,6 +197,7 @@ UTILIZATION_TOLERANCE := 1
 
 own-checks: $(BUILD)/final/$(LEVEL).gds
 	checks/utilization $(BUILD)/final/$(LEVEL).def $(UTILIZATION_$(LEVEL)) $(UTILIZATION_TOLERANCE)
+	checks/spares $(BUILD)/final/$(LEVEL).def $(SPARES) $(CHAINS) --out build/checks/$(LEVEL)/spares
 	checks/accumulate_path $(BUILD)/final/$(LEVEL).v
 	checks/dly_ties $(BUILD)/final/$(LEVEL).v
 	checks/topmetal2 $(BUILD)/final/$(LEVEL).gds
@@ -254,7 +263,7 @@ VIEW_MODES := func shift
 
 handoff:
 	@test -n "$(HANDOFF)" || { echo "handoff: HANDOFF names no folder"; exit 1; }
-	@for file in $(FINAL)/$(LEVEL).odb $(FINAL)/$(LEVEL).def $(SIGNED)/report.json $(CHAINS); do \
+	@for file in $(FINAL)/$(LEVEL).odb $(FINAL)/$(LEVEL).def $(SIGNED)/report.json $(CHAINS) $(SPARES); do \
 	  test -f $$file || { echo "handoff: missing $$file; run make final and make signoff-level LEVEL=$(LEVEL) first"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF)
@@ -273,6 +282,9 @@ handoff:
 	@log=$(HANDOFF)/abstract.log; LEVEL=$(LEVEL) IN_DB=$(FINAL)/$(LEVEL).odb OUT_DIR=$(HANDOFF) \
 	  $(call place_and_route,$(PNR_THREADS),flow/abstract.tcl,$$log) > /dev/null || { tail -n 20 $$log; exit 1; }; \
 	  grep '^handoff:' $$log
+	@echo "handoff: writing the spare-cell list"
+	checks/spares $(FINAL)/$(LEVEL).def $(SPARES) $(CHAINS) --out $(HANDOFF)/reports/spares
+	cp $(HANDOFF)/reports/spares/spares.tsv $(HANDOFF)/$(LEVEL)_spares.tsv
 	python3 flow/handoff_files.py --level $(LEVEL) --final $(FINAL) --signed $(SIGNED) --chains $(CHAINS) \
 	  --out $(HANDOFF) --corners $(CORNERS) --view-modes $(VIEW_MODES) --command "make handoff $(MAKEOVERRIDES)"
 	@status=0; \
@@ -297,7 +309,7 @@ ci:
 
 .PHONY: $(addprefix ci-,$(LEVELS))
 $(addprefix ci-,$(LEVELS)): ci-%:
-	ECO_ROUNDS=$(CI_ECO_ROUNDS) $(MAKE) -j 1 final early check-floorplan route-result equivalence LEVEL=$*
+	ECO_ROUNDS=$(CI_ECO_ROUNDS) $(MAKE) -j 1 final early check-floorplan spares-placed spares-final route-result equivalence LEVEL=$*
 
 clean:
 	rm -rf $(BUILD)

@@ -247,14 +247,21 @@ proc clock_port {iterm} {
 
 # Scan chains
 # Sixteen chains from scan_in[i] to scan_out[i], 15 on clk and one on
-# hclk, cover every scan flip-flop once.
+# hclk, cover every scan flip-flop once. A spare flip-flop whose output is
+# open is on no chain; one that a change has put to use must be.
 set faults {}
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {[regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} {
-        incr scan_flops
+        if {[string match spare_* [$inst getName]] && [[$inst findITerm Q] getNet] eq "NULL"} {
+            incr spare_flops
+        } else {
+            incr scan_flops
+        }
     }
 }
+puts "check: $scan_flops scan flip-flops, $spare_flops spare flip-flops left out of the chains"
 set on_chains 0
 set clocks {}
 set lengths {}

@@ -73,7 +73,7 @@ proc repair_clock_slews {aim split_limit} {
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
+        if {$driver eq "NULL" || [string match spare_* [[$driver getInst] getName]]} continue
         set worst 0
         set loads {}
         foreach iterm [$net getITerms] {

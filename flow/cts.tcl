@@ -213,10 +213,11 @@ puts "cts: trunk of $trunk_count buffers to [dict size $taps] taps"
 # Only the listed nets get trees. The gates' trees are built first, so that
 # the taps' trees, built next, balance each region's free registers against
 # the gates' finished subtrees. The memories' gates get their clocks from
-# the trunk further below.
+# the trunk further below. A spare gate drives its group's flip-flops
+# directly and gets no tree.
 set gate_nets {}
 foreach inst [$block getInsts] {
-    if {[regexp {lgcp} [[$inst getMaster] getName]] && $inst ni $memory_gates} {
+    if {[regexp {lgcp} [[$inst getMaster] getName]] && $inst ni $memory_gates && ![string match spare_* [$inst getName]]} {
         lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
@@ -263,13 +264,14 @@ puts "cts: [expr {[llength $swapped] - $restored}] of [llength $swapped] tree bu
 estimate_parasitics -placement
 
 # Tell the registers below a net
+# Spare flip-flops never toggle, so they do not count.
 proc registers_below {net} {
     set pins {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if {[$master isBlock]} continue
+        if {[$master isBlock] || [string match spare_* [$inst getName]]} continue
         set output ""
         foreach other [$inst getITerms] {
             if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {

@@ -192,7 +192,7 @@ def mode_stem(mode, stem):
 # Check that every view is there
 timing_views = {(mode, corner): f"{mode_stem(mode, level)}_{corner}.lib" for mode in args.view_modes for corner in args.corners}
 clock_reports = [os.path.join("reports", f"{mode_stem(mode, 'clocks')}_{corner}.txt") for mode in args.view_modes for corner in args.corners]
-expected = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}_pins.csv", f"{level}_scan_chains.txt"]
+expected = [f"{level}.gds", f"{level}.lef", f"{level}.v", f"{level}_pins.csv", f"{level}_scan_chains.txt", f"{level}_spares.tsv"]
 expected += [f"{level}_{corner}.spef" for corner in args.corners]
 expected += list(timing_views.values())
 expected += [f"{level}_{mode}_{corner}.sdc" for mode in modes for corner in args.corners]

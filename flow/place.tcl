@@ -59,6 +59,11 @@ source [file join [file dirname [info script]] gate_copies.tcl]
 set ::scan_chains_file $out_dir/scan_chains.txt
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# Add the spare groups
+# They come after the stitch, so that no spare flip-flop joins a chain, and
+# are fixed before the legalization below moves the other cells off them.
+source [file join [file dirname [info script]] spares.tcl]
+
 # Buffer the ports
 # This comes after the stitch, which gives scan_in its first loads.
 buffer_ports
@@ -69,6 +74,7 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$repair_tool_
 
 # Legalize, then mend the few nets that legalizing stretched
 detailed_placement
+write_spare_list $out_dir/spares.tsv
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$repair_tool_options
 detailed_placement

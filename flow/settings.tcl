@@ -101,6 +101,23 @@ set read_register_gap 14.0
 set slew_margin 20
 set cap_margin 30
 
+# Spare cells
+# Spares take at most 0.6 point of utilization. Strong groups stand about
+# every 200 um along the spine, general groups at steps of at least 250 um
+# along the channels, and three groups' area is held back for the cells
+# that those lines leave out of reach. The rest of the budget goes to the
+# farthest cells while they lie over spare_reach_floor from a group. Every
+# cell must then lie within spare_reach of a group's centre, 20 um inside
+# the rule's 350 um for what the tree and the repairs add.
+set spare_budget_points 0.6
+set spare_spine_step 240.0
+set spare_channel_step 250.0
+set spare_reserve 3
+set spare_reach 330.0
+set spare_reach_floor 150.0
+set spare_line_offset 20.0
+set spare_pin_front 40.0
+
 # Clock tree
 # The tree is built of the two largest buffers, whose delay changes least
 # with load. The smaller ones are slower by their own delay, and a tree
