@@ -147,7 +147,7 @@ check-floorplan: $(BUILD)/place/place.odb
 	LEVEL=$(LEVEL) IN_DB=$< $(call place_and_route,$(PNR_THREADS),flow/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
 
 # Reference model and generated cases
-.PHONY: model bench function bridge checks-faults early spares-placed spares-final route-result equivalence own-checks signoff-level correlation clock-reports signoff ci handoff
+.PHONY: model bench function bridge checks-faults early spares-placed spares-final mask-paths route-result equivalence own-checks signoff-level correlation clock-reports signoff ci handoff
 
 model:
 	python3 model/make_cases.py --check
@@ -225,6 +225,14 @@ clock-reports:
 	mkdir -p $(CLOCK_CHECKS); checks/power_groups build/signoff/$(LEVEL)/power/instances.tsv > $(CLOCK_CHECKS)/power_groups.txt; \
 	  status=$$?; cat $(CLOCK_CHECKS)/power_groups.txt; exit $$status
 	checks/clock_slew $(BUILD)/final/$(LEVEL).def build/signoff/$(LEVEL)/parasitics --jobs $(CLOCK_SESSIONS) --out $(CLOCK_CHECKS)/clock_slew
+
+# Slack of the lane mask's paths at the slow and the fast corner, on sign-off's extraction
+mask-paths:
+	@for corner in slow fast; do \
+	  spef=$$(ls build/signoff/$(LEVEL)/parasitics/$${corner}_*.spef); \
+	  MASK_LAYOUT=$(BUILD)/final/$(LEVEL).def MASK_CORNER=$$corner MASK_SDC=constraints/func.sdc MASK_SPEF=$$spef \
+	    openroad -no_splash -exit -threads 2 flow/mask_paths.tcl | grep '^mask_paths:' || exit 1; \
+	done
 
 # Both levels from a clean checkout to GDS, with sign-off and the own checks
 # Both levels are judged even when the first fails, and the target then fails.

@@ -27,10 +27,16 @@ source [file join [file dirname [info script]] bands.tcl]
 set clock_net [$block findNet clk]
 set units {}
 set memory_gates {}
+set spare_gates {}
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
     lassign [$inst getLocation] x y
     set weight 1
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_gates $inst
+        $iterm disconnect
+        continue
+    }
     if {[regexp {lgcp} [[$inst getMaster] getName]]} {
         set loads [lsearch -all -inline -not [[[$inst findITerm GCLK] getNet] getITerms] [$inst findITerm GCLK]]
         if {[lsearch -exact [lmap load $loads {[[$load getInst] getMaster] isBlock}] 1] >= 0} {
@@ -450,6 +456,67 @@ estimate_parasitics -placement
 # A memory on a pad or a tap net slows its region a little, and a pad that
 # feeds a memory stays.
 pad_pass 4
+
+# Hang each spare gate on a leaf of its region's tree
+# A spare gate sorted into a region like a register got a branch of its own
+# from the tap, balanced down to the registers' depth: 77 buffers on the
+# base and 89 on the revision served spare gates alone and ran on every
+# cycle. Each spare gate instead takes the nearest net of a region's tree
+# above its gates that drives registers or gates and has a load to spare
+# under the fanout limit, on the gate's side of every band, and one further
+# than spare_leaf_reach is reported. Its clock pin then arrives with that
+# net's registers.
+proc free_leaves {net} {
+    set leaves {}
+    set ends 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {_buf_|_inv_} [[$inst getMaster] getName]]} {
+            lappend leaves {*}[free_leaves [[$inst findITerm [expr {[regexp {_inv_} [[$inst getMaster] getName]] ? "Y" : "X"}]] getNet]]
+        } else {
+            incr ends
+        }
+    }
+    if {$ends > 0} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+set leaves {}
+dict for {region tap} $taps {
+    foreach net [free_leaves [[[lindex $tap 0] findITerm X] getNet]] {
+        set driver [[$net getFirstOutput] getInst]
+        lassign [$driver getLocation] x y
+        lappend leaves [list $net $x $y]
+    }
+}
+set reach [expr {$spare_leaf_reach * $dbu}]
+set farthest 0
+foreach gate $spare_gates {
+    lassign [$gate getLocation] gx gy
+    set choice ""
+    set best 0
+    foreach leaf $leaves {
+        lassign $leaf net x y
+        set distance [expr {abs($x - $gx) + abs($y - $gy)}]
+        if {[llength [$net getITerms]] > $clock_cluster_size || [crosses_band $x $y $gx $gy]} continue
+        if {$choice eq "" || $distance < $best} {
+            set choice $net
+            set best $distance
+        }
+    }
+    if {$choice eq ""} {
+        error "cts: no leaf with a load to spare for [$gate getName]"
+    }
+    if {$best > $reach} {
+        puts [format "cts: %s takes %s at %.0f um, beyond %.0f um" [$gate getName] [$choice getName] [expr {$best / double($dbu)}] $spare_leaf_reach]
+    }
+    set farthest [expr {max($farthest, $best)}]
+    [$gate findITerm CLK] connect $choice
+}
+puts [format "cts: %d spare gates hung on free leaves, the farthest %.0f um from its driver" [llength $spare_gates] [expr {$farthest / double($dbu)}]]
+estimate_parasitics -placement
 
 # Give the trunk the tree's wiring rule
 # The tree builder gives its upper nets a rule of wider spacing, and the

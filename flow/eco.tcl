@@ -131,7 +131,7 @@ if {[info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) ne ""} {
 # up to eco_rounds.
 # Score a round: met timing first, then fewest misses, then the worse slack
 proc round_score {setup hold misses} {
-    return [list [expr {$setup >= 0 && $hold >= 0 ? 1 : 0}] [expr {-$misses}] [expr {min($setup, $hold)}]]
+    return [list [expr {$setup >= $::setup_target && $hold >= 0 ? 1 : 0}] [expr {-$misses}] [expr {min($setup, $hold)}]]
 }
 
 proc better {score best} {
@@ -183,7 +183,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
         } elseif {$best_round < $round - 2} {
             break
         }
-        if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_misses + $cap_misses + $fanout_misses == 0} {
+        if {$setup_slack >= $setup_target && $hold_slack >= 0 && $slew_misses + $cap_misses + $fanout_misses == 0} {
             break
         }
     }

@@ -44,15 +44,35 @@ foreach gate $gates {
             dict lappend by_zone $zone $iterm
         }
     }
-    if {$memory || [dict size $by_zone] == 0} continue
-    set largest [tcl::mathfunc::max {*}[lmap {zone iterms} $by_zone {llength $iterms}]]
+    if {$memory || [dict size $by_zone] + [llength $spine] == 0} continue
+    set largest [tcl::mathfunc::max 0 {*}[lmap {zone iterms} $by_zone {llength $iterms}]]
+    set kept {}
     foreach entry $spine {
         lassign $entry iterm y
         set level [zone_level $y]
         if {[llength $spine] > $largest} {
-            set level s
+            lappend kept $entry
+        } else {
+            dict lappend by_zone [expr {[dict exists $by_zone $level] ? $level : "s"}] $iterm
         }
-        dict lappend by_zone [expr {[dict exists $by_zone $level] ? $level : "s"}] $iterm
+    }
+
+    # Split a spine group along the spine's height
+    # A hit FIFO entry's registers follow the hit pins along the west edge,
+    # over 1,200 um in release 1.4's placement against about 1,000 in
+    # release 1.2's, and its subtree then set the latest region's arrival.
+    # Parts of about spine_copy_span each keep their subtrees short.
+    if {$kept ne {}} {
+        set kept [lsort -integer -index 1 $kept]
+        set span [expr {[lindex $kept end 1] - [lindex $kept 0 1]}]
+        set parts [expr {max(1, round($span / ($spine_copy_span * $dbu)))}]
+        set size [expr {double([llength $kept]) / $parts}]
+        for {set part 0} {$part < $parts} {incr part} {
+            set zone [expr {$parts == 1 ? "s" : "s[expr {$part + 1}]"}]
+            foreach entry [lrange $kept [expr {round($part * $size)}] [expr {round(($part + 1) * $size) - 1}]] {
+                dict lappend by_zone $zone [lindex $entry 0]
+            }
+        }
     }
     if {[dict size $by_zone] < 2} continue
     set groups [lsort -decreasing -command [list apply {{by_zone a b} {
@@ -79,7 +99,11 @@ puts "place: $copies gate copies"
 # Move each gate among its registers
 # The placer puts a gate near its enable, which may lie across a band from
 # the registers. In the channel with most of them, the gate goes to their
-# centre, so that its output net stays inside the zone.
+# centre, so that its output net stays inside the zone. A memory's gate
+# goes just outside the memory's clock pin, on the side that the pins face:
+# placed 98 um away from it, one drove the pin at 151 to 161 ps, over the
+# clock network's 150 ps.
+set gap [expr {round($read_register_gap * $dbu)}]
 foreach gate [$block getInsts] {
     if {![regexp {lgcp} [[$gate getMaster] getName]]} continue
     set output [[$gate findITerm GCLK] getNet]
@@ -91,6 +115,11 @@ foreach gate [$block getInsts] {
         set load [$iterm getInst]
         if {[[$load getMaster] isBlock]} {
             set memory 1
+            set pin [$iterm getBBox]
+            set box [$load getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set y [expr {[$pin yMin] - [$box yMin] < [$box yMax] - [$pin yMax] ? [$box yMin] - $gap : [$box yMax] + $gap}]
+            $gate setLocation $x $y
             break
         }
         lassign [$load getLocation] x y

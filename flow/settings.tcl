@@ -135,6 +135,12 @@ set clock_cluster_diameter 200.0
 # tree under its tap is four or five levels deep and spans at most about
 # 500 um (see the specification's clock tree).
 set clock_region_sinks 700
+# A spare gate takes its clock from the nearest free leaf of its region's
+# tree; one further than the leaf clusters' diameter is reported.
+set spare_leaf_reach 200.0
+# A gate whose registers lie along the spine gets a copy for each part of
+# about this height (see gate_copies.tcl).
+set spine_copy_span 600.0
 # The trunk's buffers stand at most this far apart along their lines. A
 # stage of sg13g2_buf_16 costs about 0.13 ns at the slow corner before its
 # wire, so long stages keep the trunk short, and 700 um of wire keeps its
@@ -182,9 +188,12 @@ set antenna_cell sg13g2_antennanp
 # fast corner at its minimum, 12% over and under what extraction gives, so
 # the ECO scales its extraction alike. It extracts as sign-off does, and its
 # readings then lay within 12 ps of sign-off's on the 100 worst endpoints of
-# each corner (base level of run 5), so a small setup margin is kept.
+# each corner (base level of run 5). The release holds setup at the slow
+# corner to setup_target, so a round counts as met only there, and the
+# repairs aim 0.05 ns past it.
 set corner_cap_scale {slow 1.12 fast 0.88}
-set eco_setup_margin 0.05
+set setup_target 0.15
+set eco_setup_margin 0.20
 # The ECO's first round takes out a hold buffer whose path keeps this much
 # hold slack without it, at both corners on the extracted routes: the
 # repairs of the earlier stages, on estimated wires and a tree not yet

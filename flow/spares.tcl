@@ -10,7 +10,9 @@ set clock_net [$block findNet clk]
 
 # Mixes
 # Each entry is a master and a count. The register group's flip-flops hang
-# on two leaf buffers of eight, the kit's fanout limit.
+# on two leaf buffers of eight, the kit's fanout limit. They are
+# sg13g2_buf_4: two sg13g2_buf_8 loaded the group's clock gate to 162 ps
+# of slew, over the clock network's 150 ps.
 set spare_mix(general) {
     sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_2 2 sg13g2_and2_1 1 sg13g2_or2_1 1
     sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_xor2_1 1 sg13g2_mux2_1 1 sg13g2_buf_4 1
@@ -18,7 +20,7 @@ set spare_mix(general) {
 }
 set spare_mix(strong) [string map {"sg13g2_buf_4 1" "sg13g2_buf_8 2"} $spare_mix(general)]
 set spare_mix(register) {
-    sg13g2_sdfrbpq_1 16 sg13g2_slgcp_1 1 sg13g2_buf_8 2 sg13g2_nor4_1 4 sg13g2_nand4_1 1
+    sg13g2_sdfrbpq_1 16 sg13g2_slgcp_1 1 sg13g2_buf_4 2 sg13g2_nor4_1 4 sg13g2_nand4_1 1
     sg13g2_inv_2 4 sg13g2_and2_1 2 sg13g2_a21o_1 16 sg13g2_tielo 18 sg13g2_tiehi 1
 }
 set spare_rows(general) 4
@@ -223,7 +225,7 @@ proc place_group {group kind zone x y} {
     [$gate findITerm GCLK] connect $gated
     set flops [dict get $insts sg13g2_sdfrbpq_1]
     if {$kind eq "register"} {
-        set leaves [dict get $insts sg13g2_buf_8]
+        set leaves [dict get $insts sg13g2_buf_4]
         foreach leaf $leaves n {0 1} {
             [$leaf findITerm A] connect $gated
             set net [odb::dbNet_create $block spare_${group}_leaf_$n]

@@ -18,7 +18,7 @@ MARGIN = 10.08
 GENERAL = [("nand2", 2), ("nor2", 2), ("inv_2", 2), ("and2", 1), ("or2", 1), ("a21oi", 1), ("o21ai", 1), ("xor2", 1),
            ("mux2", 1), ("buf_4", 1), ("dlygate4sd3", 1), ("sdfrbpq", 2), ("slgcp", 1), ("tielo", 5), ("tiehi", 1)]
 STRONG = [(token, count) for token, count in GENERAL if token != "buf_4"] + [("buf_8", 2)]
-REGISTER = [("sdfrbpq", 16), ("slgcp", 1), ("buf_8", 2), ("nor4", 4), ("nand4", 1), ("inv_2", 4), ("and2", 2), ("a21o", 16),
+REGISTER = [("sdfrbpq", 16), ("slgcp", 1), ("buf_4", 2), ("nor4", 4), ("nand4", 1), ("inv_2", 4), ("and2", 2), ("a21o", 16),
             ("tielo", 18), ("tiehi", 1)]
 MIXES = {"general": (GENERAL, 4), "strong": (STRONG, 4), "register": (REGISTER, 8)}
 MACRO = ("u_memory.u_macro", "RM_IHPSG13_1P_256x32_c2_bm_bist", 20.16, 400.26, "N")
@@ -63,7 +63,7 @@ def spare_group(group, kind, zone, x, first_row, clock_net):
     gated = f"spare_{group}_gclk"
     pins[gate]["CLK"] = clock_net
     pins[gate]["GCLK"] = gated
-    leaves = [row["cell"] for row in placed if kind == "register" and row["master"] == "sg13g2_buf_8"]
+    leaves = [row["cell"] for row in placed if kind == "register" and row["master"] == "sg13g2_buf_4"]
     for index, leaf in enumerate(leaves):
         pins[leaf]["A"] = gated
         pins[leaf]["X"] = f"spare_{group}_leaf_{index}"
