@@ -217,7 +217,7 @@ for {set round 1} {$round <= $eco_rounds + 1} {incr round} {
     remove_fillers
     global_route -start_incremental
     trim_hold_buffers $hold_trim_spare
-    set clock_changes [repair_clock_slews $clock_slew_aim $clock_slew_limit]
+    set clock_changes [repair_clock_slews $clock_slew_aim $clock_slew_split]
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin {*}$repair_tool_options
     repair_timing -setup -setup_margin $eco_setup_margin
     if {$clock_changes == 0 || $hold_slack < 0 || $round == $eco_rounds} {

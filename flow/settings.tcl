@@ -154,6 +154,9 @@ set clock_pad_delay 0.10
 # detailed routes and extraction, and in the ECO where they pass the limit.
 set clock_slew_aim 0.130
 set clock_slew_limit 0.150
+# The ECO splits a clock net from 145 ps on its own reading: sign-off read
+# 150.1 ps at a tree buffer's input that the ECO had left at 150 ps.
+set clock_slew_split 0.145
 # Each memory's clock leads its registers by this much at the slow corner.
 # The lead shrinks to about 0.42 of that at the fast corner, where it must
 # cover the macros' input hold (up to 0.45 ns) less the fastest path into
