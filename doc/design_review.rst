@@ -368,15 +368,17 @@ not from a layout.
 Release 1.3: the lane mask as an ECO
 ------------------------------------
 
-The plan of release 1.3 (specification, section Release 1.3: lane mask) was
-read against the requirements before its patch was built, and cases 38 to 42
+The plan of release 1.3 (release 1.3's specification, section Release 1.3:
+lane mask) was read against the requirements before its patch was built, and cases 38 to 42
 were found. A reviewer with no part in the plan then read the requirements
 and that section, worked cases through it with the first trial on release
 1.2's base database, and found cases 43 to 49. Tests named ``test=...`` are
 runs of the patched testbench. Run 56, the build of release 1.3, ran every
 test and check named in the last column on both ECO levels (the testbench
 within sign-off's bench, coverage, mutant and gate-level checks), and each
-passed.
+passed. The ECO levels and their checks stay with release 1.3's commit. From
+release 1.4 the lane mask is in the RTL, and the tests of cases 41, 42 and 49
+run in the merged testbench in every build.
 
 .. list-table::
    :header-rows: 1
@@ -500,3 +502,156 @@ passed.
      - minor
      - the interface excepts the register itself
      - ``test=ahb`` of the patched testbench
+
+Release 1.4: the lane mask in the RTL, spare cells
+--------------------------------------------------
+
+The plan of release 1.4 was read once against the requirements before the
+flow was built, and cases 50 to 54 were found. A reviewer with no part in
+the specification's section "Spare cells" then read the requirements and
+that section, worked cases through it against the flow's scripts and the
+records of runs 51 and 56, and found cases 55 to 63.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 50
+     - Spare groups made after global placement reach the scan stitch, which
+       traces each scan flip-flop's clock to a port and stops at the first
+       spare; made after it, about 150 spare flip-flops on no chain fail the
+       chain check that counts every scan flip-flop
+     - serious
+     - the groups are made after the stitch; the chain check leaves out
+       spare flip-flops whose output is open and reports how many
+     - ``make check-floorplan`` (in CI) and the scan shift simulation of
+       both final netlists
+   * - 51
+     - The project's prover refuses the spare flip-flops, which nothing
+       reads, so the proof fails on both levels
+     - serious
+     - ``checks/gate_copies`` takes the spare cells out of the prover's copy
+       after checking that no spare output reaches the design; a real dead
+       register still fails
+     - the proof of both final netlists in CI and in the release build;
+       ``checks/run_faults`` (a netlist with a spare output wired in fails)
+   * - 52
+     - A spare flip-flop with its clock tied low cannot be clocked in metal:
+       nearly every leaf is gated, the leaves are at the fanout of 8 and the
+       clock pins read 147 to 149 ps against 150 ps
+     - serious
+     - each group's own clock gate, with enable and test enable tied low,
+       clocks the group's flip-flops and is hung on a free leaf of its
+       region's tree with a load to spare (as a unit of its own it got a
+       branch of its own, 77 and 89 buffers that ran on every cycle, in
+       run 58)
+     - the spare check's clocking rule, the clock report and the
+       clock-slew check on both final layouts
+   * - 53
+     - The first mix and density did not serve a realistic change: 4 to 8
+       flip-flops near any point, seven spine groups with one
+       ``sg13g2_buf_4``, no delay cell, no free tie-high
+     - moderate
+     - the mix follows the block's likely changes; a register group of 16
+       flip-flops stands beside the register file; strong groups with two
+       ``sg13g2_buf_8`` line the spine and the corridor; each group holds a
+       delay cell and a free tie-high; 0.6 point of utilization at most
+     - the spare check's inventory, reach and budget rules, and
+       ``checks/utilization`` with and without the spares, on both levels
+   * - 54
+     - The lock's testbench becomes release 1.3's, so releases 1.0 to 1.3
+       fail sign-off's lock check beside the new lock, and main fails it
+       until the merge lands
+     - moderate
+     - the merge lands as one commit that meets the new lock; each release
+       is rebuilt beside the lock it was signed off with, which its own
+       commit carries
+     - sign-off's lock check at the merge commit and in the release build;
+       the README's rebuild instructions
+   * - 55
+     - Spares found by name break once a change uses some: the prover
+       refuses a connected spare, and the chain check and the clock report
+       would leave a used flip-flop out unseen
+     - moderate
+     - the chain check leaves out only spare flip-flops whose output is
+       open; the specification says that a change which uses spares must
+       move the prover's removal, the clock report's exception and the
+       spare check to the spares' connections
+     - ``make check-floorplan``; the rest is open for the first change
+       that uses spares
+   * - 56
+     - The section's group areas were 353.8 and 386.5 um2 against the kit's
+       344.7 and 377.4, and fixed steps in every zone overran the revision's
+       budget
+     - moderate
+     - the areas come from the kit; the channels share the groups by their
+       height and the flow spends the budget from the layout, stopping if it
+       would pass 0.6 point
+     - the placement log and the spare check's budget rule on both levels
+   * - 57
+     - A spare flip-flop put to use has no reset, scan enable or chain place,
+       and a tie-high on its reset leaves it unknown after reset
+     - moderate
+     - the specification says that a change takes the reset from a reset
+       net with a load to spare and splices the flip-flop into a chain
+     - open until the first change that uses spares
+   * - 58
+     - The register group cannot rebuild a change of release 1.3's size:
+       its read terms stood at the response registers and its mask nets took
+       about 117 buffers
+     - moderate
+     - the specification states what the groups serve and that such a
+       change needs new base layers
+     - the specification's section "What the groups serve"
+   * - 59
+     - The spare flip-flops' clock arrival was neither stated nor reported
+     - minor
+     - the specification states it; the clock report lists the spare clock
+       pins apart from the register figures
+     - the clock report of both final layouts
+   * - 60
+     - Nothing kept the clock-slew mending off the spare clock nets, CI ran
+       the spare check on the placement only, and the register group's gate
+       drove two ``sg13g2_buf_8`` inputs, as the mask word's gate did at
+       137.6 ps in run 53
+     - moderate
+     - the mending skips nets driven by a spare; the spare check runs on
+       the placed and the final layouts in CI; the register group's leaves
+       are ``sg13g2_buf_4``, since two ``sg13g2_buf_8`` read 162.5 ps at the
+       gate's output in a trial on the revision (run 58)
+     - the spare check on both final layouts in CI and in the release
+       build; the clock-slew check on both final layouts
+   * - 61
+     - The equivalence rule said that no spare output is connected, which
+       the ties and the clock gate contradict, and the plan's trial on a
+       netlist with spares was missing
+     - minor
+     - no spare output may reach a cell outside the spares; the proof runs
+       on both final netlists with spares before the release build
+     - the proof of both final netlists in CI
+   * - 62
+     - Rules that could not be checked as written: no FIRM in a DEF, fill
+       and decap among the cells within reach, spine and corridor groups on
+       the trunk's lines, a register group in a pin front, the naming of
+       drives
+     - minor
+     - the specification reads FIXED in the DEF, leaves fill and decap out,
+       sets every line's groups 20 um aside, keeps every group out of pin
+       fronts and halos, and gives the naming rule once
+     - the spare check's places, pin-front and reach rules
+   * - 63
+     - Smaller points: the tree buffers of the spare gates were not counted,
+       the power groups had no row for spares, no check gave the
+       utilization without spares, and no spare flip-flop is on ``hclk``
+     - minor
+     - the leaf buffers count with the tree buffers; ``checks/power_groups``
+       has a row for spare cells; ``checks/utilization`` judges both
+       figures; the specification says that a change inside the AHB slave
+       needs new base layers
+     - the clock-slew check's count, the power groups and the utilization
+       of both final layouts

@@ -407,19 +407,25 @@ level and its subtree's depth sets the free registers' depth. A region
 whose units are a few large gates reaches over the area of those gates'
 registers, up to about 1,500 um along the channel, which no band crosses.
 Its leaf clusters may span 200 um because no band lies inside a zone. The
-base has 24 regions (5, 11 and 5 in channels 1 to 3, 3 in the spine) and
-the revision 25 (5, 11 and 5, 4 in the spine).
+base has 25 regions (5, 12 and 5 in channels 1 to 3, 3 in the spine) and
+the revision 24 (5, 11 and 5, 3 in the spine) in run 59.
 
 A gate whose registers lie in two channels gets one copy for each further
 channel, with the same enable and test enable, placed at the centre of the
 registers that it takes, and the gate itself moves to the centre of its
 own registers. Registers in the spine join the copy of the channel at their
 height, unless they outnumber every channel's group, as the hit FIFO
-entries' registers do along the spine's height: those stay together with
-the gate, so the FIFO is not cut. The copies are made after the first
+entries' registers do along the spine's height. Those are sorted by height
+and cut into parts of about 600 um of the spine, and each further part gets
+a copy of its own (suffix ``_s2``, ``_s3``). A FIFO entry's 52 registers
+follow the hit pins along the west edge; in release 1.4's placement they
+spanned about 1,200 um (1,000 um in release 1.2's), and the whole entries'
+subtrees made the latest spine region 0.12 ns later than any channel region
+at the tree stage of the base, which every other region was then padded to. The copies are made after the first
 global placement and legalization and before
 the scan stitch, so that each copy's registers form their own chain
-segment. The base has 76 copies and the revision 74 (run 51). Each copy's enable
+segment. The base has 82 copies and the revision 90 in run 59, 33 and 34 of them
+along the spine. Each copy's enable
 comes from the same register as its original's, up to a channel further
 away, and the setup repair after the tree sees that path like any other.
 The two ways of keeping a gate in one region were both tried (run 45):
@@ -570,9 +576,10 @@ The revision
 The revision has the same zones, trunk lines and pin, with channels of
 211, 407 and 195 um against 240, 461 and 222 um, so the corridor and the
 spine are 110 um shorter and channel 1's taps lie about 110 um nearer to
-the root. Its cells divide into 25 regions (5 in each channel but channel 2
-with 11, 4 in the spine). Its latest region arrives about 0.13 ns earlier
-than the base's on the placement estimate (run 48).
+the root. Its cells divide into 24 regions in run 59 (5 in each channel but
+channel 2 with 11, 3 in the spine). Its latest region arrives about 0.04 ns
+earlier than the base's on the placement estimate (run 59; 0.13 ns in run
+48).
 
 Mending
 ^^^^^^^
@@ -587,8 +594,10 @@ routes still show where the tree builder misjudged a wire. On them, a tree
 net over 130 ps
 gets the next size of its buffer, and a gate over 130 ps gets smaller buffers
 under it. A net still over 150 ps, whose driver is already the largest, is
-split, and the routed ECO does the same on the extracted routes. A split puts
-a buffer's delay on the loads that move, so only a net over the limit is
+split, and the routed ECO does the same on the extracted routes from 145 ps,
+5 ps inside the limit, since sign-off read 150.1 ps on a pin that the ECO had
+left at the limit in a trial (run 58). A split puts
+a buffer's delay on the loads that move, so only a net near the limit is
 split, and how depends on the bands:
 
 - Loads that the net reaches across a band move, those on one side
@@ -933,7 +942,31 @@ Mask paths
 
 The mask nets are static: a mask write needs an empty engine, and the next
 event's first update reaches a lane's L7 register at least ten cycles later.
-They are timed as ordinary single-cycle paths, with no exception.
+They are timed as ordinary single-cycle paths, with no exception. On
+sign-off's extraction of release 1.4's layouts (run 59, ``make mask-paths``,
+functional constraints) the worst paths from the word keep this slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path from the mask word to
+     - Setup, slow, base / revision (ns)
+     - Hold, fast, base / revision (ns)
+   * - a lane's factor register
+     - 2.578 / 3.038
+     - 0.320 / 0.390
+   * - a peak register
+     - 2.238 / 2.288
+     - 0.471 / 0.492
+   * - a read-data register
+     - 4.007 / 3.984
+     - 0.307 / 0.352
+   * - the word's own scan input
+     - 5.337 / 5.328
+     - 0.172 / 0.178
+
+Release 1.3's figures came from trials of its ECO and do not hold for these
+layouts.
 
 Spare cells
 -----------
@@ -961,16 +994,17 @@ each traced to where it lands:
        compare, and a flip-flop with a clock that can be enabled, within a
        few hundred um of any cell, in the channels where the lanes, banks
        and peak finder sit
-   * - a new gated control register beside the register file, such as
-       release 1.3's mask word (16 flip-flops behind a clock gate of their
-       own, an address decode and 16 terms into the read data)
+   * - a new gated control register beside the register file, like the
+       register part of release 1.3's mask word (16 flip-flops behind a
+       clock gate of their own, an address decode and 16 terms into the
+       read data)
      - 16 flip-flops behind one clock gate whose clock is already in the
        tree, the gates of a 16-bit address decode and one AND-OR term for
        each bit, all beside the register file
    * - a hold fix (the hold slack of both levels is about +0.05 ns)
      - a delay cell near any register
-   * - a new net of a few millimetres (release 1.3 needed about 117 buffers
-       on nets of up to 3.8 mm from the register file to the lanes)
+   * - a new net of a few millimetres (release 1.3's nets from the register
+       file to the lanes ran up to 3.8 mm)
      - a strong buffer every few hundred um along the spine and the
        corridor, which carry the vertical traffic, and one in every group
 
@@ -997,19 +1031,19 @@ Groups
        ``sg13g2_buf_4`` and ``sg13g2_dlygate4sd3_1``; 2 ``sg13g2_sdfrbpq_1``
        behind 1 ``sg13g2_slgcp_1``; 5 ``sg13g2_tielo`` and 1 free
        ``sg13g2_tiehi`` (23 cells)
-     - 353.8 um2
+     - 344.7 um2
    * - strong (``s``): spine and corridor
      - as the general group with two ``sg13g2_buf_8`` in place of the
        ``sg13g2_buf_4`` (24 cells)
-     - 386.5 um2
+     - 377.4 um2
    * - register (``reg``): beside the register file, once
      - 16 ``sg13g2_sdfrbpq_1`` behind 1 ``sg13g2_slgcp_1``, whose clock output
-       drives two ``sg13g2_buf_8`` of 8 flip-flops each; 4 ``sg13g2_nor4_1``,
+       drives two ``sg13g2_buf_4`` of 8 flip-flops each; 4 ``sg13g2_nor4_1``,
        1 ``sg13g2_nand4_1`` and 4 ``sg13g2_inv_2`` for an address decode;
        2 ``sg13g2_and2_1`` for a write enable; 16 ``sg13g2_a21o_1`` that each
        fold a bit into the read data; 18 ``sg13g2_tielo`` and 1 free
        ``sg13g2_tiehi`` (65 cells)
-     - 1,536.8 um2
+     - 1,518.7 um2
 
 A group's gates take 27 inputs, its flip-flops 8 (data, scan data, scan
 enable and reset of each) and its clock gate 2 (enable and test enable), so
@@ -1027,71 +1061,101 @@ Budget and placement
 Spare area is at most 0.6 point of utilization on each level: 17,866 um2 of
 the base's free area of 2,977,696 um2 and 16,205 um2 of the revision's
 2,700,768 um2 (free area as in "Floorplan", from the release 1.2 outlines,
-which release 1.4 keeps). That allows the register group and about 44 other
-groups on the base and 40 on the revision. Utilization, counted without the
-spares and with them, stays within one point of 60% and 66%.
+which release 1.4 keeps). With the register group that allows about 46
+groups on the base and 42 on the revision. ``checks/utilization`` counts the
+utilization with the spares and without them, and both must lie within one
+point of 60% and 66%.
 
 The groups are placed by zone (see "Clock tree"), from the placed cells
 after the scan stitch:
 
-- channels: general groups along each channel's middle line, 20 um north
-  of it so that the clock trunk's line stays clear, at equal steps of at
-  most 250 um from the spine's east edge to the core's east edge;
-- spine: strong groups along its middle line, at equal steps of at most
-  175 um over the height where cells lie;
-- corridor: a strong group at the middle of each of its two stretches across
-  the bands (B and C, D and E);
 - register group: at the legal place nearest to the mean place of the
   register file's settings registers (``u_csr``);
-- then, while a placed cell lies more than 330 um (Manhattan) from every
-  group's centre, a general group at the place that brings the most such
-  cells within reach. The 20 um below the rule's 350 um leave room for the
-  cells that the tree and the repairs add later. The flow stops if the
-  groups would pass the budget.
+- spine: strong groups along its middle line, at equal steps of about
+  240 um over the core's height;
+- corridor: a strong group at the middle of each of its two stretches across
+  the bands (B and C, D and E);
+- channels: general groups along each channel's middle line, at most one
+  for each 250 um of the channels' length and no more than the budget
+  leaves after the groups above and a reserve of three groups. The
+  channels share them so that a cell at a channel's edge lies as near a
+  group as it can: each group in turn goes to the channel whose edge would
+  lie farthest from its nearest group, so the tall channel 2 gets steps of
+  about 170 to 190 um and channels 1 and 3 steps of about 350 to 400 um;
+- then, while the budget holds another group and a placed cell lies more
+  than 150 um (Manhattan) from every group's centre, a general group at the
+  middle of the cells near the farthest one that lie as far out as it does.
 
-No group stands in an SRAM's pin front, the strip of the channel 40 um deep
-along a macro's pin edge where its read registers and the banks' write
-logic sit; a group that would is moved out of it along the channel's
-height. A group's cells are put on legal sites in abutted rows, four rows
-for a general or strong group (a box of about 25 by 15 um) and eight for the
-register group (about 50 by 30 um), before the legalization that follows
-the stitch, and are fixed there (``FIRM``): the legalizer moves the other
-cells off them. Every standard cell of the final layout then lies within
-350 um of a group's centre.
+The spine, corridor and channel groups stand 20 um east or north of the
+middle lines, which the clock trunk's buffers follow. The flow stops if a
+placed cell then lies more than 330 um from every group's centre; the 20 um
+below the rule's 350 um leave room for the cells that the tree and the
+repairs add later.
+
+No group stands in an SRAM's pin front, the strip 40 um deep along a
+macro's pin edge where its read registers and the banks' write logic sit,
+nor in a macro's halo. A group's cells are put on legal sites in abutted
+rows, four rows for a general or strong group (a box of about 25 by 15 um)
+and eight for the register group (about 52 by 30 um), at the nearest place
+where the rows are free of macros, halos and pin fronts, before the
+legalization that follows the stitch. They are fixed there (``FIRM`` in the
+database, ``FIXED`` in the DEF), and the legalizer moves the other cells off
+them. Every standard cell of the final layout, fill and decap cells aside,
+then lies within 350 um of a group's centre.
 
 Clocking
 ~~~~~~~~
 
-Each group's clock gate takes ``clk`` as one of the design's clock loads
-before the tree is built, so the tree stage sorts it into the region of its
-place like any other gate, and it becomes a sink of that region's tree. Its
-clock output drives the group's two flip-flops directly (the register
-group's through its two ``sg13g2_buf_8``), and it stays out of the flow's
-list of gates whose nets get trees of their own, so the spares add no tree
-buffers below their gates. Nor are the spare flip-flops counted in the
-regions' arrivals that set the pads. A spare gate's clock pin costs about
+Each group's clock gate is hung on its region's tree once the tree is
+built and padded: it takes the nearest net of the tree above the region's
+gates that drives registers or gates, has a load to spare under the fanout
+limit and lies on the gate's side of every band. Its clock pin then arrives
+with that net's registers, and no buffer serves it alone. Sorted into a
+region like a register in a first trial, each spare gate got a branch of
+its own from the tap, balanced down to the registers' depth, and 77 buffers
+on the base and 89 on the revision served spare gates alone, all running on
+every cycle. Its clock output drives the group's two flip-flops directly
+(the register group's through its two ``sg13g2_buf_4``; two
+``sg13g2_buf_8`` there loaded the gate's output to 162 ps in a trial on the
+revision, over the clock network's 150 ps), and it stays out of the flow's
+list of gates whose nets get trees of their own, so the spares
+add no tree buffers below their gates; the register group's two leaf
+buffers are counted with the tree buffers. The clock-slew mending leaves
+nets driven by a spare alone. Nor are the spare flip-flops counted in the
+regions' arrivals that set the pads. They arrive one gate delay after a
+free register at their gate's place; the clock report lists their clock
+pins apart from the register figures, and sign-off's own skew figures
+count them. A spare gate's clock pin costs about
 3 uW at the typical corner, about 0.15 mW for all groups; it is counted in
 sign-off's clock-network power.
 
 Names, scan and equivalence
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every spare cell is named ``spare_<group>_<cell>_<n>`` (``spare_g17_nand2_0``,
+Every spare cell is named ``spare_<group>_<cell>_<n>``, where the cell is the
+master without ``sg13g2_`` and without a drive of ``_1`` (``spare_g17_nand2_0``,
 ``spare_s3_buf_8_1``, ``spare_reg_sdfrbpq_15``) and every net between spares
 ``spare_<group>_<kind>_<n>``, so that a later ``[frozen]`` table lists the
 spares used with one pattern. Spare gates are marked dont_touch, so that no
-repair sizes, buffers or removes them. The spare flip-flops are left free,
-as the tree builder requires, and the spare check holds them instead.
+repair sizes, buffers or removes them. The spare flip-flops and clock gates
+are left free, because the tree builder moves the gates' clock pins onto
+its tree, and the spare check holds them instead.
 
 The groups are inserted after the scan stitch, so no spare flip-flop is on a
-chain. The chain check leaves out cells named ``spare_`` and reports how
-many; the full-scan figure counts the functional flip-flops only.
+chain. The chain check leaves out spare flip-flops whose output is open and
+reports how many, and the full-scan figure counts the functional flip-flops
+only. A spare flip-flop that a change puts to use must be spliced into a
+chain like any other, and it takes its reset from a reset net with a load to
+spare, since a tie-high on its reset would leave it unknown after reset.
 
 Sign-off's equivalence needs no entry for the spares. The project's own
 prover refuses a register that nothing reads, so it removes the spare cells
 from its copy of each netlist, as it merges gate copies, after checking that
-no spare output is connected; a netlist with a spare output connected fails
-it. A real dead register still fails.
+no spare output reaches a cell outside the spares; a netlist with a spare
+output wired to the design fails it. A real dead register still fails. The
+spares of release 1.4 are all unused, so a later change that uses some must
+take them out of this removal, of the chain check's and the clock report's
+exceptions and of the spare check, by their connections.
 
 The spare check
 ~~~~~~~~~~~~~~~
@@ -1113,10 +1177,23 @@ The spare check
   input from the design's clock tree;
 - no spare flip-flop lies on a scan chain of the stitch's table;
 - each group's cells lie within a box of 30 um (60 um for the register
-  group), no group stands in a pin front, and every standard cell lies
-  within 350 um of a group's centre;
+  group), no group stands in a pin front, and every standard cell, fill and
+  decap cells aside, lies within 350 um of a group's centre;
 - the spare area stays within 0.6 point of utilization.
 
-It runs in CI on the placed design and in ``make signoff`` on the final
-DEFs, and it is seen to fail on layouts with a spare missing, one moved and
-one connected.
+It runs in CI on the placed and the final layouts and in ``make signoff`` on
+the final DEFs, and it is seen to fail on layouts with a spare missing, one
+moved and one connected.
+
+What the groups serve
+~~~~~~~~~~~~~~~~~~~~~
+
+The groups serve a local change: a few gates and a state bit anywhere, a
+hold fix, a register of up to 16 bits beside the register file, and a
+net of a few millimetres along the spine, the corridor or a channel. A
+change of release 1.3's size does not fit them: its 16 read terms stood at
+the response registers, about 630 um from the word, its mask nets took about
+117 buffers where the die holds about 60 spare buffers, and its word's
+reset, scan enable and shift path needed taps. Such a change needs new base
+layers. No spare flip-flop is on ``hclk``, so a change inside the AHB slave
+needs new base layers too.
