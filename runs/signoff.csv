@@ -1,20 +1,23 @@
 name,figure,value
 merbabu_tf,bench_event_cycles,1403
 merbabu_tf,bench_latency_cycles,82
+merbabu_tf,bench_masked_event_cycles,1418
+merbabu_tf,bench_masked_latency_cycles,82
+merbabu_tf,bench_masked_queued_latency_cycles,125
 merbabu_tf,bench_queued_latency_cycles,125
-merbabu_tf,cell_area_um2,1.77996e+06
+merbabu_tf,cell_area_um2,1.80919e+06
 merbabu_tf,core_area_um2,4.53965e+06
 merbabu_tf,die_area_um2,4.63442e+06
-merbabu_tf,excepted_endpoints,7272
+merbabu_tf,excepted_endpoints,7286
 merbabu_tf,exceptions,10
-merbabu_tf,hold_slack_ns,0.051459
+merbabu_tf,hold_slack_ns,0.081542
 merbabu_tf,max_delays_ns,69.999
 merbabu_tf,period_ns,6.666
-merbabu_tf,power_mw,29.2021
-merbabu_tf,setup_slack_ns,0.584082
-merbabu_tf,synth_cells,63964
-merbabu_tf,timed_endpoints,76581
-merbabu_tf,wire_length_um,6.98096e+06
+merbabu_tf,power_mw,30.9333
+merbabu_tf,setup_slack_ns,0.545809
+merbabu_tf,synth_cells,64051
+merbabu_tf,timed_endpoints,76691
+merbabu_tf,wire_length_um,7.1908e+06
 merbabu_tf_eco1,bench_event_cycles,1403
 merbabu_tf_eco1,bench_latency_cycles,82
 merbabu_tf_eco1,bench_masked_event_cycles,1418
@@ -36,20 +39,23 @@ merbabu_tf_eco1,timed_endpoints,76679
 merbabu_tf_eco1,wire_length_um,7.04834e+06
 merbabu_tf_strip,bench_event_cycles,1403
 merbabu_tf_strip,bench_latency_cycles,82
+merbabu_tf_strip,bench_masked_event_cycles,1418
+merbabu_tf_strip,bench_masked_latency_cycles,82
+merbabu_tf_strip,bench_masked_queued_latency_cycles,125
 merbabu_tf_strip,bench_queued_latency_cycles,125
-merbabu_tf_strip,cell_area_um2,1.78226e+06
+merbabu_tf_strip,cell_area_um2,1.80356e+06
 merbabu_tf_strip,core_area_um2,4.26272e+06
 merbabu_tf_strip,die_area_um2,4.35536e+06
-merbabu_tf_strip,excepted_endpoints,7298
+merbabu_tf_strip,excepted_endpoints,7288
 merbabu_tf_strip,exceptions,10
-merbabu_tf_strip,hold_slack_ns,0.076596
+merbabu_tf_strip,hold_slack_ns,0.030933
 merbabu_tf_strip,max_delays_ns,69.999
 merbabu_tf_strip,period_ns,6.666
-merbabu_tf_strip,power_mw,29.4316
-merbabu_tf_strip,setup_slack_ns,0.245581
-merbabu_tf_strip,synth_cells,63964
-merbabu_tf_strip,timed_endpoints,76577
-merbabu_tf_strip,wire_length_um,7.06567e+06
+merbabu_tf_strip,power_mw,29.4772
+merbabu_tf_strip,setup_slack_ns,0.265826
+merbabu_tf_strip,synth_cells,64051
+merbabu_tf_strip,timed_endpoints,76707
+merbabu_tf_strip,wire_length_um,6.94577e+06
 merbabu_tf_strip_eco1,bench_event_cycles,1403
 merbabu_tf_strip_eco1,bench_latency_cycles,82
 merbabu_tf_strip_eco1,bench_masked_event_cycles,1418
