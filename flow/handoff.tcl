@@ -122,12 +122,17 @@ if {$mode ne "func"} {
 }
 set clock_report [open $clock_file w]
 puts $clock_report "clock,sinks,kind,min_ns,mean_ns,max_ns,spread_ns"
+# Spare flip-flops sit behind gates whose enable is tied low, so no clock
+# edge reaches them and they have no arrival.
+set spares 0
 foreach clock {clk hclk} {
     set flops {}
     set macros {}
     foreach pin [all_registers -clock $clock -clock_pins] {
         set cell [get_cells -of_objects $pin]
-        if {[[[$block findInst [get_full_name $cell]] getMaster] isBlock]} {
+        if {[string match spare_* [get_full_name $cell]]} {
+            incr spares
+        } elseif {[[[$block findInst [get_full_name $cell]] getMaster] isBlock]} {
             lappend macros [get_property $pin arrival_max_rise]
         } elseif {![llength [get_pins -quiet -of_objects $cell -filter "is_clock && direction == output"]]} {
             lappend flops [get_property $pin arrival_max_rise]
@@ -145,4 +150,4 @@ foreach clock {clk hclk} {
     }
 }
 close $clock_report
-puts "handoff: wrote $clock_file"
+puts "handoff: wrote $clock_file, $spares spare flip-flops left out"
