@@ -9,23 +9,24 @@ yours. It comes in two floorplans with the same function and ports. The base
 which case you place the revision ``merbabu_tf_strip``. Both sets of views name
 the cell ``merbabu_tf``, so a chip reads the views of one level only.
 
-This guide describes release 1.3, which adds the lane mask (``LANE_MASK``) as
-an ECO on release 1.2's layouts. Its levels are ``merbabu_tf_eco1`` and
-``merbabu_tf_strip_eco1``, whose views replace those of ``merbabu_tf`` and
-``merbabu_tf_strip``. What changes against release 1.2 is given first, below
-the hand-off views. Figures of release 1.3 come from run 56, the release build
-made with ``make signoff`` from a clean checkout of commit ``f399a1d``, which
-rebuilt release 1.2's levels with final DEFs byte for byte as in run 51 and
-made the ECO levels on them, and from the hand-offs of its ECO levels. Every other figure comes from run 51, the release build of
-release 1.2 (commit ``efd5a93``), unless the text names another run. Figures
-of release 1.1 come from run 44 (commit ``a984f6e``).
+This guide describes release 1.4. It holds the lane mask (``LANE_MASK``),
+which release 1.3 added as an ECO, in the RTL, and groups of spare cells in
+the base layers for later metal-only changes, and both levels are
+implemented again: ``merbabu_tf`` and ``merbabu_tf_strip``, whose views
+replace those of release 1.3's ``merbabu_tf_eco1`` and
+``merbabu_tf_strip_eco1``. What changes against release 1.3 is given first,
+below the hand-off views. Figures of release 1.4 come from run 59, the
+release build made with ``make signoff`` from a clean checkout of commit
+``c280d7b``, and from the hand-offs of its levels. Figures of release 1.3
+come from run 56 (commit ``f399a1d``), of release 1.2 from run 51 (commit
+``efd5a93``) and of release 1.1 from run 44 (commit ``a984f6e``), unless
+the text names another run.
 
 Hand-off views
 --------------
 
-You rebuild the views of a level with ``make handoff LEVEL=merbabu_tf_eco1``
-(or ``LEVEL=merbabu_tf_strip_eco1``; ``LEVEL=merbabu_tf`` and
-``LEVEL=merbabu_tf_strip`` give release 1.2's views of the same build). The command reads the level's final database and
+You rebuild the views of a level with ``make handoff LEVEL=merbabu_tf`` (or
+``LEVEL=merbabu_tf_strip``). The command reads the level's final database and
 the sign-off folder that judged it, and writes into ``build/LEVEL/handoff/``.
 ``FINAL``, ``SIGNED`` and ``HANDOFF`` name other folders for the database, the
 sign-off and the views. The build stops if the sign-off was not made on that
@@ -58,6 +59,9 @@ views were made from.
      - ``LEVEL_pins.csv``
    * - Scan chains
      - ``LEVEL_scan_chains.txt``
+   * - Spare cells: group, kind, zone, group centre, cell, master, place and
+       the tie net of each input
+     - ``LEVEL_spares.tsv``
    * - Timing reports of each mode and corner, drop of each rail, clock
        insertion delay of each mode and corner, Liberty checks, sign-off
        summary
@@ -125,6 +129,100 @@ in the hit link was 2.0 ps, in the candidate port 4.7 ps and at the scan ports
 3.9 ps. On run 5's base, views written without the derating of the output arcs
 failed the same check at the slow corner, with outputs up to 192 ps early for
 setup and 195 ps late for hold.
+
+Changes from release 1.3
+------------------------
+
+Release 1.4 is a new implementation of both levels from RTL that holds the
+lane mask. Everything that you wire or time against stays release 1.3's:
+the ports, their function, the register map with ``LANE_MASK`` at 0x0030,
+the port budgets, the modes, the outline (459 rows) and every pin. The
+project's pin comparison found the west, east and south pins of the two
+levels identical (251 pins, 0 differences), and the frozen pin positions of
+release 1.2 are kept by the floorplan. The views' file names return to the
+levels' own names (``merbabu_tf``, ``merbabu_tf_strip``), and the cell of
+both sets of views is still ``merbabu_tf``.
+
+What changes for you:
+
+- Timing views and clock: every cell is placed anew, so the views' arcs and
+  the block's clock insertion differ from release 1.3's by the amounts in
+  the table below. Check the balance of your tree against the new insertion
+  delays before you take the views.
+- Test: the chains keep their ports and count, and every functional
+  flip-flop is on one of them; their lengths follow the new stitch (1,129
+  or 1,130 flip-flops on each ``clk`` chain, 90 on the ``hclk`` chain). Make the
+  patterns from the new chain tables.
+- Spare cells: 47 groups on the base and 42 on the revision, listed in
+  ``LEVEL_spares.tsv`` with each group's kind, zone and centre, each cell's
+  master and place and the tie net of each input. Every input is tied low
+  in its group, every output is open, and each group's clock gate hangs on
+  its region's clock tree with its enable tied low. A later release can
+  rewire them in the metal layers; the specification's section "Spare
+  cells" says what they can serve.
+
+.. list-table:: Clocks, power, views and verdicts, runs 56 and 59
+   :header-rows: 1
+
+   * - Figure
+     - Level
+     - Release 1.3
+     - Release 1.4
+   * - Mean ``clk`` register insertion, slow / typical / fast (ns)
+     - ``merbabu_tf``
+     - 2.158 / 1.378 / 0.946
+     - 2.130 / 1.364 / 0.938
+   * - Mean ``clk`` register insertion, slow / typical / fast (ns)
+     - ``merbabu_tf_strip``
+     - 2.076 / 1.332 / 0.917
+     - 2.093 / 1.336 / 0.916
+   * - Mean ``hclk`` register insertion, slow / typical / fast (ns)
+     - ``merbabu_tf``
+     - 0.833 / 0.556 / 0.395
+     - 0.725 / 0.469 / 0.327
+   * - Mean ``hclk`` register insertion, slow / typical / fast (ns)
+     - ``merbabu_tf_strip``
+     - 0.820 / 0.547 / 0.386
+     - 0.731 / 0.480 / 0.339
+   * - ``clk`` register skew, slow (ns)
+     - base, revision
+     - 0.424, 0.469
+     - 0.447, 0.393
+   * - Worst slew at any pin of the clock network, slow (ps)
+     - base, revision
+     - 149.4, 148.9
+     - 144.9, 143.9
+   * - Power, typical corner, workload, mask 0 (mW)
+     - base, revision
+     - 29.23, 29.46
+     - 30.93, 29.48
+   * - of which clock network (mW)
+     - base, revision
+     - 16.70, 16.89
+     - 18.28, 16.83
+   * - Worst static drop ``VDD`` / ``VSS`` (mV)
+     - base, revision
+     - 1.22 / 1.37, 1.62 / 1.75
+     - 1.02 / 1.39, 1.78 / 1.46
+   * - Largest difference of the Liberty views from flat timing, slow (ps)
+     - base, revision
+     - 11.1, 9.5
+     - 13.7, 11.2
+   * - Sign-off verdict
+     - base, revision
+     - PASS, PASS (frozen passed)
+     - PASS, PASS
+
+The insertion delays come from the hand-offs (without the constraints'
+derates, spare flip-flops left out), the skew from ``checks/clock_report``,
+the power and the verdicts from sign-off, the slews from
+``checks/clock_slew`` and the Liberty differences from the hand-offs'
+checks, each on the final layouts and sign-off parasitics of its run. The
+mean arrival of ``clk`` moves by 28 ps (base) and 17 ps (revision) at the
+slow corner, and that of ``hclk`` by about 0.1 ns, earlier, since the
+register file's registers now sit in a new placement. The Liberty views of
+both modes passed the check against flat timing at every corner on both
+levels.
 
 Changes from release 1.2
 ------------------------

@@ -1,7 +1,7 @@
-Hand-off of ``merbabu_tf`` from run 51
+Hand-off of ``merbabu_tf`` from run 59
 --------------------------------------
 
-Made by ``make handoff LEVEL=merbabu_tf`` at commit ``efd5a93`` with uncommitted changes, from the sign-off in ``build/signoff/merbabu_tf`` (verdict PASS). These excerpts were collected by ``python3 flow/handoff_excerpts.py merbabu_tf /var/cache/merbabu_tf/release16_build/merbabu_tf/handoff --run 'run 51' --out runs/handoff_merbabu_tf.rst``.
+Made by ``make handoff LEVEL=merbabu_tf`` at commit ``2aee9da``, from the sign-off in ``build/signoff/merbabu_tf`` (verdict PASS). These excerpts were collected by ``python3 flow/handoff_excerpts.py merbabu_tf /work/rel14/build/merbabu_tf/handoff --run 'run 59' --out runs/handoff_merbabu_tf.rst``.
 
 .. list-table:: Worst slack in ns, with its path group
    :header-rows: 1
@@ -12,28 +12,28 @@ Made by ``make handoff LEVEL=merbabu_tf`` at commit ``efd5a93`` with uncommitted
      - Hold
    * - func
      - slow_1p08V_125C
-     - +0.584 (clk)
-     - +0.202 (clk)
+     - +0.546 (clk)
+     - +0.268 (clk)
    * - func
      - typ_1p20V_25C
-     - +2.204 (clk)
-     - +0.121 (clk)
+     - +2.120 (path delay)
+     - +0.154 (clk)
    * - func
      - fast_1p32V_m40C
-     - +2.550 (clk)
-     - +0.051 (clk)
+     - +2.545 (path delay)
+     - +0.082 (clk)
    * - shift
      - slow_1p08V_125C
-     - +13.932 (path delay)
-     - +0.202 (clk)
+     - +13.529 (path delay)
+     - +0.268 (clk)
    * - shift
      - typ_1p20V_25C
-     - +16.334 (path delay)
-     - +0.121 (clk)
+     - +16.006 (path delay)
+     - +0.154 (clk)
    * - shift
      - fast_1p32V_m40C
-     - +17.668 (path delay)
-     - +0.051 (clk)
+     - +17.375 (path delay)
+     - +0.082 (clk)
 
 .. list-table:: Liberty views against flat timing, largest difference in ps (verdict PASS)
    :header-rows: 1
@@ -42,13 +42,13 @@ Made by ``make handoff LEVEL=merbabu_tf`` at commit ``efd5a93`` with uncommitted
      - Difference
      - Where
    * - slow_1p08V_125C
-     - +11.1
+     - +13.7
      - AHB setup at ahb_hsize[0] rise
    * - typ_1p20V_25C
-     - +8.9
+     - +10.8
      - AHB setup at ahb_hsize[0] rise
    * - fast_1p32V_m40C
-     - +5.6
+     - +6.8
      - AHB setup at ahb_hsize[0] rise
 
 .. list-table:: Static drop at the workload
@@ -60,15 +60,15 @@ Made by ``make handoff LEVEL=merbabu_tf`` at commit ``efd5a93`` with uncommitted
      - Average (mV)
      - Where
    * - VDD
-     - 1.22
-     - 0.10
-     - 0.11
-     - clkbuf_4_0__f_clknet_tap_s_3 (30.197, 831.147)
+     - 1.02
+     - 0.09
+     - 0.12
+     - _073799_ (45.121, 355.74)
    * - VSS
-     - 1.37
-     - 0.11
-     - 0.11
-     - clkbuf_4_2__f_clknet_tap_s_3 (172.277, 1349.76)
+     - 1.39
+     - 0.12
+     - 0.12
+     - clkbuf_leaf_29_clknet_tap_s_3 (186.197, 1258.44)
 
 Sign-off notes the feed as static, with ideal supplies: VDD over its 39 pin shapes on TopMetal1; VSS over its 44 pin shapes on TopMetal1.
 
@@ -86,75 +86,75 @@ Sign-off notes the feed as static, with ideal supplies: VDD over its 39 pin shap
    * - slow_1p08V_125C
      - clk
      - flops
-     - 16920
-     - 1.9712
-     - 2.1565
-     - 2.3963
-     - 0.4251
+     - 16936
+     - 1.9109
+     - 2.1298
+     - 2.3578
+     - 0.4469
    * - slow_1p08V_125C
      - clk
      - macros
      - 32
-     - 1.0507
-     - 1.1248
-     - 1.1932
-     - 0.1426
+     - 1.0207
+     - 1.1040
+     - 1.1976
+     - 0.1769
    * - slow_1p08V_125C
      - hclk
      - flops
      - 90
-     - 0.8203
-     - 0.8288
-     - 0.8506
-     - 0.0303
+     - 0.7211
+     - 0.7253
+     - 0.7308
+     - 0.0097
    * - typ_1p20V_25C
      - clk
      - flops
-     - 16920
-     - 1.2724
-     - 1.3776
-     - 1.5474
-     - 0.2750
+     - 16936
+     - 1.2137
+     - 1.3640
+     - 1.5167
+     - 0.3030
    * - typ_1p20V_25C
      - clk
      - macros
      - 32
-     - 0.6829
-     - 0.7316
-     - 0.7709
-     - 0.0880
+     - 0.6598
+     - 0.7218
+     - 0.7976
+     - 0.1378
    * - typ_1p20V_25C
      - hclk
      - flops
      - 90
-     - 0.5480
-     - 0.5535
-     - 0.5669
-     - 0.0190
+     - 0.4668
+     - 0.4693
+     - 0.4733
+     - 0.0065
    * - fast_1p32V_m40C
      - clk
      - flops
-     - 16920
-     - 0.8781
-     - 0.9458
-     - 1.0675
-     - 0.1894
+     - 16936
+     - 0.8313
+     - 0.9376
+     - 1.0473
+     - 0.2159
    * - fast_1p32V_m40C
      - clk
      - macros
      - 32
-     - 0.4796
-     - 0.5126
-     - 0.5397
-     - 0.0601
+     - 0.4604
+     - 0.5078
+     - 0.5687
+     - 0.1083
    * - fast_1p32V_m40C
      - hclk
      - flops
      - 90
-     - 0.3898
-     - 0.3935
-     - 0.4022
-     - 0.0123
+     - 0.3245
+     - 0.3270
+     - 0.3300
+     - 0.0056
 
 .. list-table:: Pins by edge, with the supply pins over the block as area
    :header-rows: 1

@@ -1,7 +1,7 @@
-Hand-off of ``merbabu_tf_strip`` from run 51
+Hand-off of ``merbabu_tf_strip`` from run 59
 --------------------------------------------
 
-Made by ``make handoff LEVEL=merbabu_tf_strip`` at commit ``efd5a93`` with uncommitted changes, from the sign-off in ``build/signoff/merbabu_tf_strip`` (verdict PASS). These excerpts were collected by ``python3 flow/handoff_excerpts.py merbabu_tf_strip /var/cache/merbabu_tf/release16_build/merbabu_tf_strip/handoff --run 'run 51' --out runs/handoff_merbabu_tf_strip.rst``.
+Made by ``make handoff LEVEL=merbabu_tf_strip`` at commit ``2aee9da``, from the sign-off in ``build/signoff/merbabu_tf_strip`` (verdict PASS). These excerpts were collected by ``python3 flow/handoff_excerpts.py merbabu_tf_strip /work/rel14/build/merbabu_tf_strip/handoff --run 'run 59' --out runs/handoff_merbabu_tf_strip.rst``.
 
 .. list-table:: Worst slack in ns, with its path group
    :header-rows: 1
@@ -12,28 +12,28 @@ Made by ``make handoff LEVEL=merbabu_tf_strip`` at commit ``efd5a93`` with uncom
      - Hold
    * - func
      - slow_1p08V_125C
-     - +0.246 (clk)
-     - +0.235 (clk)
+     - +0.266 (clk)
+     - +0.146 (clk)
    * - func
      - typ_1p20V_25C
-     - +2.316 (path delay)
-     - +0.145 (clk)
+     - +2.048 (clk)
+     - +0.076 (clk)
    * - func
      - fast_1p32V_m40C
-     - +2.623 (clk)
-     - +0.077 (clk)
+     - +2.480 (clk)
+     - +0.031 (clk)
    * - shift
      - slow_1p08V_125C
-     - +13.398 (path delay)
-     - +0.260 (clk)
+     - +13.312 (path delay)
+     - +0.146 (clk)
    * - shift
      - typ_1p20V_25C
-     - +15.925 (path delay)
-     - +0.145 (clk)
+     - +15.911 (path delay)
+     - +0.076 (clk)
    * - shift
      - fast_1p32V_m40C
-     - +17.366 (path delay)
-     - +0.077 (clk)
+     - +17.342 (path delay)
+     - +0.031 (clk)
 
 .. list-table:: Liberty views against flat timing, largest difference in ps (verdict PASS)
    :header-rows: 1
@@ -42,13 +42,13 @@ Made by ``make handoff LEVEL=merbabu_tf_strip`` at commit ``efd5a93`` with uncom
      - Difference
      - Where
    * - slow_1p08V_125C
-     - +9.5
+     - +11.2
      - AHB setup at ahb_hsize[0] rise
    * - typ_1p20V_25C
-     - +7.7
+     - +8.4
      - AHB setup at ahb_hsize[0] rise
    * - fast_1p32V_m40C
-     - +4.8
+     - +5.0
      - AHB setup at ahb_hsize[0] rise
 
 .. list-table:: Static drop at the workload
@@ -60,15 +60,15 @@ Made by ``make handoff LEVEL=merbabu_tf_strip`` at commit ``efd5a93`` with uncom
      - Average (mV)
      - Where
    * - VDD
-     - 1.62
-     - 0.13
-     - 0.13
-     - u_bridge.u_clk_reset_sync.stage2$_DFF_P__8175 (18.852, 1617.72)
-   * - VSS
-     - 1.75
+     - 1.78
      - 0.15
+     - 0.13
+     - _084854_ (27.47, 1595.49)
+   * - VSS
+     - 1.46
      - 0.12
-     - clkbuf_leaf_11_clknet_tap_s_4 (191.957, 1266.6)
+     - 0.13
+     - _079531_ (208.32, 1606.21)
 
 Sign-off notes the feed as static, with ideal supplies: VDD over its 39 pin shapes on TopMetal1; VSS over its 39 pin shapes on TopMetal1.
 
@@ -86,75 +86,75 @@ Sign-off notes the feed as static, with ideal supplies: VDD over its 39 pin shap
    * - slow_1p08V_125C
      - clk
      - flops
-     - 16920
-     - 1.8960
-     - 2.0746
-     - 2.3541
-     - 0.4581
+     - 16936
+     - 1.9126
+     - 2.0928
+     - 2.3053
+     - 0.3927
    * - slow_1p08V_125C
      - clk
      - macros
      - 32
-     - 0.9110
-     - 1.0542
-     - 1.2275
-     - 0.3165
+     - 0.9217
+     - 1.0573
+     - 1.1505
+     - 0.2288
    * - slow_1p08V_125C
      - hclk
      - flops
      - 90
-     - 0.8136
-     - 0.8196
-     - 0.8291
-     - 0.0156
+     - 0.7262
+     - 0.7305
+     - 0.7368
+     - 0.0107
    * - typ_1p20V_25C
      - clk
      - flops
-     - 16920
-     - 1.2051
-     - 1.3311
-     - 1.5264
-     - 0.3214
+     - 16936
+     - 1.2470
+     - 1.3363
+     - 1.4769
+     - 0.2298
    * - typ_1p20V_25C
      - clk
      - macros
      - 32
-     - 0.5953
-     - 0.6894
-     - 0.8124
-     - 0.2171
+     - 0.6009
+     - 0.6874
+     - 0.7582
+     - 0.1573
    * - typ_1p20V_25C
      - hclk
      - flops
      - 90
-     - 0.5431
-     - 0.5462
-     - 0.5503
-     - 0.0072
+     - 0.4776
+     - 0.4802
+     - 0.4838
+     - 0.0062
    * - fast_1p32V_m40C
      - clk
      - flops
-     - 16920
-     - 0.8171
-     - 0.9168
-     - 1.0704
-     - 0.2534
+     - 16936
+     - 0.8566
+     - 0.9165
+     - 1.0134
+     - 0.1568
    * - fast_1p32V_m40C
      - clk
      - macros
      - 32
-     - 0.4214
-     - 0.4847
-     - 0.5726
-     - 0.1512
+     - 0.4213
+     - 0.4814
+     - 0.5397
+     - 0.1183
    * - fast_1p32V_m40C
      - hclk
      - flops
      - 90
-     - 0.3840
-     - 0.3857
-     - 0.3873
-     - 0.0032
+     - 0.3371
+     - 0.3390
+     - 0.3411
+     - 0.0040
 
 .. list-table:: Pins by edge, with the supply pins over the block as area
    :header-rows: 1
