@@ -680,5 +680,45 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - 1.786
      - ``run56_release13_build.rst``
+   * - 57
+     - both
+     - merge of the lane mask into the RTL; CI on its commit, exit 0 (CI's route result, not sign-off)
+     - +0.364 / +0.326
+     - n/a
+     - +0.080 / +0.047
+     - n/a
+     - 0
+     - n/a
+     - ``run57_lane_mask_merge.rst``
+   * - 58
+     - both
+     - trials A to G of the spare groups and the clock tree; G: sign-off passed but the figure record
+     - +0.546 / +0.264
+     - 0
+     - +0.094 / +0.071
+     - n/a
+     - 0
+     - 1.809 / 1.803
+     - ``run58_spare_trials.rst``
+   * - 59
+     - ``merbabu_tf``
+     - build of 1.4: ``make signoff`` from a clean checkout of ``c280d7b``, exit 0: SIGNOFF PASS on both levels
+     - +0.546
+     - 0
+     - +0.082
+     - n/a
+     - 0
+     - 1.809
+     - ``run59_release14_build.rst``
+   * - 59
+     - ``merbabu_tf_strip``
+     - as base: SIGNOFF PASS
+     - +0.266
+     - 0
+     - +0.031
+     - n/a
+     - 0
+     - 1.804
+     - ``run59_release14_build.rst``
 
 The testbench's mutant runs are recorded in ``bench_mutants.rst``.
