@@ -171,3 +171,19 @@ clock-net splits from 145 ps: on the revision the worst clock-network slew
 fell from 150.1 to 143.9 ps, hold slack from +0.071 to +0.031 ns, and tree
 buffers rose from 3,779 to 3,784; on the base hold went from +0.094 to
 +0.082 ns.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit ``ac16cc7`` (the release commit, the
+hand-off fix and run 59's records and hand-offs), with an empty home folder,
+beside the lock of limits, alone on the machine: exit 0 after 1,219 s::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   check: 17026 scan flip-flops, 108 spare flip-flops left out of the chains
+   check: 17026 scan flip-flops, 98 spare flip-flops left out of the chains
+   spares: PASS    (placed and final layouts of both levels)
+   route_result: PASS
+   equivalence: PROVED equal in 23 s
+   equivalence: PROVED equal in 22 s
+   pin_compare: PASS (251 pins compared, 0 differences)
