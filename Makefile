@@ -2,14 +2,25 @@
 
 LEVEL ?= merbabu_tf
 LEVELS := merbabu_tf merbabu_tf_strip
-ifeq ($(filter $(LEVEL),$(LEVELS)),)
-$(error LEVEL must be one of $(LEVELS))
+# Release 1.5's levels: the edge-column veto as a metal-only ECO on each level above
+ECO_LEVELS := $(addsuffix _eco2,$(LEVELS))
+ifeq ($(filter $(LEVEL),$(LEVELS) $(ECO_LEVELS)),)
+$(error LEVEL must be one of $(LEVELS) $(ECO_LEVELS))
 endif
+ECO_LEVEL := $(filter $(LEVEL),$(ECO_LEVELS))
+START := $(patsubst %_eco2,%,$(LEVEL))
 
 include tools/tools.mk
 
 SYNTH_DIR := build/synth
 NETLIST := $(SYNTH_DIR)/merbabu_tf.v
+
+# Release 1.5's patched copy of the sources and its synthesis
+ECO_SRC := build/eco/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl model tb tests constraints tools checks design.json
+ECO_SYNTH_DIR := build/eco/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/merbabu_tf.v
 BUILD := build/$(LEVEL)
 SDC := constraints/merbabu_tf.sdc
 SETTINGS := flow/settings.tcl
@@ -49,6 +60,7 @@ $(SYNTH_DIR)/inputs.md5: FORCE
 $(NETLIST): $(SYNTH_DIR)/inputs.md5
 	$(call synthesize,$(SYNTH_DIR))
 
+ifeq ($(ECO_LEVEL),)
 # Floorplan
 floorplan: $(BUILD)/floorplan/floorplan.odb
 
@@ -121,8 +133,49 @@ CHAINS := $(BUILD)/place/scan_chains.txt
 PICTURES := $(BUILD)/floorplan.png $(BUILD)/picture.png $(BUILD)/trunk.png
 PICTURE_MARK := --mark '^spare_'
 SPARES := $(BUILD)/place/spares.tsv
+USED_SPARES :=
 HOLD_STAGES := --stage place=$(BUILD)/place/place.def --stage tree=$(BUILD)/cts/cts.def \
   --stage route=$(BUILD)/route/route.def --stage eco=$(BUILD)/eco/eco.def
+
+else
+# Edge-column veto as a metal-only ECO on the start level's final database
+# The start level must be built first (make final LEVEL=$(START)). The
+# script rewires spare cells, routes only the changed nets and writes the
+# level's final database, so it is one stage.
+START_BUILD := build/$(START)
+ECO_DIR := $(BUILD)/veto_eco
+
+$(ECO_DIR)/inputs.md5: FORCE
+	@test -f $(START_BUILD)/final/inputs.md5 || { echo "eco: build $(START) first (make final LEVEL=$(START))"; exit 1; }
+	$(call stamp,flow/veto_eco.tcl flow/veto_eco_map.py flow/veto_eco_route.py checks/netlist.py flow/extract.tcl flow/corner_timing.tcl \
+	  $(SETTINGS) $(wildcard constraints/*.sdc) tools/tools.mk $(START_BUILD)/final/inputs.md5 $(START_BUILD)/place/spares.tsv \
+	  $(START_BUILD)/place/scan_chains.txt $(ECO_SRC)/inputs.md5)
+
+$(ECO_DIR)/$(LEVEL).odb: export ECO_DIR := $(ECO_DIR)
+$(ECO_DIR)/$(LEVEL).odb: export START_DIR := $(START_BUILD)
+$(ECO_DIR)/$(LEVEL).odb: export START_LEVEL := $(START)
+$(ECO_DIR)/$(LEVEL).odb: export ECO_NETLIST := $(ECO_NETLIST)
+$(ECO_DIR)/$(LEVEL).odb: $(ECO_DIR)/inputs.md5 $(ECO_NETLIST)
+	python3 flow/veto_eco_map.py --level $(LEVEL) --start $(START_BUILD)/final/$(START).v --def $(START_BUILD)/final/$(START).def \
+	  --spares $(START_BUILD)/place/spares.tsv --chains $(START_BUILD)/place/scan_chains.txt --patched $(ECO_NETLIST) --out $(ECO_DIR)
+	$(call layout_stage,$(PNR_PLACE_THREADS),flow/veto_eco.tcl,$(START_BUILD)/final/$(START).odb)
+
+$(BUILD)/final/$(LEVEL).odb: $(ECO_DIR)/$(LEVEL).odb
+	mkdir -p $(@D)
+	cp $(ECO_DIR)/$(LEVEL).odb $(ECO_DIR)/$(LEVEL).def $(ECO_DIR)/$(LEVEL).v $(@D)/
+	cp $(ECO_DIR)/spares_used.tsv $(@D)/$(LEVEL)_spares_used.tsv
+
+ROUTED := $(ECO_DIR)
+CHAINS := $(ECO_DIR)/scan_chains.txt
+SPARES := $(START_BUILD)/place/spares.tsv
+USED_SPARES := --used $(BUILD)/final/$(LEVEL)_spares_used.tsv
+PICTURES := $(BUILD)/picture.png $(BUILD)/trunk.png
+PICTURE_MARK := --mark-list $(ECO_DIR)/spares_used.tsv --mark-nets $(ECO_DIR)/nets_changed.tsv
+# The start level's hold buffers count by the stage of the start that added them
+HOLD_STAGES := --stage place=$(START_BUILD)/place/place.def --stage tree=$(START_BUILD)/cts/cts.def \
+  --stage route=$(START_BUILD)/route/route.def --stage eco=$(START_BUILD)/eco/eco.def \
+  --stage start=$(START_BUILD)/final/$(START).def
+endif
 
 # GDS of the final database
 final: $(BUILD)/final/$(LEVEL).gds
@@ -176,15 +229,21 @@ spares-placed: $(BUILD)/place/place.odb
 	checks/spares $(BUILD)/place/place.def $(SPARES) $(CHAINS) --out build/checks/$(LEVEL)/spares_placed
 
 spares-final: $(BUILD)/final/$(LEVEL).odb
-	checks/spares $(BUILD)/final/$(LEVEL).def $(SPARES) $(CHAINS) --out build/checks/$(LEVEL)/spares
+	checks/spares $(BUILD)/final/$(LEVEL).def $(SPARES) $(CHAINS) $(USED_SPARES) --out build/checks/$(LEVEL)/spares
 
 # Router violations and slack after the ECO against the open items
 route-result: $(BUILD)/final/$(LEVEL).odb
 	checks/route_result $(LEVEL) $(ROUTED)
 
 # Final netlist against the RTL
+ifeq ($(ECO_LEVEL),)
 equivalence: $(BUILD)/final/$(LEVEL).gds
 	$(call prove_equal,$(BUILD)/final/$(LEVEL).v,$(SYNTH_DIR)/stages,build/equivalence/$(LEVEL))
+else
+# An ECO level is proved against the patched RTL, from the patched copy
+equivalence: $(BUILD)/final/$(LEVEL).gds $(ECO_NETLIST)
+	cd $(ECO_SRC) && $(call prove_equal,$(CURDIR)/$(BUILD)/final/$(LEVEL).v,$(CURDIR)/$(ECO_SYNTH_DIR)/stages,$(CURDIR)/build/equivalence/$(LEVEL))
+endif
 
 # The project's own checks on a finished level
 # Utilization must lie within one point of its target. The outline is sized
@@ -193,11 +252,13 @@ equivalence: $(BUILD)/final/$(LEVEL).gds
 # would pass an outline that no longer follows from the measured area.
 UTILIZATION_merbabu_tf := 60
 UTILIZATION_merbabu_tf_strip := 66
+UTILIZATION_merbabu_tf_eco2 := 60
+UTILIZATION_merbabu_tf_strip_eco2 := 66
 UTILIZATION_TOLERANCE := 1
 
 own-checks: $(BUILD)/final/$(LEVEL).gds
-	checks/utilization $(BUILD)/final/$(LEVEL).def $(UTILIZATION_$(LEVEL)) $(UTILIZATION_TOLERANCE)
-	checks/spares $(BUILD)/final/$(LEVEL).def $(SPARES) $(CHAINS) --out build/checks/$(LEVEL)/spares
+	checks/utilization $(BUILD)/final/$(LEVEL).def $(UTILIZATION_$(LEVEL)) $(UTILIZATION_TOLERANCE) $(USED_SPARES)
+	checks/spares $(BUILD)/final/$(LEVEL).def $(SPARES) $(CHAINS) $(USED_SPARES) --out build/checks/$(LEVEL)/spares
 	checks/accumulate_path $(BUILD)/final/$(LEVEL).v
 	checks/dly_ties $(BUILD)/final/$(LEVEL).v
 	checks/topmetal2 $(BUILD)/final/$(LEVEL).gds
@@ -242,8 +303,15 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) -j 2 $(addprefix build-,$(LEVELS))
 	checks/pin_compare build/merbabu_tf/final/merbabu_tf.def build/merbabu_tf_strip/final/merbabu_tf_strip.def
+	$(MAKE) eco-model eco-synth
+	checks/reset_sim --rtl build/eco/src/rtl --out build/checks/eco_rtl/reset
+	$(MAKE) -j 2 $(addprefix build-,$(ECO_LEVELS))
+	checks/pin_compare build/merbabu_tf_eco2/final/merbabu_tf_eco2.def build/merbabu_tf_strip_eco2/final/merbabu_tf_strip_eco2.def
+	checks/pin_compare build/merbabu_tf/final/merbabu_tf.def build/merbabu_tf_eco2/final/merbabu_tf_eco2.def --same
+	checks/pin_compare build/merbabu_tf_strip/final/merbabu_tf_strip.def build/merbabu_tf_strip_eco2/final/merbabu_tf_strip_eco2.def --same
 	status=0; \
 	$(MAKE) -j 2 -k $(addprefix judge-,$(LEVELS)) || status=1; \
+	$(MAKE) -j 2 -k $(addprefix judge-,$(ECO_LEVELS)) || status=1; \
 	exit $$status
 
 # Build and judge the levels side by side
@@ -251,12 +319,16 @@ signoff:
 # the other's verdict standing, so the target fails after both are judged.
 # Within a level the steps run in turn, since the reports read sign-off's
 # folder and no prerequisite says so.
-.PHONY: $(addprefix build-,$(LEVELS)) $(addprefix judge-,$(LEVELS))
-$(addprefix build-,$(LEVELS)): build-%:
+.PHONY: $(addprefix build-,$(LEVELS) $(ECO_LEVELS)) $(addprefix judge-,$(LEVELS) $(ECO_LEVELS))
+$(addprefix build-,$(LEVELS) $(ECO_LEVELS)): build-%:
 	$(MAKE) -j 1 final pictures own-checks equivalence LEVEL=$*
 
 $(addprefix judge-,$(LEVELS)): judge-%:
 	$(MAKE) -j 1 signoff-level correlation clock-reports LEVEL=$*
+
+# An ECO level is judged after its start, against which it is held
+$(addprefix judge-,$(ECO_LEVELS)): judge-%:
+	$(MAKE) -j 1 signoff-level correlation clock-reports masks frozen-except eco-delta LEVEL=$*
 
 # Hand-off views of a signed-off level
 # FINAL and SIGNED name the final database and the sign-off folder that
@@ -311,13 +383,73 @@ handoff:
 CI_ECO_ROUNDS := 3
 
 ci:
-	$(MAKE) model function bridge checks-faults
+	$(MAKE) model function bridge checks-faults eco-model eco-function
 	$(MAKE) -j 2 $(addprefix ci-,$(LEVELS))
 	checks/pin_compare build/merbabu_tf/final/merbabu_tf.def build/merbabu_tf_strip/final/merbabu_tf_strip.def
+	$(MAKE) eco-synth
+	$(MAKE) -j 2 $(addprefix ci-,$(ECO_LEVELS))
+	checks/pin_compare build/merbabu_tf_eco2/final/merbabu_tf_eco2.def build/merbabu_tf_strip_eco2/final/merbabu_tf_strip_eco2.def
 
-.PHONY: $(addprefix ci-,$(LEVELS))
+.PHONY: $(addprefix ci-,$(LEVELS) $(ECO_LEVELS))
 $(addprefix ci-,$(LEVELS)): ci-%:
 	ECO_ROUNDS=$(CI_ECO_ROUNDS) $(MAKE) -j 1 final early check-floorplan spares-placed spares-final route-result equivalence LEVEL=$*
+
+# The ECO levels go through their routes, spare check and equivalence on CI's start levels
+$(addprefix ci-,$(ECO_LEVELS)): ci-%:
+	$(MAKE) -j 1 final spares-final route-result equivalence LEVEL=$*
+
+# Release 1.5: the edge-column veto as a metal-only ECO on release 1.4's routed levels
+# The patches in eco/ apply to a copy of the sources under build/eco/src, so
+# rtl/, model/ and tb/ keep release 1.4 and make still rebuilds its levels.
+.PHONY: eco-source eco-synth eco-model eco-function eco-delta frozen-except masks
+
+eco-source: $(ECO_SRC)/applied
+
+$(ECO_SRC)/inputs.md5: FORCE
+	$(call stamp,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort))
+
+$(ECO_SRC)/applied: $(ECO_SRC)/inputs.md5
+	rm -rf $(ECO_SRC)/copy; mkdir -p $(ECO_SRC)/copy
+	cp -r $(ECO_COPIED) $(ECO_SRC)/copy/
+	for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -p1 -s -d $(ECO_SRC)/copy < $$patch || exit 1; done
+	cd $(ECO_SRC)/copy && python3 model/make_cases.py
+	rm -rf $(addprefix $(ECO_SRC)/,$(ECO_COPIED))
+	mv $(ECO_SRC)/copy/* $(ECO_SRC)/; rmdir $(ECO_SRC)/copy
+	touch $@
+
+# Synthesis of the patched copy with the unchanged script
+# The folder is emptied first, because equivalence holds the stages' date
+# against the patched copy's.
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_SRC)/applied
+	rm -rf $(ECO_SYNTH_DIR)
+	cd $(ECO_SRC) && $(call synthesize,../synth)
+
+eco-model: $(ECO_SRC)/applied
+	cd $(ECO_SRC) && python3 model/make_cases.py --check && python3 model/test_model.py
+
+# Testbench, coverage and mutants on the patched copy
+eco-function: $(ECO_SRC)/applied
+	signoff run signoff/merbabu_tf_eco2.toml --only lock,design,bench,coverage,mutants --out build/signoff/eco_function
+
+eco-bench: $(ECO_SRC)/applied
+	signoff run signoff/merbabu_tf_eco2.toml --only lock,design,bench --out build/signoff/eco_bench
+
+# The frozen exceptions of an ECO level against the ECO's list of used spares
+frozen-except:
+	python3 flow/frozen_except.py $(ROUTED)/spares_used.tsv $(ROUTED)/clock_arrivals.tsv signoff/$(LEVEL).toml
+
+# Layer-by-layer comparison of an ECO level's GDS with its start's
+masks:
+	checks/mask_compare build/$(START)/final/$(START).gds $(BUILD)/final/$(LEVEL).gds --out build/checks/$(LEVEL)/masks
+
+# An ECO level's clock, power and routes against its start level's
+eco-delta:
+	checks/eco_delta --start-def build/$(START)/final/$(START).def --eco-def $(BUILD)/final/$(LEVEL).def \
+	  --start-signoff build/signoff/$(START) --eco-signoff build/signoff/$(LEVEL) \
+	  --start-clock build/checks/$(START)/clock/clock_report.tsv --eco-clock build/checks/$(LEVEL)/clock/clock_report.tsv \
+	  --out build/checks/$(LEVEL)/eco_delta
 
 clean:
 	rm -rf $(BUILD)
