@@ -1,6 +1,7 @@
 # Clock arrivals of one corner
 
 source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] .. flow used_spares.tcl]
 read_corner $::env(CLOCK_LAYOUT) $::env(CLOCK_CORNER) $::env(CLOCK_SDC) $::env(CLOCK_SPEF)
 
 set records [open $::env(CLOCK_RECORDS) w]
@@ -85,6 +86,12 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [expr {$value / double($dbu)}]}]
     put_record macro [$inst getName] {*}$corners [$inst isPlaced]
+}
+
+# Write the spares that drive the design
+# Their flip-flops are design registers, the others stay out of the figures.
+dict for {name _} [used_spares $block] {
+    put_record used $name
 }
 
 # Walk each clock and write its gates, sinks, taps and tree nets

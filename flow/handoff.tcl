@@ -1,6 +1,7 @@
 # Hand-off views of one mode and corner
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] used_spares.tcl]
 set level $::env(LEVEL)
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -123,14 +124,16 @@ if {$mode ne "func"} {
 set clock_report [open $clock_file w]
 puts $clock_report "clock,sinks,kind,min_ns,mean_ns,max_ns,spread_ns"
 # Spare flip-flops sit behind gates whose enable is tied low, so no clock
-# edge reaches them and they have no arrival.
+# edge reaches them and they have no arrival. Those that an ECO put to use
+# are design registers.
+set used [used_spares $block]
 set spares 0
 foreach clock {clk hclk} {
     set flops {}
     set macros {}
     foreach pin [all_registers -clock $clock -clock_pins] {
         set cell [get_cells -of_objects $pin]
-        if {[string match spare_* [get_full_name $cell]]} {
+        if {[string match spare_* [get_full_name $cell]] && ![dict exists $used [get_full_name $cell]]} {
             incr spares
         } elseif {[[[$block findInst [get_full_name $cell]] getMaster] isBlock]} {
             lappend macros [get_property $pin arrival_max_rise]
