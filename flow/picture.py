@@ -10,11 +10,13 @@ import klayout.lay as lay
 
 flow_dir = os.path.dirname(os.path.abspath(__file__))
 words = sys.argv[1:]
-mark = None
-if "--mark" in words:
-    at = words.index("--mark")
-    mark = re.compile(words[at + 1])
-    del words[at:at + 2]
+options = {}
+for option in ("--mark", "--mark-list", "--mark-nets"):
+    if option in words:
+        at = words.index(option)
+        options[option] = words[at + 1]
+        del words[at:at + 2]
+mark = re.compile(options["--mark"]) if "--mark" in options else None
 arguments = [word for word in words if word != "--trunk"]
 trunk_only = "--trunk" in words
 def_file, png_file = arguments[:2]
@@ -41,7 +43,28 @@ styles = {
     "clock_cells": (0x000000, 0x000000),
     "pins": (0x000000, 0x000000),
     "marked": (0xe00000, 0xe00000),
+    "label_boxes": (0xffffff, 0x600060),
+    "labels": (None, 0x600060),
+    "listed_wires": (0x00c040, 0x00c040),
+    "listed": (0xff00ff, 0xff00ff),
 }
+
+
+# Read the names in the first column of a table with a header
+def read_list(path, column):
+    with open(path) as text:
+        rows = [line.rstrip("\n").split("\t") for line in text if line.strip()]
+    if not rows or rows[0][0] != column:
+        sys.exit(f"picture: {path} must begin with a header whose first column is {column}")
+    return [dict(zip(rows[0], row)) for row in rows[1:]]
+
+
+listed = {}
+if "--mark-list" in options:
+    listed = {row["cell"]: row.get("role", "") for row in read_list(options["--mark-list"], "cell")}
+listed_nets = set()
+if "--mark-nets" in options:
+    listed_nets = {row["net"] for row in read_list(options["--mark-nets"], "net")}
 
 
 def setting(name):
@@ -152,12 +175,21 @@ if trunk_only:
     clock_names = {name for name in clock_names if re.match(r"^(clk|clknet_(trunk|pad|tap_mem)_\S+)$", name)}
     clock_cell_names = {name for name in clock_cell_names if re.match(r"^clk(trunk|pad|tap)_", name)}
     print(f"picture: the trunk alone, {len(clock_names)} nets and {len(clock_cell_names)} cells")
+listed_shapes = 0
+drawn_nets = set()
 for layer in layout.layer_indexes():
     if not layout.get_info(layer).name.endswith(".WIRE"):
         continue
     for shape in top.shapes(layer).each():
-        if str(shape.property(2)).replace("\\", "") in clock_names:
+        net = str(shape.property(2)).replace("\\", "")
+        if net in clock_names:
             canvas.shapes(layers["clock_wires"]).insert(shape.bbox())
+
+        # Widen the listed nets' wires, which are under a pixel at this scale
+        if net in listed_nets:
+            canvas.shapes(layers["listed_wires"]).insert(shape.bbox().enlarged(int(2 / layout.dbu)))
+            listed_shapes += 1
+            drawn_nets.add(net)
 
 # Colour the cells by the unit that they belong to
 # Fill is left out, and the repairs' cells stay grey.
@@ -171,6 +203,7 @@ regions = [
     ("bus", r"^u_(bridge|csr)\."),
 ]
 marked = 0
+found = {}
 for inst in top.each_inst():
     if inst.cell.name not in sizes or re.match(r"sg13g2_(fill|decap)", inst.cell.name):
         continue
@@ -190,6 +223,32 @@ for inst in top.each_inst():
         box = sizes[inst.cell.name].transformed(inst.dcplx_trans)
         canvas.shapes(layers["marked"]).insert(box.enlarged(6.0, 6.0))
         marked += 1
+    if name in listed:
+        box = sizes[inst.cell.name].transformed(inst.dcplx_trans)
+        canvas.shapes(layers["listed"]).insert(box.enlarged(6.0, 6.0))
+        found[name] = box.center()
+
+# Label the listed cells by role, once for each cluster of cells within 40 um
+# of one another, so that a group's labels do not pile up.
+clusters = []
+for name, place in sorted(found.items(), key=lambda item: (item[1].x, item[1].y)):
+    near = next((cluster for cluster in clusters if any(place.distance(other) < 40.0 for other, _ in cluster)), None)
+    if near is None:
+        clusters.append([(place, listed[name])])
+    else:
+        near.append((place, listed[name]))
+for cluster in clusters:
+    roles = {}
+    for _, role in cluster:
+        role = role.replace("_", " ") or "listed"
+        roles[role] = roles.get(role, 0) + 1
+    label = ", ".join(role if count == 1 else f"{role} {count}" for role, count in sorted(roles.items()))
+    right = max(place.x for place, _ in cluster) + 12.0
+    middle = sum(place.y for place, _ in cluster) / len(cluster)
+
+    # Write the label on a white box, about as wide as its text, so that it reads over the wires
+    canvas.shapes(layers["label_boxes"]).insert(db.DBox(right, middle - 8.0, right + 22.0 * len(label) + 12.0, middle + 38.0))
+    canvas.shapes(layers["labels"]).insert(db.DText(label, db.DTrans(right + 6.0, middle), 30.0, 3))
 
 # Draw the sketch
 view = lay.LayoutView()
@@ -208,5 +267,13 @@ view.max_hier()
 view.zoom_fit()
 if mark is not None:
     print(f"picture: {marked} cells marked")
+if listed:
+    absent = sorted(set(listed) - set(found))
+    print(f"picture: {len(found)} of the {len(listed)} listed cells marked in {len(clusters)} labelled clusters"
+          + (f"; not in the layout: {' '.join(absent[:5])}" if absent else ""))
+if listed_nets:
+    absent = sorted(listed_nets - drawn_nets)
+    print(f"picture: {len(drawn_nets)} of the {len(listed_nets)} listed nets drawn, {listed_shapes} wires"
+          + (f"; without wires: {' '.join(absent[:5])}" if absent else ""))
 view.save_image(png_file, image_width, round(image_width * 11 / 16))
 print(f"picture: wrote {png_file}")
