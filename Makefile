@@ -24,6 +24,7 @@ ECO_NETLIST := $(ECO_SYNTH_DIR)/merbabu_tf.v
 BUILD := build/$(LEVEL)
 SDC := constraints/merbabu_tf.sdc
 SETTINGS := flow/settings.tcl
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 RTL := $(shell sed -n 's/^ *"\(rtl\/[^"]*\)".*/\1/p' design.json)
 
 .PHONY: synth floorplan place cts route eco final pictures check-floorplan clean FORCE
@@ -147,18 +148,65 @@ ECO_DIR := $(BUILD)/veto_eco
 
 $(ECO_DIR)/inputs.md5: FORCE
 	@test -f $(START_BUILD)/final/inputs.md5 || { echo "eco: build $(START) first (make final LEVEL=$(START))"; exit 1; }
-	$(call stamp,flow/veto_eco.tcl flow/veto_eco_map.py flow/veto_eco_route.py checks/netlist.py flow/extract.tcl flow/corner_timing.tcl \
-	  $(SETTINGS) $(wildcard constraints/*.sdc) tools/tools.mk $(START_BUILD)/final/inputs.md5 $(START_BUILD)/place/spares.tsv \
-	  $(START_BUILD)/place/scan_chains.txt $(ECO_SRC)/inputs.md5)
+	$(call stamp,flow/veto_eco.tcl flow/veto_eco_map.py flow/veto_eco_route.py flow/veto_eco_route.tcl flow/veto_eco_arrivals.tcl flow/veto_eco_avoid.tsv \
+	  flow/veto_eco_timing.tcl flow/veto_eco_report.py checks/netlist.py flow/extract.tcl $(SETTINGS) $(wildcard constraints/*.sdc) tools/tools.mk \
+	  $(START_BUILD)/final/inputs.md5 $(START_BUILD)/place/spares.tsv $(START_BUILD)/place/scan_chains.txt $(ECO_SRC)/inputs.md5)
 
-$(ECO_DIR)/$(LEVEL).odb: export ECO_DIR := $(ECO_DIR)
-$(ECO_DIR)/$(LEVEL).odb: export START_DIR := $(START_BUILD)
-$(ECO_DIR)/$(LEVEL).odb: export START_LEVEL := $(START)
-$(ECO_DIR)/$(LEVEL).odb: export ECO_NETLIST := $(ECO_NETLIST)
+# One session of the router's tool with the ECO's folder: threads, script, log name
+eco_session = $(call place_and_route,$(1),$(2),$(ECO_DIR)/$(3).log) > /dev/null || { tail -n 20 $(ECO_DIR)/$(3).log; exit 1; }
+
+# Extract a layout and time the touched endpoints at both corners: DEF, name
+define eco_timing
+	EXTRACT_DEF=$(1) EXTRACT_SPEF=$(ECO_DIR)/$(2).spef $(call eco_session,4,flow/extract.tcl,$(2)_extract)
+	for corner in slow fast; do \
+	  scale=$$(sed -n 's/^set corner_cap_scale {.*'$$corner' \([0-9.]*\).*/\1/p' $(SETTINGS)); \
+	  sed "1,20s/^\*C_UNIT 1 PF/*C_UNIT $$scale PF/" $(ECO_DIR)/$(2).spef > $(ECO_DIR)/$(2).$$corner.spef; \
+	  TIMING_CORNER=$$corner TIMING_DEF=$(1) TIMING_SPEF=$(ECO_DIR)/$(2).$$corner.spef SDC=constraints/func.sdc \
+	    TIMING_TABLE=$(ECO_DIR)/$(2).$$corner.tsv TIMING_ENDPOINTS="$$(cat $(ECO_DIR)/endpoints.txt)" TIMING_WORST=$(ECO_DIR)/$(2).$$corner.worst.tsv \
+	    $(call eco_session,2,flow/veto_eco_timing.tcl,$(2)_$$corner); \
+	done
+endef
+
+# The ECO: map the change onto spares, rewire, route the changed nets alone
+# A used spare whose pins the router cannot reach past the fixed wires is
+# left out of the next attempt's mapping.
 $(ECO_DIR)/$(LEVEL).odb: $(ECO_DIR)/inputs.md5 $(ECO_NETLIST)
-	python3 flow/veto_eco_map.py --level $(LEVEL) --start $(START_BUILD)/final/$(START).v --def $(START_BUILD)/final/$(START).def \
-	  --spares $(START_BUILD)/place/spares.tsv --chains $(START_BUILD)/place/scan_chains.txt --patched $(ECO_NETLIST) --out $(ECO_DIR)
-	$(call layout_stage,$(PNR_PLACE_THREADS),flow/veto_eco.tcl,$(START_BUILD)/final/$(START).odb)
+	@echo "$(ECO_DIR): arrivals of the start level"
+	awk -F'\t' '$$1 == "$(LEVEL)" { print $$2 }' flow/veto_eco_avoid.tsv > $(ECO_DIR)/avoid.txt
+	EXTRACT_DEF=$(START_BUILD)/final/$(START).def EXTRACT_SPEF=$(ECO_DIR)/start.spef $(call eco_session,4,flow/extract.tcl,start_extract)
+	for corner in slow fast; do \
+	  scale=$$(sed -n 's/^set corner_cap_scale {.*'$$corner' \([0-9.]*\).*/\1/p' $(SETTINGS)); \
+	  sed "1,20s/^\*C_UNIT 1 PF/*C_UNIT $$scale PF/" $(ECO_DIR)/start.spef > $(ECO_DIR)/start.$$corner.spef; \
+	  ARRIVAL_CORNER=$$corner ARRIVAL_DEF=$(START_BUILD)/final/$(START).def ARRIVAL_SPEF=$(ECO_DIR)/start.$$corner.spef SDC=constraints/func.sdc \
+	    ARRIVAL_TABLE=$(ECO_DIR)/arrivals.$$corner.tsv $(call eco_session,2,flow/veto_eco_arrivals.tcl,arrivals_$$corner); \
+	done
+	@for attempt in 1 2 3 4 5; do \
+	  echo "$(ECO_DIR): mapping and routing, attempt $$attempt"; \
+	  python3 flow/veto_eco_map.py --level $(LEVEL) --start $(START_BUILD)/final/$(START).v --def $(START_BUILD)/final/$(START).def \
+	    --spares $(START_BUILD)/place/spares.tsv --chains $(START_BUILD)/place/scan_chains.txt --patched $(ECO_NETLIST) \
+	    --arrivals-slow $(ECO_DIR)/arrivals.slow.tsv --arrivals-fast $(ECO_DIR)/arrivals.fast.tsv --avoid $(ECO_DIR)/avoid.txt \
+	    --out $(ECO_DIR) > $(ECO_DIR)/map.log || { cat $(ECO_DIR)/map.log; exit 1; }; \
+	  tail -n 5 $(ECO_DIR)/map.log; \
+	  python3 flow/veto_eco_route.py patch $(START_BUILD)/final/$(START).def $(ECO_DIR)/plan.tsv $(ECO_DIR)/nets_changed.tsv $(ECO_DIR)/patched.def || exit 1; \
+	  python3 flow/veto_eco_route.py scratch $(ECO_DIR)/patched.def $(ECO_DIR)/nets_changed.tsv $(TECH_LEF) $(ECO_DIR)/scratch.def || exit 1; \
+	  rm -f $(ECO_DIR)/drc.rpt; \
+	  if SCRATCH_DEF=$(ECO_DIR)/scratch.def OUT_DIR=$(ECO_DIR) $(call place_and_route,$(PNR_PLACE_THREADS),flow/veto_eco_route.tcl,$(ECO_DIR)/route.log) > /dev/null; then \
+	    break; fi; \
+	  test -s $(ECO_DIR)/drc.rpt || { tail -n 20 $(ECO_DIR)/route.log; exit 1; }; \
+	  test $$attempt -lt 5 || { echo "$(ECO_DIR): the router left violations after $$attempt attempts"; cat $(ECO_DIR)/drc.rpt; exit 1; }; \
+	  python3 flow/veto_eco_route.py avoid $(ECO_DIR)/drc.rpt $(ECO_DIR)/spares_used.tsv $(ECO_DIR)/avoid.txt || exit 1; \
+	done
+	grep '^veto_eco:' $(ECO_DIR)/route.log
+	python3 flow/veto_eco_route.py splice $(ECO_DIR)/patched.def $(ECO_DIR)/routed_scratch.def $(ECO_DIR)/nets_changed.tsv $(ECO_DIR)/spliced.def
+	FINAL_DEF=$(ECO_DIR)/spliced.def OUT_DIR=$(ECO_DIR) $(call eco_session,$(PNR_THREADS),flow/veto_eco.tcl,finish)
+	$(call eco_timing,$(START_BUILD)/final/$(START).def,before)
+	$(call eco_timing,$(ECO_DIR)/$(LEVEL).def,after)
+	{ cat $(ECO_DIR)/route.log; grep '^worst slack max' $(ECO_DIR)/after_slow.log; grep '^worst slack min' $(ECO_DIR)/after_fast.log; } > $(ECO_DIR)/veto_eco.log
+	{ head -n 1 $(ECO_DIR)/after.slow.worst.tsv; awk -F'\t' '$$2 == "setup"' $(ECO_DIR)/after.slow.worst.tsv; \
+	  awk -F'\t' '$$2 == "hold"' $(ECO_DIR)/after.fast.worst.tsv; } > $(ECO_DIR)/endpoint_slacks.tsv
+	python3 flow/veto_eco_report.py --before $(ECO_DIR)/before.slow.tsv $(ECO_DIR)/before.fast.tsv \
+	  --after $(ECO_DIR)/after.slow.tsv $(ECO_DIR)/after.fast.tsv \
+	  --logs $(ECO_DIR)/before_slow.log $(ECO_DIR)/before_fast.log $(ECO_DIR)/after_slow.log $(ECO_DIR)/after_fast.log --out $(ECO_DIR)/endpoints.tsv
 
 $(BUILD)/final/$(LEVEL).odb: $(ECO_DIR)/$(LEVEL).odb
 	mkdir -p $(@D)
@@ -363,8 +411,14 @@ handoff:
 	  $(call place_and_route,$(PNR_THREADS),flow/abstract.tcl,$$log) > /dev/null || { tail -n 20 $$log; exit 1; }; \
 	  grep '^handoff:' $$log
 	@echo "handoff: writing the spare-cell list"
-	checks/spares $(FINAL)/$(LEVEL).def $(SPARES) $(CHAINS) --out $(HANDOFF)/reports/spares
+	checks/spares $(FINAL)/$(LEVEL).def $(SPARES) $(CHAINS) $(USED_SPARES) --out $(HANDOFF)/reports/spares
 	cp $(HANDOFF)/reports/spares/spares.tsv $(HANDOFF)/$(LEVEL)_spares.tsv
+ifneq ($(ECO_LEVEL),)
+	@echo "handoff: comparing the masks with $(START)'s"
+	checks/mask_compare build/$(START)/final/$(START).gds $(FINAL)/$(LEVEL).gds --out $(HANDOFF)/reports/masks
+	cp $(HANDOFF)/reports/masks/masks.txt $(HANDOFF)/$(LEVEL)_masks.txt
+	cp $(FINAL)/$(LEVEL)_spares_used.tsv $(HANDOFF)/$(LEVEL)_spares_used.tsv
+endif
 	python3 flow/handoff_files.py --level $(LEVEL) --final $(FINAL) --signed $(SIGNED) --chains $(CHAINS) \
 	  --out $(HANDOFF) --corners $(CORNERS) --view-modes $(VIEW_MODES) --command "make handoff $(MAKEOVERRIDES)"
 	@status=0; \
@@ -383,20 +437,24 @@ handoff:
 CI_ECO_ROUNDS := 3
 
 ci:
-	$(MAKE) model function bridge checks-faults eco-model eco-function
+	$(MAKE) -j 2 model function bridge checks-faults eco-model eco-function
+	$(MAKE) eco-synth
 	$(MAKE) -j 2 $(addprefix ci-,$(LEVELS))
 	checks/pin_compare build/merbabu_tf/final/merbabu_tf.def build/merbabu_tf_strip/final/merbabu_tf_strip.def
-	$(MAKE) eco-synth
-	$(MAKE) -j 2 $(addprefix ci-,$(ECO_LEVELS))
 	checks/pin_compare build/merbabu_tf_eco2/final/merbabu_tf_eco2.def build/merbabu_tf_strip_eco2/final/merbabu_tf_strip_eco2.def
 
-.PHONY: $(addprefix ci-,$(LEVELS) $(ECO_LEVELS))
+# Each start level is built first; then its checks and its ECO level run side by side
+.PHONY: $(addprefix ci-,$(LEVELS)) $(addprefix ci-start-,$(LEVELS)) $(addprefix ci-eco-,$(LEVELS))
 $(addprefix ci-,$(LEVELS)): ci-%:
-	ECO_ROUNDS=$(CI_ECO_ROUNDS) $(MAKE) -j 1 final early check-floorplan spares-placed spares-final route-result equivalence LEVEL=$*
+	ECO_ROUNDS=$(CI_ECO_ROUNDS) $(MAKE) -j 1 final LEVEL=$*
+	$(MAKE) -j 2 ci-start-$* ci-eco-$*
 
-# The ECO levels go through their routes, spare check and equivalence on CI's start levels
-$(addprefix ci-,$(ECO_LEVELS)): ci-%:
-	$(MAKE) -j 1 final spares-final route-result equivalence LEVEL=$*
+$(addprefix ci-start-,$(LEVELS)): ci-start-%:
+	ECO_ROUNDS=$(CI_ECO_ROUNDS) $(MAKE) -j 1 early check-floorplan spares-placed spares-final route-result equivalence LEVEL=$*
+
+# The ECO levels go through their routes, the spare check and equivalence on CI's start levels
+$(addprefix ci-eco-,$(LEVELS)): ci-eco-%:
+	$(MAKE) -j 1 final spares-final route-result equivalence LEVEL=$*_eco2
 
 # Release 1.5: the edge-column veto as a metal-only ECO on release 1.4's routed levels
 # The patches in eco/ apply to a copy of the sources under build/eco/src, so
