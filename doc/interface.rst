@@ -264,6 +264,39 @@ clears the mask.
 With ``LANE_MASK`` = 0 the engine behaves as release 1.2, apart from the
 register itself: release 1.2 answers every transfer to 0x0030 with ERROR.
 
+Edge-column veto
+----------------
+
+``EDGE_VETO`` drops the peaks of the first or the last azimuth column. The
+sorter sends the hits near a quadrant boundary to both neighbouring engines,
+so a track whose peak lies in the shared edge column is found by both. The
+last column of one engine is the first column of the next one around the
+ring, so set the same bit on all four engines: with bit 1 set everywhere,
+each shared column is dropped by the engine on which it is the last column
+and reported by its neighbour, on which it is column 0. Setting bit 1 on one
+engine and bit 0 on the neighbour that shares that column drops the track on
+both.
+A track that peaks one column further in on one engine (column 1 or 30) is
+still reported by both engines, even when its 3x3 window holds the edge
+column; the trigger's candidate merger keeps handling that case. History: the
+register comes with release 1.5, made as a metal-only ECO on the spare cells
+of release 1.4's layouts.
+
+A vetoed peak is not reported, takes no candidate number and is not counted in
+``CAND_COUNT``; the event's other candidates are numbered from 0 without a
+gap. The peak rule, the sums and moments of the other peaks and the lane
+mask's rule are unchanged. A vetoed peak still takes its cycle in the scan, so
+latency and throughput are the same with and without the veto.
+
+A write to ``EDGE_VETO`` follows ``LANE_MASK``'s rule: it is taken only while
+``CTRL.run`` is 0, the engine is idle and no slot holds an event
+(``STATUS[19:16]`` = 0); otherwise it ends with ERROR and changes nothing. A
+read is served at any time, and bits 31:2 read 0. ``rst_n`` clears the word.
+
+With ``EDGE_VETO`` = 0 the engine behaves as release 1.4, apart from the
+register itself. Release 1.4 answers every transfer to 0x0034 with ERROR, so
+one read tells you which release an engine carries.
+
 Latency and throughput
 ----------------------
 
@@ -331,6 +364,12 @@ addresses are served. Fields not listed read 0 and ignore writes.
      - RW
      - 0
      - [15:0] one bit for each lane, 1 = the lane casts no vote (since release 1.3)
+   * - 0x0034
+     - ``EDGE_VETO``
+     - RW
+     - 0
+     - [0] the peaks of column 0 are not reported; [1] the peaks of column 31
+       are not reported (since release 1.5)
    * - 0x0040
      - ``HIT_COUNT``
      - RO
@@ -398,11 +437,13 @@ the two-cycle ERROR response, for these:
 - a write to ``LANE_MASK`` unless ``CTRL.run`` is 0, the engine is idle and
   ``STATUS[19:16]`` is 0 (since release 1.3; in release 1.2 the address is
   unmapped);
+- a write to ``EDGE_VETO`` under the same rule (since release 1.5; in release
+  1.4 the address is unmapped);
 - any transfer while the ``clk`` domain is in reset (see below).
 
 A transfer that ends with ERROR changes nothing. Reads of ``WINDOW``,
-``WEIGHT_CFG``, ``TABLE``, ``THRESHOLD``, ``LANE_MASK`` and the counters are
-served at any time.
+``WEIGHT_CFG``, ``TABLE``, ``THRESHOLD``, ``LANE_MASK``, ``EDGE_VETO`` and the
+counters are served at any time.
 
 Where requests meet
 -------------------
@@ -461,6 +502,30 @@ Where requests meet
      - the mask returns to 0 with the other ``clk`` registers; a ``LANE_MASK``
        transfer in the first cycles after the reset follows the rule for any
        transfer after ``rst_n`` below
+   * - ``EDGE_VETO`` written while ``CTRL.run`` is 1, the engine is not idle
+       or an event is open (since release 1.5)
+     - ERROR, the word is unchanged
+   * - ``EDGE_VETO`` written after the last event's scan has ended, with
+       ``CTRL.run`` = 0 (since release 1.5)
+     - OKAY; every event whose scan starts after the write is scanned under
+       the new word
+   * - Peak in column 0 with ``EDGE_VETO[0]`` set, or in column 31 with
+       ``EDGE_VETO[1]`` set (since release 1.5)
+     - not reported, no candidate number, not counted; the scan's length, the
+       counters and the other peaks are as without the veto
+   * - Peak in column 1 or 30 whose window holds the vetoed edge column
+       (since release 1.5)
+     - reported as without the veto
+   * - Bit 1 on one engine and bit 0 on the neighbour that shares the column
+       (since release 1.5)
+     - a track in the shared column is reported by neither engine; set the
+       same bit on every engine
+   * - Edge-column veto with a lane masked (since release 1.5)
+     - both rules apply; a peak is reported only if neither drops it
+   * - ``rst_n`` with ``EDGE_VETO`` set (since release 1.5)
+     - the word returns to 0 with the other ``clk`` registers, including a
+       reset that is already low at power-up; a read in the first cycles
+       after the reset follows the rule for any transfer after ``rst_n``
 
 Resets
 ------
@@ -475,8 +540,8 @@ Resets
      - 5 ``hclk`` cycles with both clocks running
      - clears all ``clk`` state seen at the ports and in the registers: FIFO,
        pipelines, slots and touched bits, counters, ``CTRL``, ``THRESHOLD``,
-       ``WINDOW``, ``WEIGHT_CFG``, ``TABLE`` and ``LANE_MASK`` return to their
-       reset values.
+       ``WINDOW``, ``WEIGHT_CFG``, ``TABLE``, ``LANE_MASK`` and ``EDGE_VETO``
+       (release 1.5) return to their reset values.
        Registers that only carry data behind a valid flag keep no reset. The intercept memories become
        undefined. ``hit_ready`` and ``cand_valid`` are low.
    * - ``hresetn`` alone
