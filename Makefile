@@ -496,7 +496,7 @@ eco-bench: $(ECO_SRC)/applied
 
 # The frozen exceptions of an ECO level against the ECO's list of used spares
 frozen-except:
-	python3 flow/frozen_except.py $(ROUTED)/spares_used.tsv $(ROUTED)/clock_arrivals.tsv signoff/$(LEVEL).toml
+	python3 flow/frozen_except.py $(ROUTED)/spares_used.tsv $(ROUTED)/clock_arrivals.tsv signoff/$(LEVEL).toml --plan $(ROUTED)/plan.tsv
 
 # Layer-by-layer comparison of an ECO level's GDS with its start's
 masks:

@@ -20,6 +20,7 @@ parser = argparse.ArgumentParser(description="Generate the [frozen] exceptions o
 parser.add_argument("used", help="the ECO's list of used spares (spares_used.tsv)")
 parser.add_argument("arrivals", help="the ECO's list of cells that gain a clock arrival (clock_arrivals.tsv)")
 parser.add_argument("config", help="sign-off configuration of the ECO level")
+parser.add_argument("--plan", help="the ECO's plan of moved pins (plan.tsv), for the design cells whose inputs move")
 parser.add_argument("--write", action="store_true", help="rewrite the except and reason lines of the configuration")
 args = parser.parse_args()
 
@@ -70,12 +71,26 @@ for number, line in enumerate(lines[1:], 2):
     if len(fields) != 2 or not fields[0] or not fields[1].strip():
         fail(f"cannot run: line {number} of {args.arrivals} is not 'cell reason': {line.strip()}")
     arrivals[fields[0]] = fields[1].strip()
+# Design cells whose inputs the plan moves onto the ECO's terms
+moved = {}
+if args.plan:
+    try:
+        with open(args.plan) as handle:
+            header = handle.readline().rstrip("\n").split("\t")
+            if header[:2] != ["instance", "pin"]:
+                fail(f"cannot run: {args.plan} does not start with the header 'instance pin ...'")
+            for line in handle:
+                instance, pin = line.rstrip("\n").split("\t")[:2]
+                if not instance.startswith("spare_"):
+                    moved.setdefault(instance, []).append(pin)
+    except OSError as error:
+        fail(f"cannot run: {error}")
 by_role = {role: sorted(cell for cell, entry in used.items() if entry["role"] == role) for role in us.ROLES}
 log(f"{len(used)} used spares (" + ", ".join(f"{len(cells)} {role}" for role, cells in by_role.items() if cells)
     + f"), {len(arrivals)} cells that gain a clock arrival")
 
 # Name every changed cell once
-excepted = sorted(used) + sorted(cell for cell in arrivals if cell not in used)
+excepted = sorted(used) + sorted(cell for cell in arrivals if cell not in used) + sorted(cell for cell in moved if cell not in used)
 
 # Say what each role is
 # A register takes its RTL name without the bit and the synthesis suffix,
@@ -98,6 +113,10 @@ for role, (noun, verb, thing) in PURPOSES.items():
 for reason in sorted(set(arrivals.values())):
     cells = sorted(cell for cell, cell_reason in arrivals.items() if cell_reason == reason)
     clauses.append(f"{names(cells)} {'gains' if len(cells) == 1 else 'gain'} a clock arrival ({reason})")
+if moved:
+    cells = sorted(moved)
+    clauses.append(f"{names(cells)} {'takes' if len(cells) == 1 else 'take'} the ECO's terms on a moved input "
+                   f"({', '.join(f'{cell} {pin}' for cell in cells for pin in sorted(moved[cell]))})")
 reason = "; ".join(clauses)
 wanted = {"except": "except = [" + ", ".join(toml_string(cell) for cell in excepted) + "]", "reason": "reason = " + toml_string(reason)}
 
