@@ -582,8 +582,9 @@ records of runs 51 and 56, and found cases 55 to 63.
        open; the specification says that a change which uses spares must
        move the prover's removal, the clock report's exception and the
        spare check to the spares' connections
-     - ``make check-floorplan``; the rest is open for the first change
-       that uses spares
+     - ``make check-floorplan``; from release 1.5 the prover's removal,
+       the chain check, the clock report and the spare check go by
+       connection, on both ECO levels and in ``checks/run_faults``
    * - 56
      - The section's group areas were 353.8 and 386.5 um2 against the kit's
        344.7 and 377.4, and fixed steps in every zone overran the revision's
@@ -599,7 +600,9 @@ records of runs 51 and 56, and found cases 55 to 63.
      - moderate
      - the specification says that a change takes the reset from a reset
        net with a load to spare and splices the flip-flop into a chain
-     - open until the first change that uses spares
+     - release 1.5's word: reset from a reset net, spliced into a ``clk``
+       chain; the scan shift simulation and the reset simulation of both
+       ECO netlists
    * - 58
      - The register group cannot rebuild a change of release 1.3's size:
        its read terms stood at the response registers and its mask nets took
@@ -655,3 +658,153 @@ records of runs 51 and 56, and found cases 55 to 63.
        needs new base layers
      - the clock-slew check's count, the power groups and the utilization
        of both final layouts
+
+Release 1.5: the edge-column veto as a metal-only ECO
+-----------------------------------------------------
+
+The plan of release 1.5 was read once against the requirements before the
+ECO was built, and cases 64 to 69 were found. A reviewer with no part in the
+specification's section "Edge-column veto" then read the requirements, that
+section and the interface's section of the same name, worked cases through
+them against the ECO's scripts and its first mappings, and found cases 70 to
+77.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 64
+     - Every settings gate in ``csr`` is enabled by its write or by the
+       reset. With the veto word's gate enabled by the write alone, a reset
+       that is already low at power-up gives the flip-flops no edge, so the
+       word reads 1 to 3 after reset and edge peaks go missing on some seeds
+     - serious
+     - the gate's enable is the write enable or the inverted reset, in the
+       patch and in the mapping
+     - the reset simulation of the patched RTL and both ECO netlists; the
+       testbench's reset cases with the veto set, over several seeds; the
+       ECO's mapping check of the gate's enable
+   * - 65
+     - Read and error terms built at the register group, 630 um from the
+       response registers, send their data nets out and back on the
+       design's tightest read paths, with drive-1 gates over the data slew
+       limit; taps on ``req_addr`` start nets cost other read registers 0.10
+       to 0.25 ns
+     - serious
+     - the read terms come from the groups that add the least wire to each
+       register's data path; the select reuses the 0x30 decode and taps no
+       request register's output; the error term enters the intercept_ready
+       input of the NOR in front of ``resp_error``
+     - the setup and slew of every touched endpoint, and the design's worst
+       slack, before and after the ECO on both levels (runs 60 and 61)
+   * - 66
+     - The word is clocked one spare gate after the free registers and takes
+       data from the request registers and scan data from a chain
+       neighbour; the revision's hold margin is +0.031 ns, and a metal-only
+       change cannot add the buffer that release 1.3's splice needed
+     - serious
+     - spare delay cells on the word's data and scan data; the splice goes
+       behind the register file's latest-clocked chain flip-flop within
+       reach
+     - hold at the word's data and scan data inputs and at the successor's
+       scan input, at both corners, on both ECO levels
+   * - 67
+     - The prover cannot pair the used spares with the patched RTL's cells,
+       so it ends without an answer
+     - serious
+     - the ECO writes a map from each used spare to the RTL cell it builds;
+       the prover's netlist preparation checks each used spare's pins
+       against it and renames it
+     - the proof of both ECO netlists; a netlist whose mapped flip-flop has
+       its data on another net fails the preparation (``checks/run_faults``)
+   * - 68
+     - Using two of the register group's 16 flip-flops makes its two leaf
+       buffers and all 16 flip-flops live sinks, so an exception list of the
+       spares used leaves 14 out and the frozen clock-tree check fails; it
+       also spends the only 16-bit group on two bits
+     - moderate
+     - the word comes from the general or strong group nearest ``u_csr``,
+       whose gate drives exactly its two flip-flops; the exceptions are
+       every spare whose connections change and every cell that gains a
+       clock arrival
+     - sign-off's frozen check on both ECO levels with the generated
+       exceptions; ``make frozen-except``
+   * - 69
+     - The scan-enable net gains three loads, and a track that peaks one
+       column further in on one engine is still reported twice
+     - minor
+     - the scan enable is taken where a net has three loads to spare; the
+       interface says that the merger keeps handling the second case
+     - the ECO's fanout check; the interface's section "Edge-column veto"
+   * - 70
+     - The interface told you to set bit 1 on one engine and bit 0 on its
+       neighbour. A shared column is one engine's column 31 and the next
+       one's column 0, so that setting drops the track on both engines
+     - serious
+     - the interface tells you to set the same bit on every engine and
+       lists the wrong setting under "Where requests meet"
+     - the interface's section and table; the testbench's cases of each bit
+       alone
+   * - 71
+     - The first mappings hung two long branches on the drive-1 net of not
+       mask_free and put the gate enable's O21AI 357 um from the gate: 1.47
+       ns of slew at the gate and -0.204 ns of setup, and the error path
+       fell from 1.849 to 0.418 ns
+     - serious
+     - not mask_free is copied by two inverters beside its driver; the gate
+       enable comes from the word's own group; the error term enters the
+       NOR's intercept_ready input, off the critical path; the ECO stops on
+       any slew, capacitance or fanout miss
+     - the ECO's timing stage and sign-off's slack and electrical checks on
+       both ECO levels
+   * - 72
+     - Tapped nets are routed again whole, but only the touched endpoints
+       were timed, so a slower load of a tapped net or a reset pin of the
+       word could pass unseen
+     - serious
+     - the ECO also compares the design's worst setup and hold at both
+       corners and every electrical miss, and times the word's reset pins
+     - the ECO's timing stage; sign-off's slack and electrical checks
+   * - 73
+     - One mid-way buffer left legs of 1,239 um on the revision's veto bits,
+       with 1.22 and 1.27 ns of slew at the far gates
+     - moderate
+     - a buffer every 1,100 um of the way, from the group nearest each step
+     - the ECO's electrical check and sign-off's on the revision
+   * - 74
+     - The first mapping took the register group's decode gates for the read
+       data, so a later 16-bit register could not be built from it
+     - moderate
+     - the register group lends no gate
+     - the ECO's list of used spares on both levels
+   * - 75
+     - A router violation at the word's own spares stopped the ECO, and one
+       far from any used spare was charged to the nearest one and repeated
+       in every attempt
+     - moderate
+     - a violation at the word's spares leaves the whole pair and gate out,
+       so another group's pair serves; a violation more than 20 um from
+       every used spare stops the ECO at once
+     - the ECO's attempts on both levels (runs 60 and 61)
+   * - 76
+     - On the revision the chosen predecessor was a bank's read-data register
+       clocked later than the word, contrary to the text, and its net feeds
+       the peak finder's compare array
+     - minor
+     - the predecessor is the register file's latest-clocked chain
+       flip-flop within reach; the text says that the word is clocked late
+       and that a delay cell covers its scan input
+     - hold at the word's scan input on both ECO levels
+   * - 77
+     - The mapping was checked on the same random words that chose its nets,
+       so a net that differs from a term only on rare address words could
+       pass until the proof
+     - minor
+     - the mapping is checked again on a second set of words drawn apart,
+       with the address's low byte uniform
+     - the ECO's mapping check on both levels; the proofs

@@ -1197,3 +1197,393 @@ the response registers, about 630 um from the word, its mask nets took about
 reset, scan enable and shift path needed taps. Such a change needs new base
 layers. No spare flip-flop is on ``hclk``, so a change inside the AHB slave
 needs new base layers too.
+
+Edge-column veto
+----------------
+
+``EDGE_VETO`` drops the peaks of the first or the last azimuth column, so that
+a track whose peak lies in the column that two engines share is reported by
+one of them (Merbabu-TF interface, sections "Edge-column veto" and "Register
+map"). Release 1.5 makes it as a metal-only ECO on the spare cells of release
+1.4's routed levels. The RTL of release 1.4 (frozen at ``5b00f98``) and its
+scripts stay as they are, so make still rebuilds release 1.4's databases. The
+change to the RTL, the reference model and the testbench is a set of patches
+in ``eco/`` that ``make eco-source`` applies to a copy under
+``build/eco/src``; the ECO levels ``merbabu_tf_eco2`` and
+``merbabu_tf_strip_eco2`` are the start levels with the patch built from their
+spares.
+
+The patch
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - ``csr``
+     - ``select_veto`` (address 0x0034) joins the map; a write to it ends with
+       ERROR unless ``mask_free``, like a ``LANE_MASK`` write; the read value is
+       ``{30'd0, edge_veto}``; the 2-bit word ``edge_veto`` sits behind a clock
+       gate of its own, ``u_veto_clock_gate``, whose enable is the taken write
+       or the inverted reset, like every settings gate
+   * - ``peak_finder``
+     - ``select_valid``'s next value takes the term ``!veto``, where ``veto``
+       is ``edge_veto[0]`` with ``centre_column`` 0 or ``edge_veto[1]`` with
+       ``centre_column`` 31; the peaks register and its 32 row terms are
+       untouched
+   * - ``merbabu_tf``
+     - the two bits from ``csr`` to the peak finder, as static nets
+
+While the peaks register holds a peak the window cannot advance, so the
+selected peak's column is ``centre_column`` in the cycle that sets
+``select_valid``. A vetoed peak still leaves the peaks register in its cycle,
+so the scan keeps its length, and ``count``, the taps and the candidate all
+follow ``select_valid``: the peak takes no number and is not counted. The
+enable includes the reset because a reset that is already low at power-up
+gives the flip-flops no falling edge, so a two-state simulation would leave
+the word at its random start value.
+
+The RTL patch is written in the structure that the spares build: the two
+registers and their gate are the RTL's, and every term in front of them is
+combinational, so the ECO netlist is equal to the patched RTL register by
+register. The model patch adds the register and the veto to the reference
+model; the testbench patch adds the register's cases (see "Verification" and
+the design review).
+
+Mapping onto the spares
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO (``flow/veto_eco_map.py``) reads the start level's final netlist and
+DEF and finds the nets that it taps by their function, not by name: it
+simulates the netlist on 1,024 random words, with the request address drawn
+mostly near 0x30 and 0x34 and the slots often empty, and takes the nets whose
+value equals a term of the start's registers. Synthesis names are the same in
+both levels, but the repairs are not, so the same term can sit on different
+nets. A net is tapped only where it has a load to spare under the fanout
+limit of 8, and never on a request register's own output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Function on the start netlist
+     - Serves
+   * - address low
+     - ``req_addr`` bits 0, 1, 6 or 7 set (the 0x30 decode's first NAND)
+     - select of 0x34
+   * - address bits 4 and 5
+     - not both set
+     - select of 0x34
+   * - address bits 2 and 3
+     - either set (the 0x30 decode's term of bit 2)
+     - select of 0x34
+   * - address bit 3
+     - clear
+     - select of 0x34
+   * - upper address
+     - bits 8 to 15 clear
+     - select of 0x34
+   * - write
+     - ``req_write``
+     - error term
+   * - not mask_free
+     - ``run``, not idle, or a slot holding an event
+     - error term, gate enable
+   * - valid write
+     - ``req_valid`` and ``req_write``
+     - gate enable
+   * - read, no intercept answer
+     - ``!req_write`` and not ``intercept_ready``
+     - read data
+   * - reset
+     - ``rst_n_sync``
+     - gate enable, the flip-flops' reset
+   * - scan enable
+     - ``scan_en``
+     - the gate's test enable, the flip-flops' scan enable
+   * - ``req_wdata[1:0]``, ``centre_column[4:0]``
+     - the registers' values
+     - the word's data, the column decode
+
+The select of 0x34 reuses the decode of 0x30, which differs from it only in
+``req_addr[2]``: the decode's term "bit 2 or bit 3" and "bit 3 clear" give "bit
+2 set and bit 3 clear", and the decode's other terms are taken as they are.
+The ECO then builds, from spare gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Gates
+     - From
+   * - select of 0x34
+     - NOR2, NAND2, NAND2, OR2 and an inverter that drives the select to
+       its three loads
+     - the general or strong group nearest the tapped decode nets and the
+       response registers
+   * - not mask_free
+     - two inverters that copy it, so that the tapped net takes one load
+     - the group nearest the net's driver
+   * - error response
+     - "read, or write with mask_free" (NAND2), "0x34 taken" (AND2), and an
+       OR2 of it with the intercept_ready input of the NOR that drives
+       ``resp_error``'s data
+     - the group nearest that NOR
+   * - read data
+     - "read of 0x34" (AND2); for each bit an AND-OR-invert and an inverter on
+       ``resp_rdata[i]``'s data
+     - for each bit, the group that adds the least wire to its data path
+   * - gate enable
+     - NAND2 of select and valid write, O21AI with the copy of not mask_free
+       and the reset
+     - the group nearest its inputs and the word's gate
+   * - the word
+     - the two flip-flops and the clock gate of one group
+     - the general or strong group nearest ``u_csr``'s registers
+   * - the bits to the peak finder
+     - a buffer for each bit beside the word, and one more every 1,100 um of
+       the way
+     - the word's group or the nearest one; the group nearest each step
+   * - column decode
+     - NOR2, NOR2, AND2 (bits 0 to 3 clear), NAND2, NAND2 (their halves set);
+       a column bit whose nets have no two loads to spare is copied through
+       two inverters
+     - the group nearest the column registers
+   * - veto term
+     - NOR2 (bits 0 to 3 set), NAND2 of each edge with its bit, MUX2 on bit 4,
+       a buffer towards ``select_valid``, AND2 on ``select_valid``'s data
+     - a second group at the column registers; the AND2 from the group
+       nearest ``select_valid``
+
+The error register's data is the NOR of an intercept_ready net and the
+inverted request error, whose path is the register's critical one. The ECO
+ORs "0x34 taken" into the intercept_ready input, which has about 2 ns to
+spare, so the request error's path keeps its wires; where a level's netlist
+has no such NOR, an AND on the register's data takes the term. The read-data
+terms must sit on the data itself, whose paths have the least slack of the
+touched endpoints, so their groups are chosen by the wire that they add to
+those paths.
+
+The register group stays whole for a later 16-bit register and lends no
+gate: a first mapping took its decode gates for the read data, which would
+have left no AND2 for that register's write enable. The ECO checks its own
+mapping before it routes: in a copy of the netlist with the pins moved, each
+changed register input (``resp_error``, ``resp_rdata[1:0]``,
+``select_valid``, the gate's enable and test enable, the word's data, reset
+and scan enable) must carry the patched RTL's term, on the random words that
+chose the nets and on a second set drawn apart from them, with the
+address's low byte uniform. Sign-off's equivalence and the project's prover
+then prove the routed netlist.
+
+Spares used and nets changed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO's list of each level (``build/LEVEL/veto_eco/mapping.tsv``) gives
+each spare used, its group and its reach: for an output, the farthest cell
+that it drives, and for an input, the nearest other cell on the net that it
+taps. The base uses 38 spares in 8 groups and the revision 42 in 9, none of
+the register group's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Base: spare cell, reach (um)
+     - Revision: spare cell, reach (um)
+   * - the word
+     - ``g8_sdfrbpq_0`` 421, ``g8_sdfrbpq_1`` 345, ``g8_slgcp_0`` 12
+     - ``g8_sdfrbpq_0`` 197, ``g8_sdfrbpq_1`` 414, ``g8_slgcp_0`` 95
+   * - gate enable
+     - ``g8_nand2_0`` 232, ``g8_o21ai_0`` 24
+     - ``g8_nand2_0`` 200, ``g8_o21ai_0`` 29
+   * - hold of the word's inputs
+     - ``g8_dlygate4sd3_0`` 132, ``s4_dlygate4sd3_0`` 246, ``s5_dlygate4sd3_0`` 421
+     - ``g8_dlygate4sd3_0`` 135, ``s4_dlygate4sd3_0`` 229, ``g9_dlygate4sd3_0`` 197
+   * - select of 0x34
+     - ``g9_nor2_0`` 113, ``g9_nand2_0`` 151, ``g9_nand2_1`` 124, ``g9_or2_0`` 29, ``g9_inv_2_0`` 177
+     - ``g9_nor2_0`` 79, ``g9_nand2_0`` 132, ``g9_nand2_1`` 82, ``g9_or2_0`` 29, ``g9_inv_2_0`` 191
+   * - copy of not mask_free
+     - ``g8_inv_2_0`` 231, ``g8_inv_2_1`` 22
+     - ``g8_inv_2_0`` 244, ``g8_inv_2_1`` 22
+   * - error response
+     - ``g8_nand2_1`` 249, ``g8_and2_0`` 19, ``g8_or2_0`` 236
+     - ``g8_nand2_1`` 229, ``g8_and2_0`` 19, ``g8_or2_0`` 210
+   * - read data
+     - ``g9_and2_0`` 170, ``g9_a21oi_0`` 172, ``g9_inv_2_1`` 372, ``g10_a21oi_0`` 176, ``g10_inv_2_0`` 550
+     - ``g9_and2_0`` 183, ``g9_a21oi_0`` 186, ``g9_inv_2_1`` 315, ``g10_a21oi_0`` 236, ``g10_inv_2_0`` 427
+   * - veto bits to the peak finder
+     - ``g8_buf_4_0`` 689, ``g9_buf_4_0`` 689, ``g12_buf_4_0`` 874, ``g13_buf_4_0`` 698
+     - ``g8_buf_4_0`` 1002, ``g9_buf_4_0`` 556, ``g28_buf_4_0`` 1002, ``g12_buf_4_0`` 955, ``s8_buf_8_0`` 788, ``s8_buf_8_1`` 955
+   * - column decode
+     - ``g18_nor2_0`` 10, ``g18_nor2_1`` 19, ``g18_and2_0`` 180, ``g18_nand2_0`` 177, ``g18_nand2_1`` 173
+     - ``g6_inv_2_0`` 32, ``g6_inv_2_1`` 9, ``g6_nor2_0`` 10, ``g6_nor2_1`` 19, ``g6_and2_0`` 255, ``g6_nand2_0`` 243, ``g6_nand2_1`` 247
+   * - veto term
+     - ``g17_nor2_0`` 177, ``g17_nand2_0`` 874, ``g17_nand2_1`` 698, ``g17_mux2_0`` 234, ``g17_buf_4_0`` 8, ``g17_and2_0`` 279
+     - ``g31_nor2_0`` 247, ``g31_nand2_0`` 788, ``g31_nand2_1`` 785, ``g31_mux2_0`` 213, ``g31_buf_4_0`` 634, ``g18_and2_0`` 634
+
+The revision's column bit 0 has no two loads to spare, so two inverters copy
+it, and its veto bits travel about 2,500 um, so each takes two more buffers
+(``sg13g2_buf_8`` of the spine group ``s8``). On the base the router could not
+reach the delay cells of groups ``g9`` and ``g10`` past the fixed wires, so
+``flow/veto_eco_avoid.tsv`` leaves them out and those of ``s4`` and ``s5`` serve.
+
+The changed nets are the new nets of the spares' outputs, the design nets
+that the spares tap or whose loads move, and the tie nets whose loads move
+to design nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Base
+     - Revision
+   * - new
+     - 37
+     - 41
+   * - design nets tapped or cut
+     - 24
+     - 24
+   * - tie nets of the used spares
+     - 22
+     - 23
+   * - total rerouted (clock nets among them)
+     - 83 (0)
+     - 88 (0)
+
+The tapped design nets are the decode terms, the copies' and the select's
+sources, the reset and scan-enable nets, ``req_wdata[1:0]``, the column
+registers' outputs and the predecessor's output; the cut ones are the four
+data nets whose register input moves. No clock net is touched: the word's
+gate keeps its clock input and its output net.
+
+Estimate and bounds: about 40 spares and 85 nets rerouted on each level. The
+ECO levels' goals allow the estimate plus a quarter, 50 spares and 106 nets
+(``nets_rerouted``, sign-off's frozen figure).
+
+Clocking, reset and scan of the word
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The word's gate is its group's spare gate, already a sink of its region's
+tree on a free leaf. Its enable and test enable move from their ties to the
+gate enable and to a scan-enable net that drives design gates' test enables,
+so the gate drives exactly the two flip-flops and no other cell gains a clock
+arrival. The flip-flops arrive one gate delay after the free registers of
+that leaf, late among the design's registers; their arrival is reported with
+the clock figures.
+
+Each flip-flop takes its reset from a net of the register file's reset
+(``rst_n_sync``) and its scan enable from a scan-enable net, each where a
+load is to spare. The pair is spliced into a ``clk`` chain beside the
+register file, behind the register file's chain flip-flop within 350 um that
+is clocked latest at the fast corner, a settings or counter register whose
+output has slack to spare, and before its successor, whose scan data moves
+onto the pair's second bit. The chain's length grows by two in the stitch's
+table, which the ECO writes again. The register file's flip-flops within
+reach are clocked earlier than the pair, so a spare delay cell takes the
+pair's scan data from the predecessor, and two more take the data from the
+request registers (``req_wdata[1:0]``). Hold at these inputs is timed with
+the other touched endpoints.
+
+Routing and the frozen layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No cell is added, removed, moved or resized, ties and fill included. A used
+spare keeps its place and master, its inputs move from its ties to design
+nets, and a tie that loses all its loads keeps its net. The ECO rewires the
+start DEF by its plan and routes only the changed nets: in a scratch copy,
+every other net becomes a fixed special net with its own wires, so that the
+router takes them as obstacles, and the changed nets are routed in Metal1 to
+Metal5 and their vias. Their wires are then spliced back into the rewired
+DEF. A tapped net is routed again whole, so its wires change too. Where
+the router leaves a violation within 20 um of a used spare, that spare is
+left out of the next attempt's mapping (for the word's flip-flops or gate,
+the whole pair and gate, so that another group's pair serves), up to five
+attempts; a violation farther from every used spare stops the ECO. Setup,
+hold and slew are met by the choice of groups, the buffers and the delay
+cells above; no diode can be added, so an antenna violation stops the ECO.
+
+Each ECO level's sign-off configuration keeps, against release 1.4's final
+DEF of its level: ports, the netlist (every cell's connections), pins, pin
+order, outline, placement, base layers (the same cells in the same places,
+fill included) and the clock tree, and the layers above Metal5. The
+exceptions are every spare whose connections change, every cell that gains a
+clock arrival (the word's gate and flip-flops, already among them) and every
+design cell whose input the ECO moves onto its terms (the NOR in front of
+``resp_error``, ``resp_rdata[1:0]``, ``select_valid`` and the chain
+successor), generated from the ECO's lists by ``flow/frozen_except.py`` and
+checked against them by ``make frozen-except``. Sign-off refuses an
+exception that matches no change, so the netlist is kept: without it the
+spares' new connections are no change of a kept kind. The goals are 0 cells
+added, removed, moved and resized, and a bound on the nets rerouted.
+
+Equivalence, chains and the spare check by connection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO writes a list of the spares that it uses (``spares_used.tsv``: cell,
+group, master, role, the RTL cell it builds and every pin's net after the
+ECO), beside the final netlist as ``LEVEL_spares_used.tsv``. From it:
+
+- the project's prover removes only spares whose outputs reach no design
+  cell; it checks each used flip-flop and gate against the list, pin by pin,
+  and renames it to the RTL cell that it builds (``u_csr.edge_veto[i]``,
+  ``u_csr.u_veto_clock_gate.u_cell``) before the proof, in the patched copy
+  with that copy's synthesis stages. A used flip-flop or gate with no row,
+  or a row whose connections differ, fails it;
+- the chain check counts a used flip-flop as a functional flip-flop and
+  needs it on a chain; the clock report counts it as a register and lists
+  its arrival apart;
+- the spare check holds every listed spare to its place, master and listed
+  connections, needs each to reach the design, and keeps every release 1.4
+  rule for the others. It fails on a layout where a listed spare is still
+  tied and on one where an unlisted spare is connected.
+- utilization without spares counts the used ones as design cells.
+
+Masks
+~~~~~
+
+``checks/mask_compare`` compares each ECO level's GDS with release 1.4's,
+layer by layer (shape counts and the area of their XOR) and instance by
+instance. Every layer other than Metal1 to Metal5 and Via1 to Via4 must be
+identical, and the list of the layers that differ goes into the hand-off as
+the masks that the chip must make new. It fails on a GDS with one cell moved.
+
+Touched endpoints
+~~~~~~~~~~~~~~~~~
+
+The endpoints that the ECO touches kept this slack in release 1.4, on
+sign-off's extraction of run 59 (functional constraints, ``flow/veto_eco_timing.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Setup, slow, base / revision (ns)
+     - Hold, fast, base / revision (ns)
+   * - ``resp_rdata[0]`` data
+     - 0.943 / 0.828
+     - 0.407 / 0.419
+   * - ``resp_rdata[1]`` data
+     - 0.858 / 1.030
+     - 0.467 / 0.434
+   * - ``resp_error`` data
+     - 1.889 / 1.240
+     - 0.478 / 0.573
+   * - ``select_valid`` data
+     - 3.027 / 2.789
+     - 0.247 / 0.280
+   * - the chain successor's scan data
+     - 5.679 / 5.306
+     - 0.204 / 0.289
+   * - the word's data, scan data and gate enable
+     - unconstrained (tied)
+     - unconstrained (tied)
+
+The read-data endpoints are the tightest: the ECO adds two gates to their
+data paths, so their terms are built in the groups that add the least wire
+to those paths (design review, finding on the read and error terms). The ECO
+extracts the routed level and times it at both corners, one corner a
+session: it stops if a touched endpoint's setup falls below +0.15 ns or its
+hold below 0, if the design's worst setup falls below +0.15 ns or its worst
+hold below 0, or on any slew, capacitance or fanout miss. The touched
+endpoints include the word's reset pins (recovery and removal).

@@ -720,5 +720,25 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - 1.804
      - ``run59_release14_build.rst``
+   * - 60
+     - ``merbabu_tf_eco2``
+     - edge-veto ECO trials A to C; C judged by sign-off: layout, timing and equivalence passed, bench (release 1.4's testbench) and frozen (exceptions) failed
+     - +0.411 (ECO timing)
+     - 0
+     - +0.082 (ECO timing)
+     - n/a
+     - 0
+     - 1.809
+     - ``run60_veto_eco_trials.rst``
+   * - 60
+     - ``merbabu_tf_strip_eco2``
+     - as base
+     - +0.197 (ECO timing)
+     - 0
+     - +0.033 (ECO timing)
+     - n/a
+     - 0
+     - 1.804
+     - ``run60_veto_eco_trials.rst``
 
 The testbench's mutant runs are recorded in ``bench_mutants.rst``.
