@@ -155,15 +155,19 @@ $(ECO_DIR)/inputs.md5: FORCE
 # One session of the router's tool with the ECO's folder: threads, script, log name
 eco_session = $(call place_and_route,$(1),$(2),$(ECO_DIR)/$(3).log) > /dev/null || { tail -n 20 $(ECO_DIR)/$(3).log; exit 1; }
 
+# Extraction and timing in OpenROAD, as the routed stage's ECO does, so that
+# the ECO's slacks read as sign-off's: threads, script, log name
+eco_timing_session = openroad -exit -no_splash -threads $(1) $(2) > $(ECO_DIR)/$(3).log 2>&1 || { tail -n 20 $(ECO_DIR)/$(3).log; exit 1; }
+
 # Extract a layout and time the touched endpoints at both corners: DEF, name
 define eco_timing
-	EXTRACT_DEF=$(1) EXTRACT_SPEF=$(ECO_DIR)/$(2).spef $(call eco_session,4,flow/extract.tcl,$(2)_extract)
+	EXTRACT_DEF=$(1) EXTRACT_SPEF=$(ECO_DIR)/$(2).spef $(call eco_timing_session,4,flow/extract.tcl,$(2)_extract)
 	for corner in slow fast; do \
 	  scale=$$(sed -n 's/^set corner_cap_scale {.*'$$corner' \([0-9.]*\).*/\1/p' $(SETTINGS)); \
 	  sed "1,20s/^\*C_UNIT 1 PF/*C_UNIT $$scale PF/" $(ECO_DIR)/$(2).spef > $(ECO_DIR)/$(2).$$corner.spef; \
 	  TIMING_CORNER=$$corner TIMING_DEF=$(1) TIMING_SPEF=$(ECO_DIR)/$(2).$$corner.spef SDC=constraints/func.sdc \
 	    TIMING_TABLE=$(ECO_DIR)/$(2).$$corner.tsv TIMING_ENDPOINTS="$$(cat $(ECO_DIR)/endpoints.txt)" TIMING_WORST=$(ECO_DIR)/$(2).$$corner.worst.tsv \
-	    $(call eco_session,2,flow/veto_eco_timing.tcl,$(2)_$$corner); \
+	    $(call eco_timing_session,2,flow/veto_eco_timing.tcl,$(2)_$$corner); \
 	done
 endef
 
@@ -173,12 +177,12 @@ endef
 $(ECO_DIR)/$(LEVEL).odb: $(ECO_DIR)/inputs.md5 $(ECO_NETLIST)
 	@echo "$(ECO_DIR): arrivals of the start level"
 	awk -F'\t' '$$1 == "$(LEVEL)" { print $$2 }' flow/veto_eco_avoid.tsv > $(ECO_DIR)/avoid.txt
-	EXTRACT_DEF=$(START_BUILD)/final/$(START).def EXTRACT_SPEF=$(ECO_DIR)/start.spef $(call eco_session,4,flow/extract.tcl,start_extract)
+	EXTRACT_DEF=$(START_BUILD)/final/$(START).def EXTRACT_SPEF=$(ECO_DIR)/start.spef $(call eco_timing_session,4,flow/extract.tcl,start_extract)
 	for corner in slow fast; do \
 	  scale=$$(sed -n 's/^set corner_cap_scale {.*'$$corner' \([0-9.]*\).*/\1/p' $(SETTINGS)); \
 	  sed "1,20s/^\*C_UNIT 1 PF/*C_UNIT $$scale PF/" $(ECO_DIR)/start.spef > $(ECO_DIR)/start.$$corner.spef; \
 	  ARRIVAL_CORNER=$$corner ARRIVAL_DEF=$(START_BUILD)/final/$(START).def ARRIVAL_SPEF=$(ECO_DIR)/start.$$corner.spef SDC=constraints/func.sdc \
-	    ARRIVAL_TABLE=$(ECO_DIR)/arrivals.$$corner.tsv $(call eco_session,2,flow/veto_eco_arrivals.tcl,arrivals_$$corner); \
+	    ARRIVAL_TABLE=$(ECO_DIR)/arrivals.$$corner.tsv $(call eco_timing_session,2,flow/veto_eco_arrivals.tcl,arrivals_$$corner); \
 	done
 	@for attempt in 1 2 3 4 5; do \
 	  echo "$(ECO_DIR): mapping and routing, attempt $$attempt"; \

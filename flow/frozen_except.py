@@ -12,7 +12,7 @@ import used_spares as us
 
 TAG = "frozen_except"
 # What the cells of each role do in the edge-column veto: noun, verb, object
-PURPOSES = {"logic": ("gate", "build", "the select, read-data, error and veto terms"), "buffer": ("buffer", "drive", "the veto nets"),
+PURPOSES = {"logic": ("gate", "build", "the select, read-data, error and veto terms"), "buffer": ("buffer", "drive", "the veto bits or copy terms whose nets have no load to spare"),
             "delay": ("delay cell", "mend", "hold")}
 
 parser = argparse.ArgumentParser(description="Generate the [frozen] exceptions of an ECO level from its list of used spares and "

@@ -37,6 +37,25 @@ merbabu_tf_eco1,setup_slack_ns,0.488798
 merbabu_tf_eco1,synth_cells,64051
 merbabu_tf_eco1,timed_endpoints,76679
 merbabu_tf_eco1,wire_length_um,7.04834e+06
+merbabu_tf_eco2,bench_event_cycles,1403
+merbabu_tf_eco2,bench_latency_cycles,82
+merbabu_tf_eco2,bench_masked_event_cycles,1418
+merbabu_tf_eco2,bench_masked_latency_cycles,82
+merbabu_tf_eco2,bench_masked_queued_latency_cycles,125
+merbabu_tf_eco2,bench_queued_latency_cycles,125
+merbabu_tf_eco2,cell_area_um2,1.80919e+06
+merbabu_tf_eco2,core_area_um2,4.53965e+06
+merbabu_tf_eco2,die_area_um2,4.63442e+06
+merbabu_tf_eco2,excepted_endpoints,7292
+merbabu_tf_eco2,exceptions,10
+merbabu_tf_eco2,hold_slack_ns,0.081515
+merbabu_tf_eco2,max_delays_ns,69.999
+merbabu_tf_eco2,period_ns,6.666
+merbabu_tf_eco2,power_mw,30.9425
+merbabu_tf_eco2,setup_slack_ns,0.466678
+merbabu_tf_eco2,synth_cells,64039
+merbabu_tf_eco2,timed_endpoints,76705
+merbabu_tf_eco2,wire_length_um,7.20035e+06
 merbabu_tf_strip,bench_event_cycles,1403
 merbabu_tf_strip,bench_latency_cycles,82
 merbabu_tf_strip,bench_masked_event_cycles,1418
@@ -75,3 +94,22 @@ merbabu_tf_strip_eco1,setup_slack_ns,0.225554
 merbabu_tf_strip_eco1,synth_cells,64051
 merbabu_tf_strip_eco1,timed_endpoints,76675
 merbabu_tf_strip_eco1,wire_length_um,7.13564e+06
+merbabu_tf_strip_eco2,bench_event_cycles,1403
+merbabu_tf_strip_eco2,bench_latency_cycles,82
+merbabu_tf_strip_eco2,bench_masked_event_cycles,1418
+merbabu_tf_strip_eco2,bench_masked_latency_cycles,82
+merbabu_tf_strip_eco2,bench_masked_queued_latency_cycles,125
+merbabu_tf_strip_eco2,bench_queued_latency_cycles,125
+merbabu_tf_strip_eco2,cell_area_um2,1.80356e+06
+merbabu_tf_strip_eco2,core_area_um2,4.26272e+06
+merbabu_tf_strip_eco2,die_area_um2,4.35536e+06
+merbabu_tf_strip_eco2,excepted_endpoints,7294
+merbabu_tf_strip_eco2,exceptions,10
+merbabu_tf_strip_eco2,hold_slack_ns,0.030956
+merbabu_tf_strip_eco2,max_delays_ns,69.999
+merbabu_tf_strip_eco2,period_ns,6.666
+merbabu_tf_strip_eco2,power_mw,29.4891
+merbabu_tf_strip_eco2,setup_slack_ns,0.235836
+merbabu_tf_strip_eco2,synth_cells,64039
+merbabu_tf_strip_eco2,timed_endpoints,76721
+merbabu_tf_strip_eco2,wire_length_um,6.9581e+06

@@ -19,8 +19,8 @@ gds = "$layout/final/merbabu_tf_eco2.gds"
 start = "$start/final/merbabu_tf.def"
 keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-except = ["spare_g10_a21oi_0", "spare_g10_inv_2_0", "spare_g12_buf_4_0", "spare_g13_buf_4_0", "spare_g17_and2_0", "spare_g17_buf_4_0", "spare_g17_mux2_0", "spare_g17_nand2_0", "spare_g17_nand2_1", "spare_g17_nor2_0", "spare_g18_and2_0", "spare_g18_nand2_0", "spare_g18_nand2_1", "spare_g18_nor2_0", "spare_g18_nor2_1", "spare_g8_and2_0", "spare_g8_buf_4_0", "spare_g8_dlygate4sd3_0", "spare_g8_inv_2_0", "spare_g8_inv_2_1", "spare_g8_nand2_0", "spare_g8_nand2_1", "spare_g8_o21ai_0", "spare_g8_or2_0", "spare_g8_sdfrbpq_0", "spare_g8_sdfrbpq_1", "spare_g8_slgcp_0", "spare_g9_a21oi_0", "spare_g9_and2_0", "spare_g9_buf_4_0", "spare_g9_inv_2_0", "spare_g9_inv_2_1", "spare_g9_nand2_0", "spare_g9_nand2_1", "spare_g9_nor2_0", "spare_g9_or2_0", "spare_s4_dlygate4sd3_0", "spare_s5_dlygate4sd3_0", "_091155_", "u_csr.g_counter[4].count[20]$_DFF_PP0_", "u_csr.resp_rdata[0]$_DFF_PP0_", "u_csr.resp_rdata[1]$_DFF_PP0_", "u_finder.select_valid$_DFF_PP0_"]
-reason = "spare_g8_sdfrbpq_0 and spare_g8_sdfrbpq_1 become EDGE_VETO's flip-flops and spare_g8_slgcp_0 their clock gate; the gates spare_g10_a21oi_0, spare_g10_inv_2_0, spare_g17_and2_0, spare_g17_mux2_0, spare_g17_nand2_0, spare_g17_nand2_1, spare_g17_nor2_0, spare_g18_and2_0, spare_g18_nand2_0, spare_g18_nand2_1, spare_g18_nor2_0, spare_g18_nor2_1, spare_g8_and2_0, spare_g8_nand2_0, spare_g8_nand2_1, spare_g8_o21ai_0, spare_g8_or2_0, spare_g9_a21oi_0, spare_g9_and2_0, spare_g9_inv_2_0, spare_g9_inv_2_1, spare_g9_nand2_0, spare_g9_nand2_1, spare_g9_nor2_0 and spare_g9_or2_0 build the select, read-data, error and veto terms; the buffers spare_g12_buf_4_0, spare_g13_buf_4_0, spare_g17_buf_4_0, spare_g8_buf_4_0, spare_g8_inv_2_0, spare_g8_inv_2_1 and spare_g9_buf_4_0 drive the veto nets; the delay cells spare_g8_dlygate4sd3_0, spare_s4_dlygate4sd3_0 and spare_s5_dlygate4sd3_0 mend hold; spare_g8_sdfrbpq_0 and spare_g8_sdfrbpq_1 gain a clock arrival (clocked by spare_g8_slgcp_0, now enabled); spare_g8_slgcp_0 gains a clock arrival (its enable and test enable leave their ties, so it passes the clock of leaf clknet_leaf_7_clknet_tap_c2_1); _091155_, u_csr.g_counter[4].count[20]$_DFF_PP0_, u_csr.resp_rdata[0]$_DFF_PP0_, u_csr.resp_rdata[1]$_DFF_PP0_ and u_finder.select_valid$_DFF_PP0_ take the ECO's terms on a moved input (_091155_ A, u_csr.g_counter[4].count[20]$_DFF_PP0_ SCD, u_csr.resp_rdata[0]$_DFF_PP0_ D, u_csr.resp_rdata[1]$_DFF_PP0_ D, u_finder.select_valid$_DFF_PP0_ D)"
+except = ["spare_g10_a21oi_0", "spare_g10_inv_2_0", "spare_g12_buf_4_0", "spare_g13_buf_4_0", "spare_g17_and2_0", "spare_g17_buf_4_0", "spare_g17_mux2_0", "spare_g17_nand2_0", "spare_g17_nand2_1", "spare_g17_nor2_0", "spare_g18_and2_0", "spare_g18_nand2_0", "spare_g18_nand2_1", "spare_g18_nor2_0", "spare_g18_nor2_1", "spare_g8_and2_0", "spare_g8_buf_4_0", "spare_g8_dlygate4sd3_0", "spare_g8_inv_2_0", "spare_g8_inv_2_1", "spare_g8_nand2_0", "spare_g8_nand2_1", "spare_g8_o21ai_0", "spare_g8_or2_0", "spare_g8_sdfrbpq_0", "spare_g8_sdfrbpq_1", "spare_g8_slgcp_0", "spare_g9_a21oi_0", "spare_g9_and2_0", "spare_g9_buf_4_0", "spare_g9_inv_2_0", "spare_g9_inv_2_1", "spare_g9_nand2_0", "spare_g9_nand2_1", "spare_g9_nor2_0", "spare_g9_or2_0", "spare_s4_dlygate4sd3_0", "spare_s5_dlygate4sd3_0", "_091155_", "u_csr.g_counter[4].count[21]$_DFF_PP0_", "u_csr.resp_rdata[0]$_DFF_PP0_", "u_csr.resp_rdata[1]$_DFF_PP0_", "u_finder.select_valid$_DFF_PP0_"]
+reason = "spare_g8_sdfrbpq_0 and spare_g8_sdfrbpq_1 become EDGE_VETO's flip-flops and spare_g8_slgcp_0 their clock gate; the gates spare_g10_a21oi_0, spare_g10_inv_2_0, spare_g17_and2_0, spare_g17_mux2_0, spare_g17_nand2_0, spare_g17_nand2_1, spare_g17_nor2_0, spare_g18_and2_0, spare_g18_nand2_0, spare_g18_nand2_1, spare_g18_nor2_0, spare_g18_nor2_1, spare_g8_and2_0, spare_g8_nand2_0, spare_g8_nand2_1, spare_g8_o21ai_0, spare_g8_or2_0, spare_g9_a21oi_0, spare_g9_and2_0, spare_g9_inv_2_0, spare_g9_inv_2_1, spare_g9_nand2_0, spare_g9_nand2_1, spare_g9_nor2_0 and spare_g9_or2_0 build the select, read-data, error and veto terms; the buffers spare_g12_buf_4_0, spare_g13_buf_4_0, spare_g17_buf_4_0, spare_g8_buf_4_0, spare_g8_inv_2_0, spare_g8_inv_2_1 and spare_g9_buf_4_0 drive the veto bits or copy terms whose nets have no load to spare; the delay cells spare_g8_dlygate4sd3_0, spare_s4_dlygate4sd3_0 and spare_s5_dlygate4sd3_0 mend hold; spare_g8_sdfrbpq_0 and spare_g8_sdfrbpq_1 gain a clock arrival (clocked by spare_g8_slgcp_0, now enabled); spare_g8_slgcp_0 gains a clock arrival (its enable and test enable leave their ties, so it passes the clock of leaf clknet_leaf_7_clknet_tap_c2_1); _091155_, u_csr.g_counter[4].count[21]$_DFF_PP0_, u_csr.resp_rdata[0]$_DFF_PP0_, u_csr.resp_rdata[1]$_DFF_PP0_ and u_finder.select_valid$_DFF_PP0_ take the ECO's terms on a moved input (_091155_ A, u_csr.g_counter[4].count[21]$_DFF_PP0_ SCD, u_csr.resp_rdata[0]$_DFF_PP0_ D, u_csr.resp_rdata[1]$_DFF_PP0_ D, u_finder.select_valid$_DFF_PP0_ D)"
 
 # The ECO's bounds
 [[goal]]
