@@ -686,9 +686,14 @@ them against the ECO's scripts and its first mappings, and found cases 70 to
      - serious
      - the gate's enable is the write enable or the inverted reset, in the
        patch and in the mapping
-     - the reset simulation of the patched RTL and both ECO netlists; the
-       testbench's reset cases with the veto set, over several seeds; the
-       ECO's mapping check of the gate's enable
+     - the ECO's mapping check of the gate's enable and the proofs of both
+       ECO netlists against the patched RTL; the testbench's reset cases
+       with the veto set (``test=reset_clk``, ``reset_ahb``, ``reset_both``,
+       three seeded rounds each). Not covered by simulation: every reset of
+       the testbench falls from 1, so the flip-flops always see an edge,
+       and a copy of the RTL without the reset term in the enable passed
+       every run and the reset simulation; the lane mask's gate of release
+       1.4 has the same gap
    * - 65
      - Read and error terms built at the register group, 630 um from the
        response registers, send their data nets out and back on the
