@@ -9,18 +9,17 @@ yours. It comes in two floorplans with the same function and ports. The base
 which case you place the revision ``merbabu_tf_strip``. Both sets of views name
 the cell ``merbabu_tf``, so a chip reads the views of one level only.
 
-This guide describes release 1.4. It holds the lane mask (``LANE_MASK``),
-which release 1.3 added as an ECO, in the RTL, and groups of spare cells in
-the base layers for later metal-only changes, and both levels are
-implemented again: ``merbabu_tf`` and ``merbabu_tf_strip``, whose views
-replace those of release 1.3's ``merbabu_tf_eco1`` and
-``merbabu_tf_strip_eco1``. What changes against release 1.3 is given first,
-below the hand-off views. Figures of release 1.4 come from run 59, the
-release build made with ``make signoff`` from a clean checkout of commit
-``c280d7b``, and from the hand-offs of its levels. Figures of release 1.3
-come from run 56 (commit ``f399a1d``), of release 1.2 from run 51 (commit
-``efd5a93``) and of release 1.1 from run 44 (commit ``a984f6e``), unless
-the text names another run.
+This guide describes release 1.5. It adds one register, ``EDGE_VETO`` at
+0x0034, made as a metal-only ECO on the spare cells of release 1.4's
+layouts: the levels ``merbabu_tf_eco2`` and ``merbabu_tf_strip_eco2`` are
+release 1.4's ``merbabu_tf`` and ``merbabu_tf_strip`` with only Metal1 to
+Metal5 and Via1 to Via4 changed. What changes against release 1.4 is given
+first, below the hand-off views. Figures of release 1.5 come from run 61,
+the release build made with ``make signoff`` from a clean checkout of commit
+``1f70430``, and from the hand-offs of its ECO levels. Figures of release 1.4
+come from run 59 (commit ``c280d7b``), of release 1.3 from run 56 (commit
+``f399a1d``), of release 1.2 from run 51 (commit ``efd5a93``) and of release
+1.1 from run 44 (commit ``a984f6e``), unless the text names another run.
 
 Hand-off views
 --------------
@@ -62,6 +61,12 @@ views were made from.
    * - Spare cells: group, kind, zone, group centre, cell, master, place and
        the tie net of each input
      - ``LEVEL_spares.tsv``
+   * - Spare cells that an ECO level uses, with the RTL cell each builds and
+       every pin's net
+     - ``LEVEL_spares_used.tsv`` (ECO levels)
+   * - The mask layers that differ from the start level's, with shapes and
+       area
+     - ``LEVEL_masks.txt`` (ECO levels)
    * - Timing reports of each mode and corner, drop of each rail, clock
        insertion delay of each mode and corner, Liberty checks, sign-off
        summary
@@ -129,6 +134,129 @@ in the hit link was 2.0 ps, in the candidate port 4.7 ps and at the scan ports
 3.9 ps. On run 5's base, views written without the derating of the output arcs
 failed the same check at the slow corner, with outputs up to 192 ps early for
 setup and 195 ps late for hold.
+
+Changes from release 1.4
+------------------------
+
+Release 1.5 adds one register, ``EDGE_VETO`` at 0x0034 (interface
+document, sections "Edge-column veto" and "Register map"). The chip's four
+engines share their boundary columns; set the same bit on every engine so
+that each shared column is dropped on exactly one of them. Everything that
+you wire or time against stays release 1.4's: the ports, the outline (459
+rows), every pin (the project's pin comparison found each ECO level's pins
+identical to its start's, shapes, layers, places and order), the port
+budgets and the modes. The ECO levels keep every cell, place and base layer
+of release 1.4's levels, and sign-off's frozen check passed on both with 0
+cells added, removed, moved or resized. Place ``merbabu_tf_eco2`` where you
+placed ``merbabu_tf``, or ``merbabu_tf_strip_eco2`` for ``merbabu_tf_strip``;
+both sets of views still name the cell ``merbabu_tf``. You rebuild them with
+``make handoff LEVEL=merbabu_tf_eco2`` (or ``LEVEL=merbabu_tf_strip_eco2``).
+
+What changes for you:
+
+- Masks: only Metal1 to Metal5 and Via1 to Via4 differ from release 1.4's
+  GDS (``LEVEL_masks.txt``, from ``checks/mask_compare``). Every other layer,
+  TopMetal1 and TopMetal2 included, and every cell instance are identical,
+  so the base masks of release 1.4 stay valid.
+
+  .. list-table:: Layers that differ, run 61
+     :header-rows: 1
+
+     * - Layer
+       - ``merbabu_tf_eco2``: shapes, XOR area
+       - ``merbabu_tf_strip_eco2``: shapes, XOR area
+     * - Metal1 (8/0)
+       - +91, 2.4 um2
+       - +108, 7.5 um2
+     * - Via1 (19/0)
+       - +26, 5.5 um2
+       - +40, 5.7 um2
+     * - Metal2 (10/0)
+       - +152, 210.3 um2
+       - +217, 226.2 um2
+     * - Via2 (29/0)
+       - +119, 15.9 um2
+       - +156, 17.5 um2
+     * - Metal3 (30/0)
+       - +737, 1,083.7 um2
+       - +846, 1,274.0 um2
+     * - Via3 (49/0)
+       - +266, 12.7 um2
+       - +273, 13.0 um2
+     * - Metal4 (50/0)
+       - +568, 1,215.5 um2
+       - +671, 1,055.7 um2
+     * - Via4 (66/0)
+       - +56, 6.9 um2
+       - +118, 7.0 um2
+     * - Metal5 (67/0)
+       - +104, 1,557.8 um2
+       - +209, 1,459.6 um2
+
+- Timing views: the arcs at the ports are release 1.4's to within the
+  Liberty check's resolution; the ECO touched no path to or from a port.
+- Clock: the tree is release 1.4's. The word's two flip-flops arrive one
+  gate delay after their leaf's registers (2.454 ns on the base and 2.346
+  ns on the revision at the slow corner); the mean insertion moves by 1 ps.
+- Test: the word's two flip-flops are on ``clk`` chain 3 of the base and
+  chain 5 of the revision, which are two flip-flops longer
+  (``LEVEL_scan_chains.txt``). Make the patterns from the new chain tables.
+- Spare cells: ``LEVEL_spares.tsv`` lists the spares that stay unused
+  (1,094 on the base, 975 on the revision, every group still present);
+  ``LEVEL_spares_used.tsv`` lists the 38 and 42 that the ECO uses, with the
+  RTL cell that each builds and every pin's net. The register group is
+  whole.
+
+.. list-table:: Clocks, power, views and verdicts, runs 59 and 61
+   :header-rows: 1
+
+   * - Figure
+     - Level
+     - Release 1.4
+     - Release 1.5
+   * - Mean ``clk`` register insertion, slow / typical / fast (ns)
+     - base
+     - 2.130 / 1.364 / 0.938
+     - 2.130 / 1.364 / 0.938
+   * - Mean ``clk`` register insertion, slow / typical / fast (ns)
+     - revision
+     - 2.093 / 1.336 / 0.916
+     - 2.093 / 1.337 / 0.917
+   * - Mean ``hclk`` register insertion, slow / typical / fast (ns)
+     - base, revision
+     - 0.725 / 0.469 / 0.327, 0.731 / 0.480 / 0.339
+     - 0.725 / 0.469 / 0.327, 0.731 / 0.480 / 0.339
+   * - ``clk`` register skew, slow (ns)
+     - base, revision
+     - 0.447, 0.393
+     - 0.447, 0.393
+   * - Worst slew at any pin of the clock network, slow (ps)
+     - base, revision
+     - 144.9, 143.9
+     - 144.9, 143.9
+   * - Power, typical corner, workload, mask 0, veto 0 (mW)
+     - base, revision
+     - 30.93, 29.48
+     - 30.94, 29.49
+   * - of which clock network (mW)
+     - base, revision
+     - 18.28, 16.83
+     - 18.28, 16.84
+   * - Largest difference of the Liberty views from flat timing, slow (ps)
+     - base, revision
+     - 13.7, 11.2
+     - 13.7, 11.2
+   * - Sign-off verdict
+     - base, revision
+     - PASS, PASS
+     - PASS, PASS (frozen passed)
+
+The insertion delays come from the hand-offs (without the constraints'
+derates), the skew from ``checks/clock_report``, the power and the verdicts
+from sign-off, the slews from ``checks/clock_slew`` and the Liberty
+differences from the hand-offs' checks, each on the final layouts and
+sign-off parasitics of its run. The Liberty views of both modes passed the
+check against flat timing at every corner on both ECO levels.
 
 Changes from release 1.3
 ------------------------

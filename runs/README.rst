@@ -740,5 +740,25 @@ paths or report lines, the diagnosis and the fix that followed.
      - 0
      - 1.804
      - ``run60_veto_eco_trials.rst``
+   * - 61
+     - ``merbabu_tf_eco2``
+     - build of 1.5: ``make signoff`` from a clean checkout of ``1f70430``, exit 0: SIGNOFF PASS on all four levels, frozen passed
+     - +0.467
+     - 0
+     - +0.082
+     - n/a
+     - 0
+     - 1.809
+     - ``run61_release15_build.rst``
+   * - 61
+     - ``merbabu_tf_strip_eco2``
+     - as base: SIGNOFF PASS, frozen passed
+     - +0.236
+     - 0
+     - +0.031
+     - n/a
+     - 0
+     - 1.804
+     - ``run61_release15_build.rst``
 
 The testbench's mutant runs are recorded in ``bench_mutants.rst``.

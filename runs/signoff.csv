@@ -43,6 +43,9 @@ merbabu_tf_eco2,bench_masked_event_cycles,1418
 merbabu_tf_eco2,bench_masked_latency_cycles,82
 merbabu_tf_eco2,bench_masked_queued_latency_cycles,125
 merbabu_tf_eco2,bench_queued_latency_cycles,125
+merbabu_tf_eco2,bench_veto_event_cycles,1417
+merbabu_tf_eco2,bench_veto_latency_cycles,75
+merbabu_tf_eco2,bench_veto_queued_latency_cycles,125
 merbabu_tf_eco2,cell_area_um2,1.80919e+06
 merbabu_tf_eco2,core_area_um2,4.53965e+06
 merbabu_tf_eco2,die_area_um2,4.63442e+06
@@ -51,11 +54,11 @@ merbabu_tf_eco2,exceptions,10
 merbabu_tf_eco2,hold_slack_ns,0.081515
 merbabu_tf_eco2,max_delays_ns,69.999
 merbabu_tf_eco2,period_ns,6.666
-merbabu_tf_eco2,power_mw,30.9425
-merbabu_tf_eco2,setup_slack_ns,0.466678
+merbabu_tf_eco2,power_mw,30.9411
+merbabu_tf_eco2,setup_slack_ns,0.466621
 merbabu_tf_eco2,synth_cells,64039
 merbabu_tf_eco2,timed_endpoints,76705
-merbabu_tf_eco2,wire_length_um,7.20035e+06
+merbabu_tf_eco2,wire_length_um,7.20036e+06
 merbabu_tf_strip,bench_event_cycles,1403
 merbabu_tf_strip,bench_latency_cycles,82
 merbabu_tf_strip,bench_masked_event_cycles,1418
@@ -100,6 +103,9 @@ merbabu_tf_strip_eco2,bench_masked_event_cycles,1418
 merbabu_tf_strip_eco2,bench_masked_latency_cycles,82
 merbabu_tf_strip_eco2,bench_masked_queued_latency_cycles,125
 merbabu_tf_strip_eco2,bench_queued_latency_cycles,125
+merbabu_tf_strip_eco2,bench_veto_event_cycles,1417
+merbabu_tf_strip_eco2,bench_veto_latency_cycles,75
+merbabu_tf_strip_eco2,bench_veto_queued_latency_cycles,125
 merbabu_tf_strip_eco2,cell_area_um2,1.80356e+06
 merbabu_tf_strip_eco2,core_area_um2,4.26272e+06
 merbabu_tf_strip_eco2,die_area_um2,4.35536e+06
