@@ -1379,10 +1379,10 @@ then prove the routed netlist.
 Spares used and nets changed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO's list of each level (``build/LEVEL/veto_eco/mapping.tsv``) gives
+The ECO's list of each level (``build/LEVEL/veto_eco/mapping.tsv``, run 61) gives
 each spare used, its group and its reach: for an output, the farthest cell
 that it drives, and for an input, the nearest other cell on the net that it
-taps. The base uses 38 spares in 8 groups and the revision 42 in 9, none of
+taps. The base uses 38 spares in 9 groups and the revision 42 in 10, none of
 the register group's:
 
 .. list-table::
