@@ -1572,9 +1572,10 @@ sign-off's extraction of run 59 (functional constraints, ``flow/veto_eco_timing.
    * - ``select_valid`` data
      - 3.027 / 2.789
      - 0.247 / 0.280
-   * - the chain successor's scan data
-     - 5.679 / 5.306
-     - 0.204 / 0.289
+   * - the chain successor's scan data (``g_counter[4].count[21]`` /
+       ``lane_mask[15]``)
+     - 5.616 / 5.549
+     - 0.217 / 0.241
    * - the word's data, scan data and gate enable
      - unconstrained (tied)
      - unconstrained (tied)
