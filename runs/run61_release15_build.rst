@@ -13,6 +13,14 @@ four levels. It exited with 0 after 5,065 s::
    SIGNOFF PASS merbabu_tf_strip_eco2: 30 passed; not applicable: rebuilt, levels, faults, record
    exit 0 after 5065 s
 
+``signoff run --release`` on each level of that build then gave SIGNOFF
+PASS on all four (30 passed on ``merbabu_tf`` and ``merbabu_tf_strip``, 31 on
+the ECO levels), and ``make handoff`` of both ECO levels exited with 0: the
+Liberty views of both modes were within 13.7 ps (base) and 11.2 ps
+(revision) of flat timing at the slow corner, as in release 1.4. The
+checkout's only uncommitted change was sign-off's own record of the figures
+in ``runs/signoff.csv``, which the hand-offs' manifests name.
+
 Release 1.4's final DEFs came out byte for byte as in run 59. The ECO's
 mapping, plan and changed nets came out as in the last trial of run 60
 after its move to OpenROAD's timing, and each ECO level routed at the
