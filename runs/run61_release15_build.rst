@@ -21,6 +21,16 @@ Liberty views of both modes were within 13.7 ps (base) and 11.2 ps
 checkout's only uncommitted change was sign-off's own record of the figures
 in ``runs/signoff.csv``, which the hand-offs' manifests name.
 
+CI (``.ci/run``, an empty home folder, the lock compared) then ran on a
+fresh clone of commit ``0a7cce5``, which adds this run's records to the
+release commit, alone on the machine: exit 0 after 1,233 s, with both ECO
+levels through their routing, spare check and proof::
+
+   route_result: PASS
+   equivalence: PROVED equal in 17 s
+   pin_compare: PASS (251 pins compared, 0 differences)
+   exit 0 after 1233 s
+
 Release 1.4's final DEFs came out byte for byte as in run 59. The ECO's
 mapping, plan and changed nets came out as in the last trial of run 60
 after its move to OpenROAD's timing, and each ECO level routed at the
