@@ -891,8 +891,8 @@ in each further channel, with the same enable and test enable, so that each
 region's tree serves gates of its own. If you prove the block's netlist against the RTL
 yourself, merge each copy into its original first, as the project's own proof
 does. Every gate and copy is open while ``scan_en`` is high, and a gate in
-front of registers with an asynchronous reset is also open while ``rst_n`` is
-low. Each SRAM port is clocked through a gate of its own that takes its clock
+front of registers with an asynchronous reset, apart from the lanes' and
+banks' gates, is also open while ``rst_n`` is low. Each SRAM port is clocked through a gate of its own that takes its clock
 from the trunk, its pads or a tap's net, ahead of the registers, so that the
 memory's read data arrive earlier in the cycle and its inputs hold. The
 memories' clock pins therefore switch before the mean register arrival, by

@@ -254,6 +254,8 @@ two displaced candidates and no centroid is pulled by a row of zeros. The peak
 rule, the sums and the moments of the other cells are unchanged, and a dropped
 peak is not counted in ``CAND_COUNT`` and takes no candidate number.
 Latency, throughput and the counters follow the same rules as without a mask.
+A peak dropped by the mask takes no output cycle, so the event's later
+candidates can leave earlier than without the mask.
 
 A write to ``LANE_MASK`` is taken only while ``CTRL.run`` is 0, the engine is
 idle and no slot holds an event (``STATUS[19:16]`` = 0); otherwise it ends
@@ -342,8 +344,8 @@ addresses are served. Fields not listed read 0 and ignore writes.
      - ``STATUS``
      - RO
      - 0x0000_0002
-     - [0] run; [1] idle; [13:8] FIFO level (0 to 32); [19:16] slots holding an
-       event
+     - [0] run; [1] idle; [13:8] FIFO level (0 to 32); [19:16] one bit for
+       each slot that holds an event
    * - 0x000C
      - ``THRESHOLD``
      - RW
@@ -363,7 +365,9 @@ addresses are served. Fields not listed read 0 and ignore writes.
      - ``LANE_MASK``
      - RW
      - 0
-     - [15:0] one bit for each lane, 1 = the lane casts no vote (since release 1.3)
+     - [15:0] one bit for each lane, 1 = the lane casts no vote (since release 1.3);
+       with fewer than 16 lanes (``ID[15:0]``), the bits of the absent lanes read
+       0 and drop nothing
    * - 0x0034
      - ``EDGE_VETO``
      - RW
@@ -405,10 +409,15 @@ addresses are served. Fields not listed read 0 and ignore writes.
      - RW
      -
      - lane l = 0 to 15, index i = ``{layer, row bit, column}``; [15:0] u,
-       [31:16] z
+       [31:16] z; with fewer than 16 lanes, the absent lanes' addresses are
+       unmapped
 
 The counters are 32 bits and wrap. Writing 1 to ``CTRL.clear`` sets all five to
-0 in the cycle of the write; a count that falls in the same cycle is lost.
+0 at the ``clk`` edge at which a ``CTRL.run`` written with it takes effect, and
+a count due at that edge is lost. ``HIT_COUNT`` and ``STALL_COUNT`` count a hit
+or a stalled cycle one ``clk`` cycle after it, so a clear loses the hit
+transferred one edge before that edge, and the stall of the cycle that ends
+one edge before it.
 
 The engine is *idle* when the FIFO is empty, no update, scan or candidate is in
 flight, and no finished event waits for its scan. An open event (hits without
@@ -422,12 +431,41 @@ are high. ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are ignored; a
 burst is served as single transfers. IDLE and BUSY transfers, and cycles with
 ``ahb_hsel`` low, get a zero-wait OKAY.
 
-Every transfer that is taken crosses into the ``clk`` domain, so its data phase
-has wait states. With ``clk`` at twice the ``hclk`` rate, a read alone ends
-within 7 ``hclk`` cycles and a write alone within 8; a transfer that follows
-another at once takes 9 to 11, because the previous handshake must first
-return to zero. It ends with OKAY, or with
-the two-cycle ERROR response, for these:
+Every transfer that is taken crosses into the ``clk`` domain, so its data
+phase has wait states, except one with a wrong ``ahb_hsize`` or
+``ahb_haddr[1:0]`` and one taken while the ``clk`` domain is in reset, which get
+ERROR without crossing. The table counts ``hclk`` edges from the one that
+samples the address phase to the one at which ``ahb_hreadyout`` is high, with
+``clk`` at twice the ``hclk`` rate. A transfer is alone when its address phase
+is sampled three or more ``hclk`` edges after the edge that ended the slave's
+previous transfer; one that comes sooner first waits for the previous
+handshake to return to zero. These are the figures of simulation; in silicon
+a synchronizer that resolves late can add a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - Alone, at most
+     - After another, at most
+   * - Register read / write, OKAY
+     - 6 / 7
+     - 9 / 9
+   * - ``INTERCEPT`` read / write (four more ``clk`` cycles for the lane's
+       memory)
+     - 8 / 9
+     - 11 / 11
+   * - Read / write ending with ERROR after the crossing
+     - 7 / 8
+     - 10 / 10
+   * - Wrong ``ahb_hsize`` or ``ahb_haddr[1:0]`` (ERROR at once)
+     - 2
+     - 2
+   * - Any other transfer while the ``clk`` domain is in reset
+     - 3
+     - 3
+
+A transfer ends with OKAY, or with the two-cycle ERROR response, for these:
 
 - ``ahb_hsize`` other than 2, or ``ahb_haddr[1:0]`` other than 0;
 - an address that the map does not list;
@@ -491,8 +529,8 @@ Where requests meet
        (since release 1.3)
      - ERROR, the mask is unchanged, because ``STATUS[19:16]`` is not 0; send
        the event's last hit and wait for its scan to end first
-   * - ``LANE_MASK`` written after the last event's scan has ended, with
-       ``CTRL.run`` = 0 (since release 1.3)
+   * - ``LANE_MASK`` written once ``STATUS.idle`` is 1 and ``STATUS[19:16]`` is
+       0, with ``CTRL.run`` = 0 (since release 1.3)
      - OKAY; every event whose first hit is taken after the write is
        accumulated and scanned under the new mask
    * - Peak next to a masked lane's rows (since release 1.3)
@@ -505,8 +543,8 @@ Where requests meet
    * - ``EDGE_VETO`` written while ``CTRL.run`` is 1, the engine is not idle
        or an event is open (since release 1.5)
      - ERROR, the word is unchanged
-   * - ``EDGE_VETO`` written after the last event's scan has ended, with
-       ``CTRL.run`` = 0 (since release 1.5)
+   * - ``EDGE_VETO`` written once ``STATUS.idle`` is 1 and ``STATUS[19:16]`` is
+       0, with ``CTRL.run`` = 0 (since release 1.5)
      - OKAY; every event whose scan starts after the write is scanned under
        the new word
    * - Peak in column 0 with ``EDGE_VETO[0]`` set, or in column 31 with
@@ -537,7 +575,7 @@ Resets
      - Minimum length
      - What it does
    * - ``rst_n`` alone
-     - 5 ``hclk`` cycles with both clocks running
+     - 5 ``hclk`` cycles from the fall to the rise, with both clocks running
      - clears all ``clk`` state seen at the ports and in the registers: FIFO,
        pipelines, slots and touched bits, counters, ``CTRL``, ``THRESHOLD``,
        ``WINDOW``, ``WEIGHT_CFG``, ``TABLE``, ``LANE_MASK`` and ``EDGE_VETO``
@@ -545,12 +583,12 @@ Resets
        Registers that only carry data behind a valid flag keep no reset. The intercept memories become
        undefined. ``hit_ready`` and ``cand_valid`` are low.
    * - ``hresetn`` alone
-     - 4 ``hclk`` cycles with ``clk`` running, at a period of at most 1.5
-       ``hclk`` periods
+     - 4 ``hclk`` cycles from the fall to the rise, with ``clk`` running, at a
+       period of at most 1.5 ``hclk`` periods
      - clears the AHB slave and the handshake flags. The engine runs on
        undisturbed. ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
    * - both
-     - 5 ``hclk`` cycles with both clocks running
+     - 5 ``hclk`` cycles from the fall to the rise, with both clocks running
      - both of the above
 
 The bridge works for any ``clk`` period up to 1.5 ``hclk`` periods. With a
@@ -560,13 +598,17 @@ abandoned transfer's data.
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer, so the ``clk`` domain leaves reset on the second ``clk`` edge
-after ``rst_n`` rises. ``hresetn`` acts directly on the ``hclk`` flip-flops, and
-a transfer in the first address phase after it rises is served.
+after ``rst_n`` rises: the cycle after that edge is its first out of reset.
+``hresetn`` acts directly on the ``hclk`` flip-flops, and a transfer in the
+first address phase after it rises is served.
 
 While the ``clk`` domain is in reset, ``hit_ready`` is low and every AHB
 transfer ends with ERROR. The AHB slave learns of that reset through a
-synchronizer, so a transfer whose address phase starts within 4 ``hclk``
-cycles after ``rst_n`` rises may also end with ERROR; later ones are served.
+synchronizer, so a transfer whose address phase is sampled within 4 ``clk``
+periods plus 2 ``hclk`` cycles after ``rst_n`` rises may also end with ERROR;
+later ones are served. That is 4 ``hclk`` cycles at 150 and 75 MHz and 8 with
+``clk`` at 1.5 ``hclk`` periods, and it allows each synchronizer one cycle
+more than it takes in simulation.
 After ``rst_n``, ``CTRL.run`` is 0, so ``hit_ready`` stays low until you set it.
 
 Any assertion of ``rst_n`` can corrupt the intercept memories, because it can
@@ -574,7 +616,8 @@ fall while a memory is being accessed. Reload all of them before setting
 ``CTRL.run`` again.
 
 A transfer in progress when ``rst_n`` falls ends within 6 ``hclk`` cycles of
-the fall, with ERROR or OKAY, and is never performed after the reset ends. A
+the fall, with ERROR or OKAY, and is never performed after the reset ends; a
+read that ends with OKAY returns the value before the reset. A
 transfer in progress when either reset falls is abandoned. A write in it
 may have been performed or not, but never in part: the request word that
 crosses to ``clk`` is held unchanged until the request is acknowledged, and the
