@@ -363,17 +363,18 @@ although the gate is clocked ahead of its registers.
 
 The bridge's held words (82 flip-flops) and the trunk stages, which load every
 cycle, stay on the free ``clk``, 724 flip-flops in all. The gates of the
-register file's words and counters, the weight-table entries, the intake
-slots, the finder's scan control, the centroid's output and the edge-veto word
-(since release 1.5) are also open while ``rst_n`` is low, so that their flip-flops with an
-asynchronous reset see clock edges in reset from any start state of a
+register file's words and counters, the weight-table entries, the intake slots,
+the finder's scan control, the centroid's output and the edge-veto word (since
+release 1.5) are also open while ``rst_n`` is low, so that their flip-flops
+with an asynchronous reset see clock edges in reset from any start state of a
 two-state simulation. The lanes' and banks' gates carry no reset term: their
 enable is the update, host-access, scan or busy term alone. Their flip-flops
-reset in a two-state simulation only if the synchronized reset falls during
-it, so run ``clk`` with ``rst_n`` high for two cycles before asserting it. In
-silicon the asynchronous clear acts by level either way. The three window gates of the finder and the two
-centroid gates share an enable, which splits 1,647 and 860 flip-flops between
-gates so that no gate's subtree is deeper than three levels of buffers.
+are sure to reset in a two-state simulation only if the synchronized reset
+falls during it, so run ``clk`` with ``rst_n`` high for two cycles before
+asserting it. In silicon the asynchronous clear acts by level either way. The
+three window gates of the finder and the two centroid gates share an enable,
+which splits 1,647 and 860 flip-flops between gates so that no gate's subtree
+is deeper than three levels of buffers.
 
 A macro clocked with its enable low keeps its array and its read data, so
 each SRAM port is clocked only when its registered enable is high. The wrapper
