@@ -433,8 +433,9 @@ burst is served as single transfers. IDLE and BUSY transfers, and cycles with
 
 Every transfer that is taken crosses into the ``clk`` domain, so its data
 phase has wait states, except one with a wrong ``ahb_hsize`` or
-``ahb_haddr[1:0]`` and one taken while the ``clk`` domain is in reset, which get
-ERROR without crossing. The table counts ``hclk`` edges from the one that
+``ahb_haddr[1:0]``, which gets ERROR without crossing, and one taken while the
+``clk`` domain is in reset, which gets ERROR at once or after its request has
+started to cross. The table counts ``hclk`` edges from the one that
 samples the address phase to the one at which ``ahb_hreadyout`` is high, with
 ``clk`` at twice the ``hclk`` rate. A transfer is alone when its address phase
 is sampled three or more ``hclk`` edges after the edge that ended the slave's
@@ -462,8 +463,8 @@ a synchronizer that resolves late can add a cycle.
      - 2
      - 2
    * - Any other transfer while the ``clk`` domain is in reset
-     - 3
-     - 3
+     - 4 if sampled at the first ``hclk`` edge after ``rst_n`` falls, else 3
+     - 4 if sampled at the first ``hclk`` edge after ``rst_n`` falls, else 3
 
 A transfer ends with OKAY, or with the two-cycle ERROR response, for these:
 
@@ -608,7 +609,8 @@ synchronizer, so a transfer whose address phase is sampled within 4 ``clk``
 periods plus 2 ``hclk`` cycles after ``rst_n`` rises may also end with ERROR;
 later ones are served. That is 4 ``hclk`` cycles at 150 and 75 MHz and 8 with
 ``clk`` at 1.5 ``hclk`` periods, and it allows each synchronizer one cycle
-more than it takes in simulation.
+more than it takes in simulation. A read in that window that is served can
+take one ``hclk`` cycle more than the table gives.
 After ``rst_n``, ``CTRL.run`` is 0, so ``hit_ready`` stays low until you set it.
 
 Any assertion of ``rst_n`` can corrupt the intercept memories, because it can
